@@ -1,0 +1,443 @@
+.. ===========================================================================
+.. spec.rst : specification of the pfe receive framing engine
+.. ===========================================================================
+
+=====================================
+putrajaya-pfe specification
+=====================================
+
+putrajaya-pfe is the receive PDU framing and digest engine of a storage NIC.
+It takes the in-order TCP payload of one 200GbE port, finds every NVMe/TCP
+and iSCSI PDU in it, checks the CRC32C header and data digests, and places
+the data of tagged commands straight into host memory over a link to the
+DMA engine. All other bytes go to the connection's host ring. The NIC
+carries two copies of the block. The block is one level, ``pfe``, laid out
+flat in ASAP7 at a 1.0 GHz core clock. Ports and registers are given in
+doc/interface.rst.
+
+1 Overview
+==========
+
+1.1 Data flow
+-------------
+
+Data flows from west to east. The following table lists the units in that
+order, one module per file.
+
+=======================  ============  =========================================
+Module                   Clock         Job
+=======================  ============  =========================================
+pfe_ingress_write        mac_rx_clk    input register, FIFO write, Gray write
+                                       pointer, tready
+pfe_ingress_read         core_clk      pointer synchronizer, FIFO read, 512 to
+                                       256-bit split
+pfe_resync               core_clk      resync scanner with its queue, 32
+                                       plausibility checkers
+pfe_resync_candidate     core_clk      one candidate header digest checker
+pfe_framer               core_clk      holds the aligner, header, digest,
+                                       context and tag units
+pfe_aligner              core_clk      per-connection framing, splits each
+                                       beat into runs
+pfe_header               core_clk      header field capture and checks
+pfe_data_digest          core_clk      CRC32C, 32 bytes a cycle, shared by
+                                       header and data digests
+pfe_context              core_clk      context SRAMs, write-back buffer, AHB
+                                       merge
+pfe_tags                 core_clk      tag SRAMs, lookup, AHB posting
+pfe_place                core_clk      host-alignment merge, end slots,
+                                       credits, link register
+pfe_ahb                  fab_clk       AHB-Lite slave, request to the core
+pfe_control              core_clk      request decode, bound registers
+pfe_counters             core_clk      event counters
+=======================  ============  =========================================
+
+The wrappers pfe_sram_2clk_64x64, pfe_sram_256x128, pfe_sram_256x64,
+pfe_clock_gate, pfe_clock_mux, pfe_sync and pfe_reset_sync hold each kit
+macro or cell behind one interface.
+
+1.2 Sizing parameter
+--------------------
+
+``RESYNC_CHECKERS`` sets the number of candidate header digest checkers in
+the scanner. It may be 2 to 6. Its value and the cell count that it gives
+are recorded in section 9.
+
+2 Protocols
+===========
+
+2.1 Byte streams and PDUs
+-------------------------
+
+Each connection carries one protocol, set in its context. Its byte stream
+is a sequence of PDUs. Every PDU has a header region, then an optional
+header digest, then optional padding and data, then an optional data
+digest. All digests are CRC32C (reflected, polynomial 0x1EDC6F41, initial
+value 0xFFFF_FFFF, final inversion), stored in the stream least significant
+byte first.
+
+2.2 NVMe/TCP
+------------
+
+The block receives controller-to-host PDUs. Multi-byte fields are little
+endian. The common header is bytes 0 to 7: PDU-type (0), FLAGS (1), HLEN
+(2), PDO (3) and PLEN (4 to 7). FLAGS bit 0 is HDGSTF and bit 1 is DDGSTF.
+The following table gives the types that pass the field checks.
+
+=====  ===========  =====  ====================================================
+Type   Name         HLEN   Rule
+=====  ===========  =====  ====================================================
+0x01   ICResp       128    FLAGS 0, PDO 0, PLEN 128
+0x03   C2HTermReq   24     FLAGS 0, PDO 0, PLEN 24 to 152
+0x05   CapsuleResp  24     HDGSTF as set up, DDGSTF 0, PDO 0,
+                           PLEN = HLEN + 4 * HDGSTF
+0x07   C2HData      24     HDGSTF and DDGSTF as set up, PDO at least
+                           HLEN + 4 * HDGSTF and at most 255,
+                           PLEN = PDO + DATAL + 4 * DDGSTF
+0x09   R2T          24     as CapsuleResp
+=====  ===========  =====  ====================================================
+
+C2HData also has CCCID (bytes 8 to 9), DATAO (bytes 12 to 15) and DATAL
+(bytes 16 to 19). DATAL must be at least 1. PLEN must be at most 2^20. The
+header digest, when HDGSTF is set, follows the HLEN header bytes and covers
+them. The bytes from the end of the header digest to PDO are padding. The
+data digest, when DDGSTF is set, covers the DATAL data bytes and follows
+them. In C2HTermReq the bytes after the header are ring bytes with no
+digest.
+
+2.3 iSCSI
+---------
+
+The block receives target-to-initiator PDUs. Multi-byte fields are big
+endian. The basic header segment (BHS) is 48 bytes: byte 0 holds the opcode
+in bits 5:0, with bits 7:6 zero, TotalAHSLength is byte 4 (in 4-byte
+words, at most 32), DataSegmentLength is bytes 5 to 7, the Initiator Task Tag (ITT) is
+bytes 16 to 19 and the Buffer Offset of a Data-In PDU is bytes 40 to 43.
+The opcodes that pass the field checks are 0x20, 0x21, 0x22, 0x23, 0x24,
+0x25 (Data-In), 0x26, 0x31, 0x32 and 0x3F. DataSegmentLength must be at
+most 2^20 less 1.
+
+The header region is the BHS and the AHS. A header digest, when set up,
+follows it and covers it. The data segment follows, padded with zeros to a
+multiple of 4 bytes, and a data digest, when set up and the segment is not
+empty, follows and covers the data and the padding.
+
+2.4 Tags and direct placement
+-----------------------------
+
+A C2HData or Data-In PDU names the tag CCCID or ITT. It is placed directly
+when the number is below 1,024, the tag is valid, and DATAO (or Buffer
+Offset) plus the data length is at most the tag's length. Data byte i then
+goes to the host address tag address + DATAO + i. Otherwise the PDU's data
+goes to the ring, the status bit tag_invalid or buffer_overrun is set, and
+the counter counts it. Other PDU types never place data directly.
+
+2.5 Ring bytes
+--------------
+
+Every byte of a connection's stream that is not a directly placed data byte
+goes to its ring at the producer offset, which then advances. This holds
+for headers, digests, padding, undirected data and all bytes of a
+connection out of step. A ring run that does not fit in the free space is
+dropped whole (interface section 2.3), counted, and flagged ring_dropped on
+the PDU it belongs to. The producer offset does not advance for it.
+
+2.6 PDU ends and status
+-----------------------
+
+A PDU ends at its last byte, and its status rides on the link beat that
+carries that byte. Header and data digest results, the tag checks and the
+ring drop flag are those of that PDU. A header digest error ends the PDU at
+the last byte of its header digest, with header_error set, and the
+connection then goes out of step. A PDU cut off by a lost segment or a
+reset ends with truncated set on a status-only beat, sent before any byte
+of the segment that follows the loss. A header that fails the field checks
+of section 2.2 or 2.3 ends no PDU: the connection goes out of step from the
+header's first byte, and the format_errors counter counts it.
+
+Header bytes received before the field checks fail have already gone to the
+ring, and stay there as out-of-step bytes.
+
+3 Framing
+=========
+
+3.1 Segments and connection state
+---------------------------------
+
+The engine keeps, for every connection, where the next byte lies in its
+current PDU, the digest remainder, the fields of a header that is not
+complete, and the placement state of the current PDU. A header split across
+segments is carried as its captured fields and the count of its bytes
+received, never as raw bytes. A segment that arrives with
+``mac_rx_tuser`` set, or that is the first of its connection after a FIFO
+reset or a core reset, is a segment after a loss. It truncates a PDU in
+progress (section 2.6) and puts the connection out of step.
+
+A segment of a connection whose enable bit is 0 is dropped and counted. A
+connection that is enabled and in step expects a header at its first byte
+after setup.
+
+3.2 Runs
+--------
+
+The aligner cuts each 256-bit beat into runs. A run is a maximal set of
+contiguous lanes that go to one place: the ring, or one direct buffer. A
+run also ends before each header start, before the resume point of a
+resynchronized connection, after each PDU end, after a header digest, and
+at the end of the ring, so that the bytes of a run are contiguous in host
+memory. Each run takes one
+cycle, so a beat with one run takes one cycle, and a beat such as the end
+of one PDU's direct data, the next header and the start of its direct data
+takes three.
+
+3.3 Digests
+-----------
+
+The header digest and the data digest of a connection share one 32-bit
+remainder, because they are never live at once. The data digest unit holds
+a one-cycle loop that places the 4-byte remainder at the lanes of the first
+valid bytes of a right-aligned beat and applies one 32-byte CRC matrix. For
+a run of n bytes with n below 4, the remainder bytes that fall past the
+last lane pass to the result shifted right by 8n bits, outside the matrix.
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The following table gives the clocks.
+
+=============  =========  ==============  ==========================  ========  =======
+Clock          Period     Source          Relation                    Setup     Hold
+                                                                      uncert.   uncert.
+=============  =========  ==============  ==========================  ========  =======
+core_clk       1.000 ns   generator       main clock                  30 ps     8 ps
+fab_clk        2.000 ns   generator       2:1 with core_clk, timed    60 ps     8 ps
+                                          both ways
+mac_rx_clk     2.560 ns   MAC             asynchronous                76.8 ps   8 ps
+scan_clk       10.000 ns  tester          shift only                  300 ps    8 ps
+=============  =========  ==============  ==========================  ========  =======
+
+Each functional clock passes a clock mux that selects scan_clk when
+``scan_mode`` is 1. Mode ``func`` has scan_mode and scan_en at 0 and the
+three functional clocks. Mode ``shift`` has both at 1 and scan_clk alone.
+
+The only asynchronous crossings are between mac_rx_clk and core_clk: the
+Gray pointers, the FIFO reset handshake and the SRAM read data of the FIFO,
+which is written on mac_rx_clk and read on core_clk. Each is bounded by a
+maximum delay of one core period. The fab_clk and core_clk crossings are
+ordinary timed paths in both directions, and the AHB request and reply use
+a toggle handshake that never depends on the phase of the two clocks.
+
+4.2 Resets
+----------
+
+Each domain has its own active-low reset input. A plain two-flop
+synchronizer, with no asynchronous clear, produces the domain's reset, so
+both the assertion and the release are synchronous to the domain's clock.
+No register is ever cleared asynchronously, which keeps a write to an SRAM
+whole when a reset arrives during it. Clocks must run during a reset. In
+``shift`` mode the synchronized resets are forced inactive.
+
+The ingress FIFO is reset as a whole. When either side enters reset, the
+read side shows empty and both sides hold their pointers at zero until each
+has seen, by a request and acknowledge over synchronizers, that the other
+side has entered and left reset. ``mac_rx_tready`` stays low until both
+sides are released. The core side then treats the next segment of every
+connection as a segment after a loss.
+
+The following table gives what each reset alone does.
+
+==============  ===================================  ==========================================
+Reset           Cleared                              Kept, and effect on the others
+==============  ===================================  ==========================================
+mac_rx_rst_n    MAC input register, write pointer,   context and tag SRAMs; core logic runs;
+                sideband FIFO                        FIFO emptied by the handshake; every
+                                                     connection's next segment is one after
+                                                     a loss
+core_rst_n      all core registers, counters,        context and tag SRAMs (last written
+                credits, scanner, link register      state); AHB accesses to core resources
+                                                     end with ERROR; dma_link_up low; FIFO
+                                                     emptied by the handshake; every
+                                                     connection's next segment is one after
+                                                     a loss
+fab_rst_n       AHB slave state, its pending         core logic and traffic run; a request
+                request                              already taken by the core completes
+                                                     there and its reply is discarded
+==============  ===================================  ==========================================
+
+Segments of a connection in flight when the core is reset may have sent
+ring bytes that the producer offset does not count. Later bytes overwrite
+them.
+
+5 Unit details
+==============
+
+5.1 Ingress FIFO
+----------------
+
+The FIFO holds 64 MAC beats. Each beat's 512 data bits are written across
+eight two-clock 64x64 SRAMs, and its sideband (last, byte count, connection
+and the loss flag) is held in flops beside them. Pointers are 7-bit Gray
+counts, synchronized with two flops. The read side splits each entry into
+two 256-bit beats, and skips the second half when it holds no byte.
+
+5.2 Resync scanner
+------------------
+
+One connection at a time owns the scanner. A connection that goes out of
+step asks for it at each of its segments until it owns it or is queued. The
+queue holds 16 connections in arrival order, and one that finds it full
+asks again at its next segment. The scanner is released on confirmation,
+on a setup write to the owner, when the owner has sent RESYNC_BEATS beats
+without a confirmation, or when RESYNC_CYCLES cycles have passed since it
+was taken. An owner released without confirmation asks again at its next
+segment. The longest waiting connection takes the scanner next.
+
+The scanner sees the beats of its owner before the aligner does. In each
+beat it tests all 32 byte offsets for a plausible header with the field
+checks of section 2.2 or 2.3, as far as the beat holds the fields. The
+lowest plausible offsets, up to RESYNC_CHECKERS of them, each take a free
+candidate checker. A candidate checks the header digest, if the connection
+has header digests, and then follows its predicted next headers. A
+candidate fails at the first implausible header or wrong header digest. The
+first that passes three PDUs in a row is confirmed, and the scanner marks
+the start of the next PDU, which is the resume point, in the beat that
+holds it. Without header digests a candidate is confirmed on the field
+checks alone.
+
+The aligner resumes the connection in step at the marked lane. Its bytes
+before that point went to the ring as out-of-step bytes. Because a
+candidate starts only in a beat that it scans, direct placement resumes at
+the fourth to the sixth PDU start after the scanner is taken, when at most
+RESYNC_CHECKERS offsets of a beat are plausible and the scanner is free.
+
+5.3 Context
+-----------
+
+Two 256x128 SRAMs hold the contexts, words 0 to 3 in the first and words 4
+to 7 in the second, both read and written together. Only the aligner's
+stage reads and writes the framing state, so a segment always finds the
+state that the previous segment of its connection left. The stage keeps the
+context of the connection that it is working on in registers, reads the
+next one a cycle ahead, and writes a context back at the end of each
+segment through a two-entry write-back buffer that reads check first. A
+run of one-beat segments of different connections therefore takes two
+cycles a segment, because each needs a read and a write of the single-port
+SRAMs. AHB accesses use cycles in which the stage does not.
+
+5.4 Placement
+-------------
+
+The placement unit rotates each run to host alignment and merges runs of
+one connection, kind and tag that are contiguous in host memory into
+32-byte link beats. A partial beat waits at most two cycles for the rest of
+its run and is then sent as it is. A beat leaves only against a credit, and
+the pipeline waits through valid and ready, with a skid register between
+sections, when there is none.
+
+6 Performance
+=============
+
+6.1 Throughput
+--------------
+
+The engine takes one run a cycle. Ordinary traffic gives one run a beat,
+and a beat with a second header start, a resume point, or both the end of
+direct data and the start of the next direct data takes one or two cycles
+more. A 4 KiB PDU has about 128 beats and adds two cycles, so the engine
+keeps up with 0.78 beats a cycle with margin.
+
+The workload uses 1,460-byte segments. Their last MAC beat holds 52 bytes,
+so every MAC beat gives two 256-bit beats, and a MAC offering one beat a
+mac_rx_clk cycle offers 2 x 1.0 / 2.56 = 0.78125 beats a core cycle.
+
+6.2 Latency
+-----------
+
+The latency of a beat is counted in core cycles from the edge that samples
+it at the MAC input to the cycle in which the last link beat that carries
+its bytes is valid. It must be at most 24 with the DMA engine returning
+credits at once. The following table gives the budget.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Input register, SRAM write, Gray pointer update             3
+Pointer synchronizer, worst phase                           3
+SRAM read and read register                                 2
+512 to 256 split, second half                               1
+Scanner stage                                               3
+Aligner, header decode, digest, tag read                    5
+Host-alignment merge with its two-cycle wait, link register 4
+Total                                                       21
+==========================================================  ======
+
+Three cycles remain for a beat that waits behind an extra run. A stream of
+back-to-back PDUs shorter than 28 bytes gives more than one header start a
+beat, and its latency is then bounded only by the FIFO depth.
+
+6.3 Credit loop
+---------------
+
+A credit returns to the block after the beat's trip to the DMA engine (one
+cycle of wire, as the 550 ps output budget allows), the DMA engine's input
+register and buffer update (two cycles), the credit's trip back (one cycle
+within the 500 ps input budget), the block's credit input register (one
+cycle) and its credit count (one cycle). That is a loop of six cycles, to
+which the DMA engine's own time to drain a place adds. A buffer of 16 beats
+covers the loop with ten beats left for the DMA engine's drain time, so the
+link runs at one beat a cycle. The block has no limit of its own on the
+number of credits, and counts up to 63.
+
+7 Physical design
+=================
+
+7.1 Floorplan
+-------------
+
+The floorplan follows the data flow. The eight FIFO SRAMs stand in two
+columns of four at the west edge, the west column mirrored so that the pins
+of both columns face a shared channel. The context SRAMs stand as a facing
+pair at the north edge, above the framing logic. The four tag SRAMs stand
+as two facing pairs at the south edge, east of centre. The placement unit
+and link registers sit along the east edge below the keep-out, a square of
+a fifth of the core's height at the north-east corner on all layers.
+Signals use M1 to M7. West and east pins are on horizontal layers, south
+pins on vertical ones. The outline is derived in section 9.
+
+7.2 Clocks, scan and power
+--------------------------
+
+core_clk and fab_clk enter side by side at the centre of the south edge and
+are built to one insertion-delay target of at most 350 ps, with skew under
+80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
+SRAM clock pins hang on their domain's register tree about 30 ps ahead of
+the registers that launch into them.
+
+Scan uses 16 chains, swapped and stitched by script after placement. A
+chain that crosses domains gets a lock-up latch, and no chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind
+pfe_clock_gate, with the test enable on scan_en. At most 35% of the cells
+may be SLVT.
+
+The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps that
+carry the supply pins. For IR analysis each 64x64 two-clock SRAM draws
+3 mW, each 256x64 SRAM 5 mW and each 256x128 SRAM 8 mW, and the static drop
+must stay under 3% on each rail.
+
+8 Verification
+==============
+
+The reference model (tb/pfe_model.sv) processes the same byte streams as
+the block, byte by byte, and gives the bytes that each ring and each host
+buffer must hold and the PDU ends with their status. The testbench compares
+the link against it at byte level, so the packing of runs into beats is
+free as long as section 5.4 holds. Around a resynchronization, the model
+accepts any resume point that section 5.2 allows.
+
+9 Sizes
+=======
+
+The sizes below come from the first synthesis of the full design and are
+entered there.
