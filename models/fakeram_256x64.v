@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeram_256x64.v : model of the single-port 256x64 SRAM
+// ============================================================================
+
+module fakeram_256x64 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input              clk;
+  input              ce_in;
+  input              we_in;
+  input      [7:0]   addr_in;
+  input      [63:0]  wd_in;
+  output reg [63:0]  rd_out;
+
+  reg [63:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
