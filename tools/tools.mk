@@ -1,0 +1,49 @@
+# ============================================================================
+# tools.mk : team tools and their command lines
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH    ?= gatesyn
+SIM      ?= poppy
+EQUIV    ?= eqcheck
+PNR_TOOL ?= laypnr
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The script reads its settings from the environment (SYNTH_OUT, SYNTH_SDC,
+# LIBERTY_FILES, LEF_FILES, RTL_FILES, SLVT_CAP, THREADS).
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
+
+# The equivalence reference is the RTL as read, flat, with the macros and
+# kit cells as boxes.
+SYNTH_REF    = $(SYNTH) ref --top $(TOP) --threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Verilator's command line. Sign-off builds the testbench with Verilator
+# itself, so `make bench VERILATE=verilator` runs it the same way.
+VERILATE ?= $(SIM) verilate
+LINT      = $(VERILATE) --lint-only -Wall
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_JOB = tools/equivalence/pfe.yaml.in
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_REMOVE_PORTS = python3 tools/equivalence/remove_ports.py
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+# Flow scripts run as `$(PNR) script.tcl`, with OpenROAD's commands.
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
