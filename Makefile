@@ -1,0 +1,289 @@
+# ============================================================================
+# Makefile : build of the pfe block, from RTL to placement
+# ============================================================================
+
+TOP     := pfe
+BUILD   ?= build
+DESIGN  ?= design.json
+THREADS ?= 8
+
+# Highest share of SLVT cells that synthesis may leave
+SLVT_CAP ?= 35
+
+include tools/tools.mk
+
+VERILATOR ?= verilator
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+.PHONY: all ci lint synth early equivalence bench floorplan place clean FORCE
+
+all: lint synth early equivalence bench floorplan place
+
+ci: all
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+
+# design.json lists the RTL and the testbench. A file that cannot be read
+# stops every stage that needs it.
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(str(x) for x in ($(1))))' \
+                 || echo DESIGN_UNREADABLE)
+bench_key = (d.get("bench") or {}).get("$(1)")
+
+ifneq ($(wildcard $(DESIGN)),)
+RTL_FILES       := $(call design,d["files"])
+RTL_INCLUDES    := $(call design,d.get("inc") or [])
+BENCH_TOP       := $(call design,[$(call bench_key,top)] if d.get("bench") else [])
+BENCH_FILES     := $(call design,$(call bench_key,files) or [])
+BENCH_INCLUDES  := $(call design,$(call bench_key,inc) or [])
+BENCH_DATA      := $(call design,$(call bench_key,data) or [])
+BENCH_DEFINES   := $(call design,["+define+" + x for x in $(call bench_key,defines) or []])
+BENCH_TIMESCALE := $(call design,[$(call bench_key,timescale) or "1ns/1ps"])
+BENCH_PERIOD    := $(call design,[d["clocks"][0]["period_ns"]])
+endif
+
+DESIGN_ALL = $(RTL_FILES) $(RTL_INCLUDES) $(BENCH_TOP) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_DATA) \
+             $(BENCH_DEFINES) $(BENCH_TIMESCALE) $(BENCH_PERIOD)
+
+check_design = $(if $(RTL_FILES),,$(error $(DESIGN) is missing or lists no files)) \
+               $(if $(findstring DESIGN_UNREADABLE,$(DESIGN_ALL)),$(error $(DESIGN) cannot be read))
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+MACROS       := fakeregfile_64x64 fakeram_256x64 fakeram_256x128
+
+# Slow corner, LVT first: the first library sets the units, and the flops
+# come from LVT alone. The macros have a typical view only.
+vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+
+LIBERTY := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt))) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's input files, its tool's version and
+# its settings, and is rewritten only when they change. A stage therefore
+# runs again when the content of an input changes, never for its date alone.
+# A stamp of a stage that reads another stage's output names that output as
+# a prerequisite. The Makefile itself is no input, so that adding a target
+# does not redo the layout: after a change of a recipe, run make clean.
+STAMPS      := $(BUILD)/stamps
+BUILD_FILES := tools/tools.mk
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(STAGE_INPUTS_$*)); $(STAGE_TOOLS_$*); echo '$(STAGE_SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+# Models of the kit cells and macros that the RTL instantiates. Warnings
+# count in the RTL alone.
+LINT_DIR    := $(BUILD)/lint
+LINT_MODELS ?= $(wildcard models/*.v tb/cells/*.v)
+LINT_FILES   = $(sort $(LINT_MODELS))
+
+STAGE_INPUTS_lint = $(RTL_FILES) $(LINT_FILES) $(BUILD_FILES)
+STAGE_TOOLS_lint  = $(VERILATOR) --version
+STAGE_SETTINGS_lint = $(TOP) $(RTL_FILES) $(RTL_INCLUDES)
+
+lint: $(LINT_DIR)/passed
+
+$(LINT_DIR)/passed: $(STAMPS)/lint.hash
+	$(check_design)
+	@rm -rf $(LINT_DIR) && mkdir -p $(LINT_DIR)
+	@{ echo '`verilator_config'; $(foreach file,$(LINT_FILES),echo 'lint_off -file "$(file)"';) } > $(LINT_DIR)/waivers.vlt
+	@echo "lint: $(words $(RTL_FILES)) RTL files"
+	@$(VERILATOR) --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module $(TOP) $(addprefix -I,$(RTL_INCLUDES)) \
+	  $(LINT_DIR)/waivers.vlt $(RTL_FILES) $(LINT_FILES) > $(LINT_DIR)/lint.log 2>&1 \
+	  || { cat $(LINT_DIR)/lint.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC := constraints/pfe_flow.sdc
+
+# The flow constraints and what they source, sign-off's port budget helper
+# among them
+SIGNOFF_SDC       := /opt/signoff/sdc.tcl
+SYNTH_CONSTRAINTS := $(SYNTH_SDC) $(addprefix constraints/,pfe_clocks.tcl pfe_environment.tcl pfe_ports.tcl) \
+                     $(SIGNOFF_SDC)
+
+STAGE_INPUTS_synth = $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_CONSTRAINTS) $(LIBERTY) $(LEF) $(BUILD_FILES)
+STAGE_TOOLS_synth  = $(SYNTH) --version
+STAGE_SETTINGS_synth = $(RTL_FILES) $(SYNTH_SDC) $(SLVT_CAP)
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# The netlist, its stages and reports are built aside and moved in whole,
+# so that the folder never holds a mix of two runs. Synthesis reads a copy
+# of the RTL, which the equivalence reference reads too.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.hash
+	$(check_design)
+	@rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new
+	@cp --parents $(RTL_FILES) $(SYNTH_DIR).new
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(SYNTH_SDC), $(THREADS) threads"
+	@SYNTH_OUT=$(SYNTH_DIR).new SYNTH_SDC=$(SYNTH_SDC) SLVT_CAP=$(SLVT_CAP) THREADS=$(THREADS) \
+	  LIBERTY_FILES="$(LIBERTY)" LEF_FILES="$(LEF)" RTL_FILES="$(addprefix $(SYNTH_DIR).new/,$(RTL_FILES))" \
+	  $(SYNTH_RUN) > $(SYNTH_DIR).new/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR).new/synth.log; exit 1; }
+	@rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).new $(SYNTH_DIR)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/reports/vt.txt $(SYNTH_DIR)/reports/slack.txt
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Sign-off's early run holds the mode constraints to the specification's
+# limits on the synthesized netlist, with ideal clocks.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+EARLY_DIR      := $(BUILD)/early
+
+STAGE_INPUTS_early = $(DESIGN) $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) $(wildcard constraints/*) \
+                     $(SIGNOFF_SDC) $(SYNTH_DIR)/$(TOP).v
+STAGE_TOOLS_early  = signoff --version
+
+$(STAMPS)/early.hash: $(SYNTH_DIR)/$(TOP).v
+
+early: $(EARLY_DIR)/passed
+
+$(EARLY_DIR)/passed: $(STAMPS)/early.hash
+	@rm -rf $(EARLY_DIR) && mkdir -p $(EARLY_DIR)
+	@echo "early: $(SIGNOFF_CONFIG) on $(SYNTH_DIR)/$(TOP).v"
+	@signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(TOP).v > $(EARLY_DIR)/signoff.log 2>&1 \
+	  || { cat $(EARLY_DIR)/signoff.log; exit 1; }
+	@grep -h "^PASS\|^FAIL\|^SIGNOFF" $(EARLY_DIR)/signoff.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist by default. A later netlist, once its chains are
+# stitched, is proved the same way:
+#   make equivalence EQ_NAME=place EQ_NETLIST=build/layout/3_place.v
+# The checker refuses a path through a link and inputs in its own folder,
+# so it runs in the real folder, with its inputs in in/.
+EQ_NAME    ?= synth
+EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQ_DIR     := $(BUILD)/equivalence/$(EQ_NAME)
+
+STAGE_INPUTS_equivalence_$(EQ_NAME) = $(SYNTH_RTL) $(EQ_NETLIST) $(EQUIV_JOB) tools/equivalence/remove_ports.py $(BUILD_FILES)
+STAGE_TOOLS_equivalence_$(EQ_NAME)  = $(SYNTH) --version; $(EQUIV) --version
+
+$(STAMPS)/equivalence_$(EQ_NAME).hash: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v
+
+equivalence: $(EQ_DIR)/passed
+
+empty :=
+comma := ,
+LIBERTY_LIST = $(subst $(empty) $(empty),$(comma) ,$(patsubst %,'%',$(strip $(LIBERTY))))
+
+$(EQ_DIR)/passed: $(STAMPS)/equivalence_$(EQ_NAME).hash
+	$(check_design)
+	@real=$$(realpath -m $(EQ_DIR)) && rm -rf $$real && mkdir -p $$real/in
+	@echo "equivalence: $(EQ_NETLIST) against the RTL"
+	@$(SYNTH_REF) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@$(EQUIV_REMOVE_PORTS) $(EQ_NETLIST) $(EQ_DIR)/in/$(TOP).v scan_out
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@sed -e 's|@NETLIST@|$(TOP).v|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(LIBERTY_LIST)|" \
+	  $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
+	@cd $$(realpath $(EQ_DIR)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/run.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Each entry of the bench's plusargs is one run, from the repository root,
+# with the first clock's period last, as sign-off runs it. A run passes when
+# it exits with 0, prints no BENCH FAIL, %Error or %Fatal, and its last line
+# before the simulator's own closing lines is BENCH PASS.
+BENCH_DIR     := $(BUILD)/bench
+BENCH_MODELS  ?= $(wildcard models/*.v tb/cells/*.v)
+BENCH_SOURCES  = $(RTL_FILES) $(filter-out $(BENCH_FILES),$(BENCH_MODELS)) $(BENCH_FILES)
+BENCH_TIMEOUT ?= 600
+
+STAGE_INPUTS_bench = $(DESIGN) $(BENCH_SOURCES) $(BENCH_DATA) $(BUILD_FILES)
+STAGE_TOOLS_bench  = $(VERILATE) --version
+
+bench_verdict = awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { done = 1 } \
+                     /BENCH FAIL|%Error|%Fatal/ { bad = 1 } \
+                     !done && NF && !/^(FIGURE |SIGNOFF |- )/ { last = $$0 } \
+                     END { sub(/^[ \t]+/, "", last); sub(/[ \t]+$$/, "", last); exit !(last == "BENCH PASS" && !bad) }'
+
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/passed: $(STAMPS)/bench.hash
+	$(check_design)
+	$(if $(BENCH_TOP),,$(error $(DESIGN) gives no bench))
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@echo "bench: $(BENCH_TOP), built by $(VERILATE)"
+	@$(VERILATE) --binary --timing -Wno-fatal -j $(THREADS) --timescale $(BENCH_TIMESCALE) \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench \
+	  $(BENCH_DEFINES) $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(BENCH_SOURCES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@python3 -c 'import json; [print(run) for run in (json.load(open("$(DESIGN)"))["bench"].get("plusargs") or [""])]' \
+	  > $(BENCH_DIR)/runs.txt
+	@number=0; failed=0; \
+	while IFS= read -r run; do \
+	  number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
+	  if timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/obj/bench +verilator+seed+1 $$run +period_ns=$(BENCH_PERIOD) \
+	       > $$log 2>&1 && $(bench_verdict) $$log; then \
+	    echo "pass  $$run"; else echo "FAIL  $$run, see $$log"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$((number - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$number -gt 0 ]
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The floorplan and placement rules read the netlist in build/synth and the
+# constraints in constraints/, and run their scripts with $(PNR).
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+floorplan place:
+	@echo "flow/layout.mk is missing, so there are no layout rules" >&2
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(STAMPS) $(LINT_DIR) $(SYNTH_DIR) $(SYNTH_DIR).new $(EARLY_DIR) $(BUILD)/equivalence $(BENCH_DIR) $(LAYOUT_DIR)

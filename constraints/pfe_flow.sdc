@@ -1,0 +1,43 @@
+# ============================================================================
+# pfe_flow.sdc : synthesis and layout constraints of pfe, all modes
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+source $constraints/pfe_clocks.tcl
+
+# ----------------------------------------------------------------------------
+# scan_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+
+# scan_mode and scan_en are left free, so that the layout repairs shift and
+# functional paths together. scan_clk then reaches every register beside
+# its functional clock, but each clock mux passes only one of the two.
+set_clock_groups -physically_exclusive -group scan_clk -group {core_clk fab_clk mac_rx_clk}
+
+source $constraints/pfe_environment.tcl
+source $constraints/pfe_ports.tcl
+
+# ----------------------------------------------------------------------------
+# Scan ports, scan_clk
+# ----------------------------------------------------------------------------
+
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set outside      [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 4000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
+
+# scan_mode selects the clock at every clock mux and scan_en opens every
+# clock gate, so neither takes a reference pin: a path search from an input
+# that gates its own reference clock does not end.
+set scan_controls [get_ports {scan_mode scan_en}]
+set_input_delay -clock scan_clk -max 4000 $scan_controls
+set_input_delay -clock scan_clk -min 0    $scan_controls
