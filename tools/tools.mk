@@ -47,3 +47,13 @@ EQUIV_REMOVE_PORTS = python3 tools/equivalence/remove_ports.py
 
 # Flow scripts run as `$(PNR) script.tcl`, with OpenROAD's commands.
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of a check's testbench, compiled and run at once:
+# $(call check_sim,TOP) FILES. It exits 1 on $error. A netlist runs with the
+# kit's cell models without their specify blocks.
+check_sim      = $(SIM) sim --timescale 1ns/1ps --seed 1 --top $(1)
+CHECK_SIM_GATE = -nospecify
