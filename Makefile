@@ -287,3 +287,177 @@ endif
 
 clean:
 	rm -rf $(STAMPS) $(LINT_DIR) $(SYNTH_DIR) $(SYNTH_DIR).new $(EARLY_DIR) $(BUILD)/equivalence $(BENCH_DIR) $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# Targets of the specification that sign-off does not measure. A check
+# reads the databases that the layout left and never builds them. Each one
+# first shows that it fails on its bad input from tests/cases/.
+.PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
+        check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-gray-bad check-xprop-bad \
+        check-scan-bad
+
+checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan
+
+LAYOUT_DIR    ?= $(BUILD)/layout
+CHECK_DIR     := $(BUILD)/checks
+CHECK_CASES   := tests/cases
+CHECK_TIMEOUT ?= 1800
+CHECK_SDC     := constraints/pfe_func.sdc
+
+# The routed database, or the clock tree's until routing has run. Any other
+# database can be named on the command line.
+CHECK_FINAL_DB     ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/4_cts.odb))
+CHECK_FLOORPLAN_DB ?= $(LAYOUT_DIR)/1_floorplan.odb
+
+need_final_db = $(if $(CHECK_FINAL_DB),,$(error no routed or clock-tree database in $(LAYOUT_DIR), set CHECK_FINAL_DB))
+
+# A check script runs in a fresh session and passes when it exits with 0
+# and its last line says so: $(call run_check,SCRIPT,LOG,VARIABLES). Its
+# bad input must make it fail on its verdict (exit 1 and a count of failed
+# items), never on a crash: $(call run_check_bad,SCRIPT,LOG,VARIABLES).
+check_env = CHECK_REPORT=$(abspath $(basename $(2)).rpt) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CASE= $(3)
+
+define run_check
+	@mkdir -p $(dir $(2))
+	@$(check_env) timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@tail -1 $(2) | grep -q ": passed$$" || { tail -30 $(2); exit 1; }
+	@cat $(basename $(2)).rpt
+endef
+
+define run_check_bad
+	@mkdir -p $(dir $(2))
+	@status=0; $(check_env) timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! tail -1 $(2) | grep -q ": [0-9]* failed$$"; then \
+	  tail -30 $(2); echo "$(1) did not fail on its bad input (exit $$status, see $(2))"; exit 1; fi
+	@echo "bad input $(notdir $(basename $(2))):" && grep -h "^FAIL" $(basename $(2)).rpt
+endef
+
+# A testbench passes when the simulator exits with 0 and the bench's last
+# word is PASS: $(call run_sim,TOP,LOG,FILES,PREFIX). On a bad input it must
+# report a failed item: $(call run_sim_bad,TOP,LOG,FILES,PREFIX).
+define run_sim
+	@mkdir -p $(dir $(2))
+	@timeout $(CHECK_TIMEOUT) $(call check_sim,$(1)) $(3) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@grep -h "^$(4): " $(2)
+	@grep -q "^$(4): PASS$$" $(2)
+endef
+
+define run_sim_bad
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(CHECK_TIMEOUT) $(call check_sim,$(1)) $(3) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^$(4): FAIL" $(2); then \
+	  tail -30 $(2); echo "$(1) did not fail on its bad input (exit $$status, see $(2))"; exit 1; fi
+	@echo "bad input $(notdir $(basename $(2))):" && grep -h "^$(4): FAIL" $(2)
+endef
+
+# ----------------------------------------------------------------------------
+# Clocks, hold buffers, threshold voltage, utilization, Gray pointers
+# ----------------------------------------------------------------------------
+
+check-clocks: check-clocks-bad
+	$(need_final_db)
+	$(call run_check,check_clocks.tcl,$(CHECK_DIR)/clocks/slow.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow)
+	$(call run_check,check_clocks.tcl,$(CHECK_DIR)/clocks/fast.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=fast)
+
+check-clocks-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_clocks.tcl,$(CHECK_DIR)/clocks/clocks_late_leaf.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow CHECK_CASE=$(CHECK_CASES)/clocks_late_leaf.tcl)
+
+check-hold-buffers: check-hold-buffers-bad
+	$(need_final_db)
+	$(call run_check,check_hold_buffers.tcl,$(CHECK_DIR)/hold_buffers/final.log,CHECK_DB=$(CHECK_FINAL_DB))
+
+check-hold-buffers-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_hold_buffers.tcl,$(CHECK_DIR)/hold_buffers/hold_buffers_excess.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_CASE=$(CHECK_CASES)/hold_buffers_excess.tcl)
+
+check-vt: check-vt-bad
+	$(need_final_db)
+	$(call run_check,check_vt.tcl,$(CHECK_DIR)/vt/final.log,CHECK_DB=$(CHECK_FINAL_DB))
+
+check-vt-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_vt.tcl,$(CHECK_DIR)/vt/vt_slvt_swap.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_CASE=$(CHECK_CASES)/vt_slvt_swap.tcl)
+
+check-utilization: check-utilization-bad
+	$(need_final_db)
+	$(call run_check,check_utilization.tcl,$(CHECK_DIR)/utilization/floorplan.log,CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_STAGE=floorplan)
+	$(call run_check,check_utilization.tcl,$(CHECK_DIR)/utilization/final.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_STAGE=final)
+
+check-utilization-bad:
+	$(call run_check_bad,check_utilization.tcl,$(CHECK_DIR)/utilization/utilization_grown.log,CHECK_DB=$(CHECK_FLOORPLAN_DB) \
+	  CHECK_STAGE=floorplan CHECK_CASE=$(CHECK_CASES)/utilization_grown.tcl)
+
+check-gray: check-gray-bad
+	$(need_final_db)
+	$(call run_check,check_gray.tcl,$(CHECK_DIR)/gray/slow.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow)
+
+check-gray-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_gray.tcl,$(CHECK_DIR)/gray/gray_long_route.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow CHECK_CASE=$(CHECK_CASES)/gray_long_route.tcl)
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+
+# The kit models the RVT cells alone. The LVT and SLVT cells have the same
+# functions, so run-time copies under their names are made here.
+CHECK_CELL_DIR   := $(CHECK_DIR)/cells
+CHECK_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECK_MACROS     := $(wildcard models/*.v)
+
+$(CHECK_CELL_DIR)/models.txt: $(CHECK_KIT_MODELS)
+	$(if $(CHECK_KIT_MODELS),,$(error no cell models in $(PLATFORM_DIR)/verilog/stdcell))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for model in $^; do \
+	  for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$${vt}_$$(basename $$model); done; \
+	done
+	@ls $^ $(@D)/*.v > $@
+
+check_cells = $$(cat $(CHECK_CELL_DIR)/models.txt)
+
+# Control outputs known after reset, on the RTL and the final netlist. Run
+# with make -k to see both when the first fails.
+.PHONY: check-xprop-rtl check-xprop-netlist
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl: check-xprop-bad
+	$(check_design)
+	$(call run_sim,check_xprop_tb,$(CHECK_DIR)/xprop/rtl.log,$(RTL_FILES) $(BENCH_MODELS) scripts/check_xprop_tb.sv,xprop)
+
+check-xprop-netlist: check-xprop-bad $(CHECK_CELL_DIR)/models.txt
+	$(need_final_db)
+	$(call run_check,check_netlist.tcl,$(CHECK_DIR)/xprop/netlist.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_NETLIST=$(abspath $(CHECK_DIR)/xprop/$(TOP).v))
+	$(call run_sim,check_xprop_tb,$(CHECK_DIR)/xprop/gates.log,$(CHECK_SIM_GATE) $(CHECK_DIR)/xprop/$(TOP).v $(check_cells) \
+	  $(CHECK_MACROS) scripts/check_xprop_tb.sv,xprop)
+
+check-xprop-bad:
+	$(check_design)
+	$(call run_sim_bad,check_xprop_tb,$(CHECK_DIR)/xprop/xprop_reset_stuck.log,$(filter-out %/pfe_reset_sync.sv,$(RTL_FILES)) \
+	  $(CHECK_CASES)/xprop_reset_stuck.sv $(BENCH_MODELS) scripts/check_xprop_tb.sv,xprop)
+
+# A pattern through every chain of the final netlist in shift mode
+check_scan_files = $(CHECK_SIM_GATE) $(1)/$(TOP).v $(check_cells) $(CHECK_MACROS) $(1)/check_scan_chains.sv scripts/check_scan_tb.sv
+
+check-scan: check-scan-bad $(CHECK_CELL_DIR)/models.txt
+	$(need_final_db)
+	$(call run_check,check_scan_trace.tcl,$(CHECK_DIR)/scan/trace.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_NETLIST=$(abspath $(CHECK_DIR)/scan/$(TOP).v) CHECK_CHAINS=$(abspath $(CHECK_DIR)/scan/check_scan_chains.sv))
+	$(call run_sim,check_scan_tb,$(CHECK_DIR)/scan/shift.log,$(call check_scan_files,$(CHECK_DIR)/scan),scan)
+
+# The cut enable leaves the traced chains whole, so only the shift finds it
+check-scan-bad: $(CHECK_CELL_DIR)/models.txt
+	$(need_final_db)
+	$(call run_check,check_scan_trace.tcl,$(CHECK_DIR)/scan/bad/trace.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_NETLIST=$(abspath $(CHECK_DIR)/scan/bad/$(TOP).v) CHECK_CHAINS=$(abspath $(CHECK_DIR)/scan/bad/check_scan_chains.sv) \
+	  CHECK_CASE=$(CHECK_CASES)/scan_enable_cut.tcl)
+	$(call run_sim_bad,check_scan_tb,$(CHECK_DIR)/scan/bad/scan_enable_cut.log,$(call check_scan_files,$(CHECK_DIR)/scan/bad),scan)
