@@ -117,7 +117,9 @@ TCP byte stream less the data bytes placed directly, in stream order
 tags. Its strobes form one run of lanes, and all of them may be zero on a
 beat that carries only PDU status (section 1.4).
 
-The end slots report the PDU whose last byte is in the beat. Slot 0 is used
+The end slots report the PDU whose last byte is in the beat.
+``dma_end_valid`` is zero in every cycle in which ``dma_valid`` is low, and
+the other link outputs are then undefined. Slot 0 is used
 first, and slot 1 carries a second end in the same beat, which happens when
 two short PDUs end in one ring beat. When both are valid, slot 0's PDU
 ended first in the stream and ``dma_end_lane0`` is lower than

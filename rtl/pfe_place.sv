@@ -336,11 +336,22 @@ module pfe_place
       dma_ring        <= head.ring;
       dma_conn        <= head.conn;
       dma_tag         <= head.tag;
-      dma_end_valid   <= head.end_valid;
       dma_end_lane0   <= head.end_lane0;
       dma_end_lane1   <= head.end_lane1;
       dma_end_status0 <= head.end_status0;
       dma_end_status1 <= head.end_status1;
+    end
+  end
+
+  // End slots are low whenever no beat is sent, so that no control output
+  // is left unknown after reset
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      dma_end_valid <= 2'b00;
+    end else if (send) begin
+      dma_end_valid <= head.end_valid;
+    end else begin
+      dma_end_valid <= 2'b00;
     end
   end
 
