@@ -1,0 +1,389 @@
+// ============================================================================
+// pfe_context.sv : context SRAMs, write-back buffer and AHB merge
+// ============================================================================
+
+module pfe_context (
+  input  logic         clock,
+  input  logic         reset,
+
+  // Read-ahead of the next segment's context
+  input  logic         read_request,
+  input  logic [7:0]   read_conn,
+  output logic         read_grant,
+  output logic         next_valid,
+  output logic [255:0] next_context,
+  input  logic         next_take,
+
+  // Connection whose segment the aligner stage holds
+  input  logic         active_valid,
+  input  logic [7:0]   active_conn,
+  output logic         hold_segments,
+
+  // Write-back: framing state at the end of a segment, late fields when its last run is done
+  output logic         writeback_ready,
+  input  logic         writeback_valid,
+  input  logic [7:0]   writeback_conn,
+  input  logic [255:0] writeback_context,
+  input  logic         complete_valid,
+  input  logic [23:0]  complete_producer,
+  input  logic [31:0]  complete_remainder,
+  input  logic         complete_dropped,
+  input  logic         complete_out_of_step,
+
+  output logic         setup_valid,
+  output logic [7:0]   setup_conn,
+
+  input  logic         context_request,
+  input  logic         context_write,
+  input  logic [10:0]  context_address,
+  input  logic [31:0]  context_write_data,
+  output logic         context_acknowledge,
+  output logic [31:0]  context_read_data
+);
+
+  // Context bits: word w of the register map is bits 32w+31:32w. Bits 119:96 hold the
+  // producer, 159:128 the digest remainder, 160 the ring drop flag of the open PDU and
+  // 161 the out-of-step flag.
+  // A setup write clears every bit that the register map does not name, and the producer.
+  localparam logic [255:0] NAMED = {128'd0, 32'h0000_0000, 32'h00FF_FFFF, 32'h0FFF_FFFF, 32'h0000_01FF};
+
+  // --------------------------------------------------------------------------
+  // SRAMs, words 0-3 and 4-7
+  // --------------------------------------------------------------------------
+
+  logic         sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [255:0] sram_write_data;
+  logic [255:0] sram_read_data;
+
+  pfe_sram_256x128 u_sram_low (
+    .clock      (clock),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[127:0]),
+    .read_data  (sram_read_data[127:0])
+  );
+
+  pfe_sram_256x128 u_sram_high (
+    .clock      (clock),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[255:128]),
+    .read_data  (sram_read_data[255:128])
+  );
+
+  // --------------------------------------------------------------------------
+  // Write-back buffer, entries in age order
+  // --------------------------------------------------------------------------
+
+  // Entries hold a segment's framing state from its end at the aligner stage until the
+  // late fields arrive three cycles on and the SRAMs take the whole context. Four entries
+  // cover one-beat segments at two cycles each.
+  localparam int ENTRIES = 4;
+
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_complete;
+  logic [ENTRIES-1:0][7:0]   entry_conn;
+  logic [ENTRIES-1:0][255:0] entry_context;
+  logic [1:0]                head;
+  logic [1:0]                finish;
+  logic [2:0]                occupancy;
+  logic [1:0]                tail;
+
+  assign tail            = head + occupancy[1:0];
+  assign writeback_ready = (occupancy != 3'(ENTRIES));
+
+  // Newest entry of a connection: {hit, index}
+  function automatic logic [2:0] find(input logic [ENTRIES-1:0] valid, input logic [ENTRIES-1:0][7:0] conn,
+                                      input logic [1:0] oldest, input logic [7:0] target);
+    logic [2:0] result;
+    logic [1:0] index;
+    result = '0;
+    for (int age = 0; age < ENTRIES; age++) begin
+      index = oldest + 2'(age);
+      if (valid[index] && conn[index] == target) begin
+        result = {1'b1, index};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [7:0] port_conn;
+  logic [2:0] word;
+  logic [2:0] read_hit;
+  logic [2:0] port_hit;
+  logic       read_pending;
+  logic       port_pending;
+
+  assign port_conn = context_address[10:3];
+  assign word      = context_address[2:0];
+  assign read_hit  = find(entry_valid, entry_conn, head, read_conn);
+  assign port_hit  = find(entry_valid, entry_conn, head, port_conn);
+
+  always_comb begin
+    read_pending = 1'b0;
+    port_pending = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (entry_valid[index] && !entry_complete[index] && entry_conn[index] == read_conn) begin
+        read_pending = 1'b1;
+      end
+      if (entry_valid[index] && !entry_complete[index] && entry_conn[index] == port_conn) begin
+        port_pending = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port arbitration
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_READ,
+    PORT_WRITE,
+    PORT_DONE
+  } port_state_e;
+
+  typedef enum logic [1:0] {
+    NEXT_EMPTY,
+    NEXT_ARRIVE,
+    NEXT_HOLD
+  } next_state_e;
+
+  port_state_e  port_state;
+  logic [5:0]   port_wait;
+  logic         urgent;
+  logic         ignored;
+  logic         port_busy;
+  logic         port_start;
+  logic         port_entry;
+  logic         port_sram;
+  logic         drain;
+  logic         setup;
+  logic [255:0] port_context;
+  logic [255:0] merged;
+  logic [255:0] entry_merged;
+  next_state_e  next_state;
+  logic         next_busy;
+  logic [7:0]   next_conn;
+  logic         next_hit;
+  logic [255:0] next_hold;
+
+  // An access that has waited 32 cycles holds off new segments until it is done
+  assign urgent        = port_wait[5];
+  assign hold_segments = urgent;
+  assign next_busy = (next_state != NEXT_EMPTY);
+  assign ignored   = context_write && (word >= 3'd3);
+  assign setup     = context_write && (word == 3'd0 || word == 3'd1);
+
+  // The address and enable follow the requests, not the grant, which comes late. A read
+  // that is not granted reads in vain and leaves no state.
+  logic drain_ready;
+  logic drain_first;
+  logic engine_first;
+
+  assign drain_ready  = entry_valid[head] && entry_complete[head];
+  assign drain_first  = drain_ready && (occupancy == 3'(ENTRIES));
+  assign engine_first = read_request && !urgent;
+
+  assign read_grant = engine_first && !drain_first && !next_busy && (port_state != PORT_WRITE)
+                      && !(active_valid && active_conn == read_conn) && !read_pending
+                      && !((port_state != PORT_IDLE) && port_conn == read_conn);
+
+  assign port_busy  = (active_valid && active_conn == port_conn) || port_pending
+                      || (next_busy && next_conn == port_conn)
+                      || (read_grant && read_conn == port_conn);
+  assign port_start = (port_state == PORT_IDLE) && context_request && !ignored && !port_busy;
+  assign port_entry = port_start && port_hit[2] && !drain_ready;
+
+  assign drain     = drain_ready && (port_state != PORT_WRITE) && (drain_first || !engine_first);
+  assign port_sram = port_start && !port_hit[2] && !engine_first && !drain_ready;
+
+  function automatic logic [255:0] merge(input logic [255:0] old, input logic is_setup, input logic [2:0] index,
+                                         input logic [27:0] value);
+    logic [255:0] result;
+    result = old;
+    if (is_setup) begin
+      result = old & NAMED;
+    end
+    case (index)
+      3'd0: result[8:0]   = value[8:0];
+      3'd1: result[59:32] = value[27:0];
+      3'd2: result[87:64] = value[23:0];
+      default: ;
+    endcase
+    return result;
+  endfunction
+
+  assign merged       = merge(port_context, setup, word, context_write_data[27:0]);
+  assign entry_merged = merge(entry_context[port_hit[1:0]], setup, word, context_write_data[27:0]);
+
+  always_comb begin
+    sram_write_data = (port_state == PORT_WRITE) ? merged : entry_context[head];
+    sram_write      = (port_state == PORT_WRITE) || drain;
+    sram_enable     = (port_state == PORT_WRITE) || drain_ready || engine_first
+                      || ((port_state == PORT_IDLE) && context_request);
+    if (port_state == PORT_WRITE) begin
+      sram_address = port_conn;
+    end else if (drain_first) begin
+      sram_address = entry_conn[head];
+    end else if (engine_first) begin
+      sram_address = read_conn;
+    end else if (drain_ready) begin
+      sram_address = entry_conn[head];
+    end else begin
+      sram_address = port_conn;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB access
+  // --------------------------------------------------------------------------
+
+  logic        acknowledge;
+  logic [31:0] reply;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      port_state  <= PORT_IDLE;
+      port_wait   <= '0;
+      acknowledge <= 1'b0;
+      setup_valid <= 1'b0;
+    end else begin
+      acknowledge <= 1'b0;
+      setup_valid <= 1'b0;
+      case (port_state)
+        PORT_IDLE: begin
+          if (context_request && ignored) begin
+            acknowledge <= 1'b1;
+            port_state  <= PORT_DONE;
+          end else if (port_entry) begin
+            acknowledge <= 1'b1;
+            setup_valid <= setup;
+            port_state  <= PORT_DONE;
+          end else if (port_sram) begin
+            port_state <= PORT_READ;
+          end
+          if (context_request && !urgent) begin
+            port_wait <= port_wait + 6'd1;
+          end
+        end
+        PORT_READ: begin
+          port_wait <= '0;
+          if (context_write) begin
+            port_state <= PORT_WRITE;
+          end else begin
+            acknowledge <= 1'b1;
+            port_state  <= PORT_DONE;
+          end
+        end
+        PORT_WRITE: begin
+          acknowledge <= 1'b1;
+          setup_valid <= setup;
+          port_state  <= PORT_DONE;
+        end
+        default: begin
+          port_wait  <= '0;
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (port_state == PORT_READ) begin
+      port_context <= sram_read_data;
+      reply        <= sram_read_data[32*word +: 32];
+    end else if (port_entry) begin
+      reply        <= entry_context[port_hit[1:0]][32*word +: 32];
+    end
+    if (port_start) begin
+      setup_conn <= port_conn;
+    end
+  end
+
+  assign context_acknowledge = acknowledge;
+  assign context_read_data   = reply;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_valid    <= '0;
+      entry_complete <= '0;
+      head           <= '0;
+      finish         <= '0;
+      occupancy      <= '0;
+    end else begin
+      if (drain) begin
+        entry_valid[head] <= 1'b0;
+        head <= head + 2'd1;
+      end
+      if (writeback_valid && writeback_ready) begin
+        entry_valid[tail]    <= 1'b1;
+        entry_complete[tail] <= 1'b0;
+      end
+      if (complete_valid) begin
+        entry_complete[finish] <= 1'b1;
+        finish <= finish + 2'd1;
+      end
+      occupancy <= occupancy + 3'(writeback_valid && writeback_ready) - 3'(drain);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (writeback_valid && writeback_ready) begin
+      entry_conn[tail]    <= writeback_conn;
+      entry_context[tail] <= writeback_context;
+    end
+    if (complete_valid) begin
+      entry_context[finish][119:96]  <= complete_producer;
+      entry_context[finish][159:128] <= complete_remainder;
+      entry_context[finish][160]     <= complete_dropped;
+      if (complete_out_of_step) begin
+        entry_context[finish][161] <= 1'b1;
+      end
+    end
+    if (port_entry && context_write) begin
+      entry_context[port_hit[1:0]] <= entry_merged;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next context
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_state <= NEXT_EMPTY;
+    end else begin
+      case (next_state)
+        NEXT_EMPTY:  if (read_grant) next_state <= NEXT_ARRIVE;
+        NEXT_ARRIVE: next_state <= next_take ? NEXT_EMPTY : NEXT_HOLD;
+        NEXT_HOLD:   if (next_take) next_state <= NEXT_EMPTY;
+        default:     next_state <= NEXT_EMPTY;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_grant) begin
+      next_conn <= read_conn;
+      next_hit  <= read_hit[2];
+    end
+    if (read_grant && read_hit[2]) begin
+      next_hold <= entry_context[read_hit[1:0]];
+    end else if (next_state == NEXT_ARRIVE) begin
+      next_hold <= next_context;
+    end
+  end
+
+  assign next_valid   = next_busy;
+  assign next_context = (next_state == NEXT_ARRIVE && !next_hit) ? sram_read_data : next_hold;
+
+endmodule
