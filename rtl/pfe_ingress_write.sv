@@ -146,14 +146,13 @@ module pfe_ingress_write (
   logic [511:0]             held_data;
   logic [SIDEBAND_BITS-1:0] held_sideband;
   logic                     in_segment;
-  logic                     restart;
   logic                     segment_gap;
   logic                     first_now;
   logic                     gap_now;
 
   assign accept    = mac_rx_tvalid & ready_q;
   assign first_now = ~in_segment;
-  assign gap_now   = first_now ? (mac_rx_tuser | restart) : segment_gap;
+  assign gap_now   = first_now ? mac_rx_tuser : segment_gap;
 
   // An accepted beat is written in the next cycle, and the register is
   // needed for that cycle alone, so it loads on every edge.
@@ -173,15 +172,14 @@ module pfe_ingress_write (
     end
   end
 
-  // Segment tracking. A segment cut by a FIFO reset resumes as a new
-  // segment after a loss.
+  // Segment tracking. The rest of a segment cut by a FIFO reset starts a
+  // new segment. The core marks every connection's next segment as one
+  // after a loss when the reset handshake ends, which covers the cut one.
   always_ff @(posedge clock) begin
     if (reset || hold) begin
       in_segment <= 1'b0;
-      restart    <= 1'b1;
     end else if (accept) begin
       in_segment <= ~mac_rx_tlast;
-      restart    <= 1'b0;
     end
   end
 
