@@ -240,11 +240,16 @@ whole when a reset arrives during it. Clocks must run during a reset. In
 ``shift`` mode the synchronized resets are forced inactive.
 
 The ingress FIFO is reset as a whole. When either side enters reset, the
-read side shows empty and both sides hold their pointers at zero until each
-has seen, by a request and acknowledge over synchronizers, that the other
-side has entered and left reset. ``mac_rx_tready`` stays low until both
-sides are released. The core side then treats the next segment of every
-connection as a segment after a loss.
+read side shows empty and each side holds its pointer still, so that no
+Gray step is ever cut. A four-phase request and acknowledge over
+synchronizers then runs for each side that was reset. A side clears its
+pointer only once the other side has acknowledged the request and is
+holding, and the acknowledge falls only after the other side has seen that
+pointer at zero. Both pointers are therefore zero, and unchanged, before
+either side moves again. ``mac_rx_tready`` stays low until every open
+handshake has ended. The core side then treats the next segment of every
+connection as a segment after a loss, and a segment cut by the reset
+continues as a new segment after a loss.
 
 The following table gives what each reset alone does.
 
@@ -277,8 +282,12 @@ them.
 ----------------
 
 The FIFO holds 64 MAC beats. Each beat's 512 data bits are written across
-eight two-clock 64x64 SRAMs, and its sideband (last, byte count, connection
-and the loss flag) is held in flops beside them. Pointers are 7-bit Gray
+eight two-clock 64x64 SRAMs, and its 17-bit sideband is held in flops
+beside them. The sideband holds the loss flag, a first-beat flag, a 7-bit
+size and the connection. Every beat but a segment's last holds 64 bytes,
+so the size field holds 127 for such a beat and the byte count (0 to 64)
+for a last beat. The sideband flops have no reset, since the pointers
+decide which entries are valid. Pointers are 7-bit Gray
 counts, synchronized with two flops. The read side splits each entry into
 two 256-bit beats, and skips the second half when it holds no byte.
 
@@ -309,8 +318,14 @@ checks alone.
 The aligner resumes the connection in step at the marked lane. Its bytes
 before that point went to the ring as out-of-step bytes. Because a
 candidate starts only in a beat that it scans, direct placement resumes at
-the fourth to the sixth PDU start after the scanner is taken, when at most
-RESYNC_CHECKERS offsets of a beat are plausible and the scanner is free.
+the fourth to the tenth PDU start after the scanner is taken, when at most
+RESYNC_CHECKERS offsets of a beat are plausible and the scanner is free. A
+new candidate's first header is judged on its fields, and its digest is
+checked while the candidate follows the next headers, so with header
+digests the resume point lies most often at the fifth or sixth PDU start.
+The mark goes on the first predicted PDU start whose beat has not yet
+passed the scanner, so bursts of PDUs shorter than a beat can move it
+later.
 
 5.3 Context
 -----------

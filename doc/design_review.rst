@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ===========================================================================
+
+=========================
+putrajaya-pfe plan review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by a second reading of the plan.
+Each finding below has a concrete failing case. Runs named ``test=...`` are
+runs of the top-level testbench (tb/README.rst).
+
+1 First review
+==============
+
+The following table lists the findings of the first review.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+R1    Back-to-back 24-byte CapsuleResp PDUs put two    serious   a run ends before every header start, so a beat     test=short_pdus: 60 CapsuleResp
+      header starts in one beat; one header a beat                with two header starts takes two cycles; waiting    without digests and 52 with
+      loses headers                                               goes back to the FIFO by valid and ready            header digests in one segment
+R2    32-byte C2HData at lane 4 gives three link       serious   no credit reservation at the FIFO read; the link    test=credits: credit pulsed every
+      beats a beat and overflows a reservation                    register takes one credit a beat and stalls the     other cycle, credit assertions
+      scheme                                                      pipeline through valid and ready
+R3    A, B, A segments read a stale context; an AHB    serious   the context is read and written only at the         test=forwarding: A-B-A and
+      write during A is lost                                      aligner's stage, with a write-back buffer that      A-B-C-A after a credit stall, AHB
+                                                                  reads check; AHB writes merge into the newest copy  consumer offset write during A
+R4    One side of the FIFO reset while the other       serious   the FIFO is reset as a whole by a four-phase        test=resets: each reset alone in
+      reads stale entries or a mixed Gray pointer                 handshake; pointers held at zero until both sides   mid-traffic at several phases,
+                                                                  have seen both edges                                AHB access right after release
+R5    Data digest wrong for runs of 1 to 3 bytes       serious   remainder bytes past the last lane pass to the      test=digests: DATAL 33 to 37,
+                                                                  result shifted right by 8n, outside the matrix      segments of 1,441 to 1,443 bytes
+R6    An idle connection holds the scanner; a new      serious   release on bounds in owner beats and in cycles,     test=scanner: loss on connection
+      connection on its ID is restored from the old               and at once on a setup write; a queue in arrival    3 then silence, loss on 9; setup
+      candidate                                                   order                                               write to 3 while it owns it
+R7    Rotators hold bytes and extra link beats push    serious   data flows unrotated to placement, whose merge      test=latency: both MAC word
+      the latency past 24 cycles                                  waits at most two cycles; ring packing and end      phases, C2HData end with two and
+                                                                  slots keep one link beat an input beat              eight responses, latency assertion
+R8    DMA credit count not stated                      serious   one credit a link beat; the specification derives   test=workload and test=credit_15:
+                                                                  a six-cycle loop and a minimum of 16 credits        16 and 15 credits
+                                                                  (section 6.3)
+R9    Throughput figure depends on segment lengths     serious   the workload uses 1,460-byte segments; a second     test=workload: FIGURE
+                                                                  figure gives the engine's own rate                  beats_per_cycle and
+                                                                                                                      engine_beats_per_cycle
+R10   East outputs against the insertion delay         none      port budgets count from the mean clock arrival,     sign-off timing in func at every
+                                                                  so the insertion delay does not enter them          corner, port-register window
+R11   Hold at the SRAM pins                            minor     SRAM clock pins hang about 30 ps ahead of their     fast-corner hold report on every
+                                                                  launching registers                                 SRAM input after the clock tree
+====  ===============================================  ========  ==================================================  ===================================
+
+2 Second review
+===============
+
+The second reading of the plan gave six more cases. The following table
+lists them with their state in this design.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+S1    Segment S2 of a connection reads the context     serious   fixed by the change of R3: only the aligner's       test=forwarding with one-beat
+      before S1's write-back and after S1 leaves a                stage reads and writes framing state, so there is   segments back to back
+      four-deep forwarding store; one-beat segments               no forwarding store to outrun or overflow
+      overflow the store
+S2    A FIFO reset drops complete segments while the   serious   one loss-pending bit per connection, all set by     test=resets: MAC reset alone with
+      context keeps the old position, so later bytes              a FIFO reset handshake and by a core reset; the     complete segments in the FIFO
+      are placed 1,460 bytes low                                  next segment of each connection truncates and
+                                                                  resynchronizes
+S3    Consumer offset returns release the scanner,     serious   only setup writes (words 0 and 1) release the       test=scanner: consumer offset
+      so a connection never resynchronizes                        scanner; consumer offset writes merge only          writes every PDU during resync
+S4    Asynchronous reset assertion reaches             serious   plain two-flop reset synchronizers without          test=resets, and the crossings
+      synchronous logic untimed and can corrupt an                asynchronous clear, so assertion is synchronous     check of sign-off on the reset
+      SRAM write                                                  too                                                 scheme
+S5    Two PDUs end in one ring beat with one status    serious   two end slots on the link, each with valid, lane    test=short_pdus checks both slots
+S6    Credit ownership after a core reset undefined    serious   dma_link_up, low in reset and 32 cycles after; the  test=resets: core reset alone with
+                                                                  count starts at zero and the DMA engine grants      beats in the DMA buffer
+                                                                  its free places afresh
+====  ===============================================  ========  ==================================================  ===================================
