@@ -384,11 +384,13 @@ module pfe_place
   // Checks
   // --------------------------------------------------------------------------
 
-  queue_bound : assert property (@(posedge clock) disable iff (reset)
+  // Off until reset has acted, since a four-state start leaves reset unknown
+
+  queue_bound : assert property (@(posedge clock) disable iff (reset !== 1'b0)
     int'(queue_count) + int'(queue_old) + int'(queue_new) <= DEPTH)
     else $error("link queue overflow");
 
-  credit_bound : assert property (@(posedge clock) disable iff (reset)
+  credit_bound : assert property (@(posedge clock) disable iff (reset !== 1'b0)
     !(credits == 6'd63 && credit_pulse && !send))
     else $error("credit count overflow");
 
