@@ -28,29 +28,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "mac_rx_clk", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "mac_rx_clk",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false},
-    {"port": "mac_rx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "mac_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "macros": ["fakeregfile_64x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "bench": {
     "top": "pfe_tb",
-    "files": ["tb/pfe_tb.sv"],
+    "files": [
+      "tb/pfe_model.sv",
+      "tb/pfe_tb_pkg.sv",
+      "tb/pfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=credit_15",
+      "+test=short_pdus",
+      "+test=credits",
+      "+test=forwarding",
+      "+test=digests",
+      "+test=scanner",
+      "+test=latency",
+      "+test=resets",
+      "+test=resync",
+      "+test=errors"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/pfe_model.sv",
   "platform": "asap7",
-  "flow": {"config": "flow/pfe_settings.tcl", "sdc": ["constraints/pfe_flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pfe_settings.tcl",
+    "sdc": [
+      "constraints/pfe_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

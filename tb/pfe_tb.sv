@@ -1,0 +1,2106 @@
+// ============================================================================
+// pfe_tb.sv : self-checking top-level testbench of pfe
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module pfe_tb;
+
+  import pfe_model_pkg::*;
+  import pfe_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+
+  logic         core_clk = 0;
+  logic         fab_clk = 0;
+  logic         mac_rx_clk = 0;
+  logic         scan_clk = 0;
+  logic         core_rst_n = 0;
+  logic         fab_rst_n = 0;
+  logic         mac_rx_rst_n = 0;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+
+  logic         mac_rx_tvalid = 0;
+  logic         mac_rx_tready;
+  logic [511:0] mac_rx_tdata = 0;
+  logic [63:0]  mac_rx_tkeep = 0;
+  logic         mac_rx_tlast = 0;
+  logic [7:0]   mac_rx_tid = 0;
+  logic         mac_rx_tuser = 0;
+
+  logic         dma_valid;
+  logic [255:0] dma_data;
+  logic [31:0]  dma_strb;
+  logic [34:0]  dma_addr;
+  logic         dma_ring;
+  logic [7:0]   dma_conn;
+  logic [9:0]   dma_tag;
+  logic [1:0]   dma_end_valid;
+  logic [4:0]   dma_end_lane0;
+  logic [4:0]   dma_end_lane1;
+  logic [7:0]   dma_end_status0;
+  logic [7:0]   dma_end_status1;
+  logic         dma_credit = 0;
+  logic         dma_link_up;
+
+  logic         ahb_hsel = 0;
+  logic [15:0]  ahb_haddr = 0;
+  logic [1:0]   ahb_htrans = 0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 2;
+  logic [31:0]  ahb_hwdata = 0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // A single slave: the bus is ready when the slave is
+  assign ahb_hready = ahb_hreadyout;
+
+  pfe dut (
+    .core_clk        (core_clk),
+    .fab_clk         (fab_clk),
+    .mac_rx_clk      (mac_rx_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .mac_rx_rst_n    (mac_rx_rst_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .mac_rx_tvalid   (mac_rx_tvalid),
+    .mac_rx_tready   (mac_rx_tready),
+    .mac_rx_tdata    (mac_rx_tdata),
+    .mac_rx_tkeep    (mac_rx_tkeep),
+    .mac_rx_tlast    (mac_rx_tlast),
+    .mac_rx_tid      (mac_rx_tid),
+    .mac_rx_tuser    (mac_rx_tuser),
+    .dma_valid       (dma_valid),
+    .dma_data        (dma_data),
+    .dma_strb        (dma_strb),
+    .dma_addr        (dma_addr),
+    .dma_ring        (dma_ring),
+    .dma_conn        (dma_conn),
+    .dma_tag         (dma_tag),
+    .dma_end_valid   (dma_end_valid),
+    .dma_end_lane0   (dma_end_lane0),
+    .dma_end_lane1   (dma_end_lane1),
+    .dma_end_status0 (dma_end_status0),
+    .dma_end_status1 (dma_end_status1),
+    .dma_credit      (dma_credit),
+    .dma_link_up     (dma_link_up),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings and shared state
+  // --------------------------------------------------------------------------
+
+  string     test = "workload";
+  longint    seed = 1;
+  real       period_ns = 1.0;
+  real       mac_phase_ns = 0.0;
+  rng        r;
+  pfe_model  model;
+  int        bench_errors = 0;
+  longint    core_cycle = 0;
+  bit        monitor_on = 0;
+
+  localparam real MAC_PERIOD_NS = 2.56;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("BENCH CHECK FAILED at %0t: %s", $time, text);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // fab_clk toggles at every core_clk rising edge, so its rising edges fall
+  // on every other core edge in the same time step.
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_cycle++;
+        core_clk = 1;
+        fab_clk = ~fab_clk;
+        #(period_ns / 2.0);
+        core_clk = 0;
+      end
+      begin
+        #(mac_phase_ns);
+        forever begin
+          mac_rx_clk = 1;
+          #(MAC_PERIOD_NS / 2.0);
+          mac_rx_clk = 0;
+          #(MAC_PERIOD_NS / 2.0);
+        end
+      end
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = ~scan_clk;
+      end
+    join_none
+  endtask
+
+  // First core edge strictly after the current time
+  function automatic longint next_core_edge();
+    return longint'($floor($realtime / period_ns + 0.5)) + 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // MAC driver
+  // --------------------------------------------------------------------------
+
+  segment   mac_queue[$];
+  segment   mac_segment;
+  int       mac_offset = 0;
+  bit       mac_presenting = 0;
+  bit       mac_pause = 0;
+  bit       mac_hold_segments = 0;
+  bit       mac_restart = 0;
+  bit       mac_abort = 0;
+  int       mac_idle_percent = 0;
+  longint   ingress_halves = 0;
+  longint   tready_low_cycles = 0;
+  bit       count_tready = 0;
+  longint   mac_tready_low_run = 0;
+  longint   stream_position [256];
+  real      server_finish = 0;
+  real      short_burst_finish = 0;
+
+  // Acceptance log for the throughput figure
+  longint   accept_halves[$];
+  longint   accept_edge[$];
+  bit       log_acceptance = 0;
+
+  task automatic mac_load_next();
+    int count;
+    int lanes;
+    bit [511:0] data;
+    if (mac_pause) begin
+      mac_rx_tvalid <= 0;
+      mac_presenting = 0;
+      return;
+    end
+    if (mac_segment == null) begin
+      if (mac_queue.size() == 0 || mac_hold_segments) begin
+        mac_rx_tvalid <= 0;
+        mac_presenting = 0;
+        return;
+      end
+      mac_segment = mac_queue.pop_front();
+      mac_offset = 0;
+    end
+    if (mac_idle_percent > 0 && r.chance(mac_idle_percent)) begin
+      mac_rx_tvalid <= 0;
+      mac_presenting = 0;
+      return;
+    end
+    count = mac_segment.data.size() - mac_offset;
+    if (count > 64) count = 64;
+    if (count < 0) count = 0;
+    data = 0;
+    for (int i = 0; i < count; i++) data[8 * i +: 8] = mac_segment.data[mac_offset + i];
+    lanes = count;
+    mac_rx_tvalid <= 1;
+    mac_rx_tdata <= data;
+    mac_rx_tkeep <= (lanes == 64) ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'd1 << lanes) - 1);
+    mac_rx_tid <= 8'(mac_segment.conn);
+    mac_rx_tuser <= (mac_offset == 0) ? mac_segment.gap : 1'b0;
+    mac_rx_tlast <= (mac_offset + count >= mac_segment.data.size()) &&
+                    !(mac_segment.empty_tail && count > 0);
+    mac_presenting = 1;
+  endtask
+
+  task automatic mac_accepted();
+    int         count;
+    bit         first;
+    bit         last;
+    int         runs0;
+    int         runs1;
+    int         starts;
+    int         index;
+    longint     edge_index;
+    real        arrival;
+    real        excess;
+    int         halves;
+    bit [511:0] data;
+    count = mac_segment.data.size() - mac_offset;
+    if (count > 64) count = 64;
+    if (count < 0) count = 0;
+    first = (mac_offset == 0) || mac_restart;
+    mac_restart = 0;
+    last = mac_rx_tlast;
+    for (int i = 0; i < 64; i++) data[8 * i +: 8] = (i < count) ? mac_segment.data[mac_offset + i] : 8'h00;
+    edge_index = next_core_edge();
+    index = model.accept_beat(mac_segment.conn, first, last, first && mac_segment.gap, mac_segment.bounded,
+                              mac_segment.extra, mac_segment.vstart + mac_offset, count, data, edge_index,
+                              runs0, runs1, starts);
+    stream_position[mac_segment.conn] = mac_segment.vstart + mac_offset + count;
+    if (trace_conn == mac_segment.conn) begin
+      $display("TRACE %0t mac first %0d last %0d gap %0d at %0d count %0d runs %0d %0d data %0128h", $time, first,
+               last, first && mac_segment.gap, mac_segment.vstart + mac_offset, count, runs0, runs1, data);
+    end
+    halves = (count + 31) / 32;
+    ingress_halves += halves;
+    if (log_acceptance) begin
+      accept_halves.push_back(ingress_halves);
+      accept_edge.push_back(edge_index);
+    end
+
+    // Spec 6.2 holds a beat to 24 cycles, except behind bursts of short
+    // PDUs with two header starts in a 256-bit beat. Such a backlog is
+    // measured on an ideal engine of one run a cycle (spec 3.2), and the
+    // bound of a beat that waits behind it grows by the wait.
+    arrival = real'(edge_index);
+    if (server_finish < arrival) server_finish = arrival;
+    server_finish += runs0 + (first ? 1 : 0);
+    if (halves == 2) server_finish += runs1;
+    if (starts >= 2) short_burst_finish = server_finish;
+    excess = server_finish - arrival - ((halves == 2) ? 2.0 : 1.0);
+    if (arrival < short_burst_finish && excess > 3.0) model.beats[index].bound = 24 + int'($ceil(excess - 3.0));
+
+    mac_offset += 64;
+    if (last) mac_segment = null;
+  endtask
+
+  always @(posedge mac_rx_clk) begin
+    if (monitor_on) begin
+      if (count_tready && mac_rx_tready !== 1'b1) tready_low_cycles++;
+      if (mac_rx_tready !== 1'b1) mac_tready_low_run++;
+      else mac_tready_low_run = 0;
+      // A beat taken at this edge counts even when the MAC side is being
+      // reset, since the input register may still take it
+      if (mac_presenting && mac_rx_tready === 1'b1) begin
+        mac_accepted();
+        mac_presenting = 0;
+      end
+      if (mac_abort) begin
+        mac_rx_tvalid <= 0;
+        mac_presenting = 0;
+        mac_segment = null;
+      end else if (!mac_presenting) begin
+        mac_load_next();
+      end
+    end
+  end
+
+  function automatic bit mac_idle();
+    return mac_queue.size() == 0 && mac_segment == null && !mac_presenting;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // DMA engine and host memory
+  // --------------------------------------------------------------------------
+
+  int       dma_buffer = 16;
+  int       dma_delay = 0;
+  int       dma_delay_max = 0;
+  int       dma_period = 1;
+  bit       dma_hold = 0;
+  int       dma_withhold = 0;
+  int       dma_occupied = 0;
+  longint   dma_drain[$];
+  int       dma_to_grant = 0;
+  bit       dma_link_seen = 0;
+  longint   dma_last_credit = 0;
+
+  int       credit_count = 0;
+  longint   credit_low_cycles = 0;
+  longint   last_link_edge = 0;
+  bit [255:0] host_line [bit [34:0]];
+  bit [31:0]  host_valid [bit [34:0]];
+
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      bit link;
+      link = (dma_link_up === 1'b1);
+      if (link && !dma_link_seen) begin
+        dma_to_grant = dma_buffer - dma_occupied;
+      end
+      if (!link) begin
+        dma_to_grant = 0;
+        if (dma_link_seen && core_rst_n === 1'b1) bench_fail("dma_link_up fell without a core reset");
+      end
+      if (dma_valid === 1'b1) begin
+        dma_occupied++;
+        if (dma_occupied > dma_buffer) bench_fail($sformatf("DMA buffer overflow: %0d beats held", dma_occupied));
+        dma_drain.push_back(core_cycle + dma_delay + ((dma_delay_max > dma_delay) ? r.range(0, dma_delay_max - dma_delay) : 0));
+      end
+      if (!dma_hold) begin
+        while (dma_drain.size() > 0 && dma_drain[0] <= core_cycle) begin
+          void'(dma_drain.pop_front());
+          dma_occupied--;
+          if (link) begin
+            if (dma_withhold > 0) dma_withhold--;
+            else dma_to_grant++;
+          end
+        end
+      end
+      if (link && dma_link_seen && dma_to_grant > 0 && core_cycle - dma_last_credit >= dma_period) begin
+        dma_credit <= 1;
+        dma_to_grant--;
+        dma_last_credit = core_cycle;
+      end else begin
+        dma_credit <= 0;
+      end
+      dma_link_seen = link;
+    end else begin
+      dma_credit <= 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link monitor and scoreboard
+  // --------------------------------------------------------------------------
+
+  function automatic bit strobe_run(bit [31:0] strb);
+    bit [32:0] x;
+    if (strb == 0) return 1;
+    x = {1'b0, strb} >> $clog2(strb & -strb);
+    return ((x + 1) & x) == 0;
+  endfunction
+
+  int trace_conn = -1;
+  int reset_order = -1;
+  int release_sequence [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+  task automatic link_beat();
+    bit [7:0]  conn;
+    bit [34:0] line;
+    longint    seq;
+    bit [1:0]  endv;
+    bit [4:0]  lane [2];
+    bit [7:0]  status [2];
+    conn = dma_conn;
+    line = dma_addr;
+    endv = dma_end_valid;
+    lane[0] = dma_end_lane0;
+    lane[1] = dma_end_lane1;
+    status[0] = dma_end_status0;
+    status[1] = dma_end_status1;
+
+    if (trace_conn == int'(conn)) begin
+      $display("TRACE %0t link %s tag %0d line %09h strb %08h ends %b %0d/%02h %0d/%02h data %064h", $time,
+               dma_ring ? "ring" : "direct", dma_tag, line, dma_strb, endv, lane[0], status[0], lane[1], status[1],
+               dma_data);
+    end
+
+    // Link rules of interface 1.3
+    if ($isunknown({dma_strb, dma_addr, dma_ring, dma_conn, dma_tag, dma_end_valid})) begin
+      bench_fail("link beat with unknown control bits");
+      return;
+    end
+    if (dma_link_up !== 1'b1) bench_fail("link beat while dma_link_up is low");
+    if (credit_count <= 0) bench_fail("link beat without a credit");
+    else credit_count--;
+    if (!strobe_run(dma_strb)) bench_fail($sformatf("strobes %08h are not one run", dma_strb));
+    if (dma_ring && dma_tag != 0) bench_fail("ring beat with a nonzero tag");
+    if (endv == 2'b10) bench_fail("end slot 1 used without slot 0");
+    if (endv == 2'b11 && lane[0] >= lane[1]) bench_fail("end lanes out of order");
+    if (dma_strb == 0) begin
+      if (!dma_ring || endv != 2'b01) bench_fail("status-only beat must be a ring beat with one end");
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (endv[k] && !dma_strb[lane[k]]) bench_fail($sformatf("end lane %0d without a byte", lane[k]));
+        if (endv[k] && $isunknown(status[k])) bench_fail("unknown end status");
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (dma_strb[i] && $isunknown(dma_data[8 * i +: 8])) bench_fail("unknown data byte on the link");
+    end
+
+    // Counters seen at the ports
+    if (dma_ring) model.observed[COUNT_RING_BEATS]++;
+    else model.observed[COUNT_DIRECT_BEATS]++;
+    for (int k = 0; k < 2; k++) begin
+      if (endv[k]) begin
+        model.observed[COUNT_PDUS]++;
+        if (status[k][STATUS_HEADER_ERROR]) model.observed[COUNT_HEADER_ERRORS]++;
+        if (status[k][STATUS_DATA_ERROR]) model.observed[COUNT_DATA_ERRORS]++;
+        if (status[k][STATUS_TAG_INVALID]) model.observed[COUNT_TAG_INVALID]++;
+        if (status[k][STATUS_BUFFER_OVERRUN]) model.observed[COUNT_BUFFER_OVERRUNS]++;
+      end
+    end
+
+    // Host memory
+    if (dma_strb != 0) begin
+      if (!host_line.exists(line)) begin
+        host_line[line] = 0;
+        host_valid[line] = 0;
+      end
+      for (int i = 0; i < 32; i++) begin
+        if (dma_strb[i]) host_line[line][8 * i +: 8] = dma_data[8 * i +: 8];
+      end
+      host_valid[line] |= dma_strb;
+    end
+
+    // Bytes and ends against the model
+    model.now_cycles = core_cycle;
+    if (dma_strb == 0) begin
+      void'(model.take_end(conn, status[0], -1, line, 1));
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if (!dma_strb[i]) continue;
+        if (dma_ring) void'(model.take_ring(conn, {line, 5'(i)}, dma_data[8 * i +: 8], seq));
+        else void'(model.take_direct(conn, dma_tag, {line, 5'(i)}, dma_data[8 * i +: 8], seq));
+        for (int k = 0; k < 2; k++) begin
+          if (endv[k] && lane[k] == i) void'(model.take_end(conn, status[k], seq, line, dma_ring));
+        end
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      if (dma_link_up !== 1'b1) begin
+        credit_count = 0;
+      end else begin
+        if (credit_count <= 2) credit_low_cycles++;
+      end
+      if (dma_valid === 1'b1) begin
+        last_link_edge = core_cycle;
+        link_beat();
+      end else if (dma_valid !== 1'b0) begin
+        bench_fail("dma_valid is unknown after reset");
+      end else if (dma_end_valid !== 2'b00) begin
+        bench_fail("dma_end_valid set without a link beat");
+      end
+      if (dma_link_up === 1'b1 && dma_credit === 1'b1) credit_count++;
+      if (credit_count > 63) bench_fail("more than 63 credits granted");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+
+  bit        ahb_busy = 0;
+  bit        ahb_abandon = 0;
+  bit        ahb_request = 0;
+  bit        ahb_done = 0;
+  int        ahb_state = 0;
+  bit        ahb_req_write = 0;
+  bit [15:0] ahb_req_addr = 0;
+  bit [31:0] ahb_req_wdata = 0;
+  bit [2:0]  ahb_req_size = 2;
+  bit [31:0] ahb_got_rdata = 0;
+  bit        ahb_got_error = 0;
+  bit        ahb_got_abandoned = 0;
+  bit        ahb_error_first = 0;
+  int        ahb_waits = 0;
+
+  localparam int AHB_IDLE    = 0;
+  localparam int AHB_ADDRESS = 1;
+  localparam int AHB_DATA    = 2;
+
+  // The master is a clocked process, so that it samples and drives the bus
+  // like the slave's own registers in every simulator.
+  always @(posedge fab_clk) begin
+    case (ahb_state)
+      AHB_IDLE: begin
+        if (ahb_request && !ahb_done) begin
+          if (ahb_abandon) begin
+            ahb_got_abandoned = 1;
+            ahb_done = 1;
+          end else begin
+            ahb_hsel <= 1;
+            ahb_htrans <= 2'b10;
+            ahb_haddr <= ahb_req_addr;
+            ahb_hwrite <= ahb_req_write;
+            ahb_hsize <= ahb_req_size;
+            ahb_state = AHB_ADDRESS;
+            ahb_waits = 0;
+          end
+        end
+      end
+      AHB_ADDRESS: begin
+        if (ahb_abandon) begin
+          ahb_hsel <= 0;
+          ahb_htrans <= 2'b00;
+          ahb_got_abandoned = 1;
+          ahb_done = 1;
+          ahb_state = AHB_IDLE;
+        end else if (ahb_hready === 1'b1) begin
+          ahb_hsel <= 0;
+          ahb_htrans <= 2'b00;
+          ahb_hwdata <= ahb_req_wdata;
+          ahb_error_first = 0;
+          ahb_waits = 0;
+          ahb_state = AHB_DATA;
+        end
+      end
+      default: begin
+        if (ahb_abandon) begin
+          ahb_got_abandoned = 1;
+          ahb_done = 1;
+          ahb_state = AHB_IDLE;
+        end else if (ahb_hreadyout === 1'b1) begin
+          ahb_got_error = (ahb_hresp === 1'b1);
+          ahb_got_rdata = ahb_hrdata;
+          if (ahb_got_error && !ahb_error_first) bench_fail($sformatf("AHB ERROR at %04h without its first cycle", ahb_req_addr));
+          if (!ahb_got_error && ahb_error_first) bench_fail($sformatf("AHB ERROR first cycle at %04h ended OKAY", ahb_req_addr));
+          if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) bench_fail("AHB response unknown");
+          if (!ahb_req_write && !ahb_got_error && $isunknown(ahb_hrdata)) bench_fail($sformatf("AHB read of %04h unknown", ahb_req_addr));
+          ahb_done = 1;
+          ahb_state = AHB_IDLE;
+        end else begin
+          if (ahb_hresp === 1'b1) ahb_error_first = 1;
+          ahb_waits++;
+          if (ahb_waits > 400) begin
+            bench_fail($sformatf("AHB access to %04h never completed", ahb_req_addr));
+            ahb_got_error = 1;
+            ahb_done = 1;
+            ahb_state = AHB_IDLE;
+          end
+        end
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Bench state shared by the steps
+  // --------------------------------------------------------------------------
+
+  localparam bit [15:0] REG_VERSION       = 16'h0000;
+  localparam bit [15:0] REG_STATUS        = 16'h0004;
+  localparam bit [15:0] REG_RESYNC_BEATS  = 16'h0008;
+  localparam bit [15:0] REG_RESYNC_CYCLES = 16'h000C;
+  localparam bit [15:0] REG_COUNTER       = 16'h0100;
+  localparam bit [15:0] REG_COUNTER_CLEAR = 16'h0200;
+  longint counter_epoch = 0;
+  bit     expect_stalls = 0;
+  bit     expect_credit_wait = 0;
+  bit [31:0] setup_word0 [256];
+  bit [31:0] setup_word1 [256];
+  bit [31:0] consumer_word [256];
+  conn_stream streams [256];
+  int next_tag = 0;
+  int reset_conns [$];
+  bit consumer_writes = 0;
+
+  // The steps and tests are methods of one class, so that the simulator
+  // keeps each as one routine instead of copying it into every caller.
+  class bench_steps;
+
+    task ahb_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                              input bit [2:0] size, output bit [31:0] rdata, output bit error,
+                              output bit abandoned);
+      while (ahb_busy) @(posedge fab_clk);
+      ahb_busy = 1;
+      ahb_req_write = write;
+      ahb_req_addr = addr;
+      ahb_req_wdata = wdata;
+      ahb_req_size = size;
+      ahb_got_rdata = 0;
+      ahb_got_error = 0;
+      ahb_got_abandoned = 0;
+      ahb_done = 0;
+      ahb_request = 1;
+      while (!ahb_done) @(posedge fab_clk);
+      ahb_request = 0;
+      ahb_done = 0;
+      rdata = ahb_got_rdata;
+      error = ahb_got_error;
+      abandoned = ahb_got_abandoned;
+      ahb_busy = 0;
+    endtask
+
+    task ahb_write(bit [15:0] addr, bit [31:0] data);
+      bit [31:0] rdata;
+      bit        error;
+      bit        abandoned;
+      ahb_access(1, addr, data, 2, rdata, error, abandoned);
+      if (error) bench_fail($sformatf("AHB write of %04h ended with ERROR", addr));
+    endtask
+
+    task ahb_read(bit [15:0] addr, output bit [31:0] data);
+      bit error;
+      bit abandoned;
+      ahb_access(0, addr, 0, 2, data, error, abandoned);
+      if (error) bench_fail($sformatf("AHB read of %04h ended with ERROR", addr));
+    endtask
+
+    task ahb_expect(bit [15:0] addr, bit [31:0] mask, bit [31:0] value, string what);
+      bit [31:0] data;
+      ahb_read(addr, data);
+      if ((data & mask) != (value & mask)) bench_fail($sformatf("%s: read %08h at %04h, expected %08h", what, data, addr, value & mask));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Common steps
+    // --------------------------------------------------------------------------
+
+
+    function bit [15:0] context_addr(int c, int word);
+      return 16'h2000 + 16'(32 * c + 4 * word);
+    endfunction
+
+    function bit [27:0] ring_base_of(int c);
+      return 28'(c + 1) << 12;
+    endfunction
+
+    function bit [39:0] buffer_of(int t);
+      return 40'h80_0000_0000 + (40'(t) << 17);
+    endfunction
+
+
+
+    task start_clocks_and_reset();
+      run_clocks();
+      core_rst_n = 0;
+      fab_rst_n = 0;
+      mac_rx_rst_n = 0;
+      repeat (8) @(posedge mac_rx_clk);
+      // The three resets end in an order and at phases of the run's own:
+      // 0 is mac_rx_rst_n, 1 core_rst_n and 2 fab_rst_n
+      if (reset_order < 0 || reset_order > 5) reset_order = r.range(0, 5);
+      $display("BENCH reset release order %0d", reset_order);
+      for (int k = 0; k < 3; k++) begin
+        #(r.range(0, 3000) * 0.001);
+        case (release_sequence[reset_order][k])
+          0: mac_rx_rst_n = 1;
+          1: core_rst_n = 1;
+          default: fab_rst_n = 1;
+        endcase
+      end
+      // Judge nothing until every reset has acted and ended
+      repeat (6) @(posedge fab_clk);
+      monitor_on = 1;
+      while (!(dma_link_up === 1'b1)) @(posedge core_clk);
+      repeat (4) @(posedge core_clk);
+      ahb_expect(REG_VERSION, 32'hFFFF_FFFF, 32'h5046_4501, "VERSION");
+      ahb_expect(REG_STATUS, 32'h001F_FF03, 32'h0000_0001, "STATUS after reset");
+      ahb_expect(REG_RESYNC_BEATS, 32'h0000_FFFF, 32'h0000_0400, "RESYNC_BEATS reset value");
+      ahb_expect(REG_RESYNC_CYCLES, 32'h00FF_FFFF, 32'h0001_0000, "RESYNC_CYCLES reset value");
+    endtask
+
+    task setup_conn(int c, bit enable, bit iscsi, bit hd, bit dd, int ring_log2);
+      bit [31:0] w0;
+      w0 = {23'd0, 5'(ring_log2), dd, hd, iscsi, enable};
+      setup_word1[c] = {4'd0, ring_base_of(c)};
+      ahb_write(context_addr(c, 1), setup_word1[c]);
+      model.context_write(c, 1, setup_word1[c]);
+      consumer_word[c] = 0;
+      ahb_write(context_addr(c, 2), 0);
+      model.context_write(c, 2, 0);
+      setup_word0[c] = w0;
+      ahb_write(context_addr(c, 0), w0);
+      model.context_write(c, 0, w0);
+      if (streams[c] == null) streams[c] = new(c, model, r);
+      else streams[c].skip_pending();
+    endtask
+
+    task set_consumer(int c, bit [23:0] value);
+      consumer_word[c] = {8'd0, value};
+      ahb_write(context_addr(c, 2), {8'd0, value});
+      model.context_write(c, 2, {8'd0, value});
+    endtask
+
+    task post_tag(int t, bit valid, int length, bit [39:0] addr);
+      bit [15:0] a;
+      a = 16'h4000 + 16'(8 * t);
+      ahb_write(a, addr[31:0]);
+      model.tag_write(a, addr[31:0]);
+      ahb_write(a + 4, {valid, 23'(length), addr[39:32]});
+      model.tag_write(a + 4, {valid, 23'(length), addr[39:32]});
+    endtask
+
+    function void send(segment s);
+      if (s != null) mac_queue.push_back(s);
+      if (s != null && s.conn == trace_conn) $display("TRACE %0t queue segment at %0d size %0d gap %0d", $time, s.vstart, s.data.size(), s.gap);
+    endfunction
+
+    // Every connection's remaining bytes cut into segments, round robin
+    function void send_interleaved(int conns [$], int length, int jitter = 0);
+      bit more;
+      do begin
+        more = 0;
+        foreach (conns[i]) begin
+          conn_stream st;
+          st = streams[conns[i]];
+          if (st.available() > 0) begin
+            send(st.cut(length - ((jitter > 0) ? r.range(0, jitter) : 0)));
+            more = 1;
+          end
+        end
+      end while (more);
+    endfunction
+
+    function int expected_left();
+      int n;
+      n = 0;
+      for (int c = 0; c < 256; c++) begin
+        n += model.track[c].ring.size() + model.track[c].direct.size();
+        foreach (model.track[c].ends[i]) if (!model.track[c].ends[i].optional) n++;
+      end
+      return n;
+    endfunction
+
+    // Wait until the MAC has sent everything and the link has been quiet
+    task drain(int quiet = 200, int limit = 400000);
+      longint start;
+      start = core_cycle;
+      while (!(mac_idle())) @(posedge core_clk);
+      forever begin
+        @(posedge core_clk);
+        if (core_cycle - last_link_edge > quiet && (expected_left() == 0 || core_cycle - last_link_edge > 4 * quiet)) break;
+        if (core_cycle - start > limit) begin
+          bench_fail("traffic did not drain");
+          break;
+        end
+      end
+    endtask
+
+    task wait_cycles(int n);
+      repeat (n) @(posedge core_clk);
+    endtask
+
+    task clear_counters(bit [15:0] mask);
+      ahb_write(REG_COUNTER_CLEAR, {16'd0, mask});
+      model.clear_counters(mask);
+      if (mask[COUNT_STALL_CYCLES] || mask[COUNT_CREDIT_WAIT]) begin
+        credit_low_cycles = 0;
+        counter_epoch = core_cycle;
+      end
+    endtask
+
+    task check_counters();
+      bit [31:0] value;
+      longint    lo;
+      longint    hi;
+      for (int k = 0; k < 16; k++) begin
+        ahb_read(REG_COUNTER + 16'(4 * k), value);
+        $display("BENCH COUNTER[%0d] %0d", k, value);
+        case (k)
+          COUNT_STALL_CYCLES: begin
+            if (value > core_cycle - counter_epoch) bench_fail($sformatf("stall_cycles %0d over the run's %0d cycles", value, core_cycle - counter_epoch));
+            if (expect_stalls && value == 0) bench_fail("stall_cycles is 0 although the FIFO filled");
+          end
+          COUNT_CREDIT_WAIT: begin
+            if (longint'(value) > credit_low_cycles) bench_fail($sformatf("credit_wait_cycles %0d, but credits ran low in only %0d cycles", value, credit_low_cycles));
+            if (expect_credit_wait && value == 0) bench_fail("credit_wait_cycles is 0 although credits were held");
+          end
+          default: begin
+            model.counter_range(k, lo, hi);
+            if (longint'(value) < lo || longint'(value) > hi) begin
+              bench_fail($sformatf("COUNTER[%0d] is %0d, expected %0d to %0d", k, value, lo, hi));
+            end
+          end
+        endcase
+      end
+    endtask
+
+    // Producer offsets, context fields and tags read back, then the
+    // scoreboard's own end checks and the host memory
+    task final_checks(int conns [$]);
+      foreach (conns[i]) begin
+        int c;
+        c = conns[i];
+        ahb_expect(context_addr(c, 0), 32'h0000_01FF, setup_word0[c], $sformatf("conn %0d word 0", c));
+        ahb_expect(context_addr(c, 1), 32'h0FFF_FFFF, setup_word1[c], $sformatf("conn %0d word 1", c));
+        ahb_expect(context_addr(c, 2), 32'h00FF_FFFF, consumer_word[c], $sformatf("conn %0d word 2", c));
+        if (model.track[c].st.enable) begin
+          ahb_expect(context_addr(c, 3), 32'h00FF_FFFF, {8'd0, model.track[c].st.producer},
+                     $sformatf("conn %0d producer offset", c));
+        end
+      end
+      check_counters();
+      for (int c = 0; c < 256; c++) model.final_check(c);
+      foreach (model.image[line]) begin
+        if (!host_line.exists(line)) begin
+          bench_fail($sformatf("host line %09h never written", line));
+          break;
+        end
+        if (((host_line[line] ^ model.image[line]) & mask_of(model.image_valid[line])) != 0 ||
+            host_valid[line] != model.image_valid[line]) begin
+          bench_fail($sformatf("host line %09h holds %064h, expected %064h", line, host_line[line], model.image[line]));
+          break;
+        end
+      end
+      if (host_line.num() != model.image.num()) bench_fail("host memory written outside the expected lines");
+    endtask
+
+    function bit [255:0] mask_of(bit [31:0] valid);
+      bit [255:0] m;
+      for (int i = 0; i < 32; i++) m[8 * i +: 8] = valid[i] ? 8'hFF : 8'h00;
+      return m;
+    endfunction
+
+    // Scanner owner from STATUS, -1 when free
+    task scanner_owner(output int owner, output int queued);
+      bit [31:0] value;
+      ahb_read(REG_STATUS, value);
+      owner = value[1] ? int'(value[15:8]) : -1;
+      queued = value[20:16];
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Stream helpers
+    // --------------------------------------------------------------------------
+
+
+    // Data PDU of connection c on a freshly posted tag
+    task add_data_pdu(int c, int length, int corrupt = CORRUPT_NONE, int fill = FILL_RANDOM,
+                                int tag_mode = 0);
+      pdu_spec_t s;
+      conn_state st;
+      int        t;
+      st = model.track[c].st;
+      s = spec(st.iscsi, st.header_digest, st.data_digest, st.iscsi ? ISCSI_DATA_IN : NVME_C2H_DATA);
+      s.length = length;
+      s.corrupt = corrupt;
+      s.fill = fill;
+      t = next_tag;
+      next_tag = (next_tag + 1) % 1024;
+      s.tag = t;
+      s.offset = r.range(0, 64) * 4;
+      case (tag_mode)
+        0: post_tag(t, 1, int'(s.offset) + length + r.range(0, 100), buffer_of(t));
+        1: post_tag(t, 0, 65536, buffer_of(t));
+        2: s.tag = st.iscsi ? 64'h0001_2345 : 64'(1024 + r.range(0, 60000));
+        3: post_tag(t, 1, int'(s.offset) + length - r.range(1, 8), buffer_of(t));
+        default: ;
+      endcase
+      streams[c].add(s);
+    endtask
+
+    function void add_response(int c, int corrupt = CORRUPT_NONE);
+      pdu_spec_t s;
+      conn_state st;
+      st = model.track[c].st;
+      if (st.iscsi) begin
+        int kinds [8] = '{ISCSI_RESPONSE, ISCSI_R2T, ISCSI_NOP_IN, ISCSI_TASK_RESP, ISCSI_TEXT_RESP,
+                          ISCSI_LOGOUT_RESP, ISCSI_ASYNC, ISCSI_REJECT};
+        s = spec(1, st.header_digest, st.data_digest, kinds[r.range(0, 7)]);
+        s.length = r.chance(60) ? 0 : r.range(1, 80);
+      end else begin
+        s = spec(0, st.header_digest, st.data_digest, r.chance(50) ? NVME_CAPSULE_RESP : NVME_R2T);
+      end
+      s.corrupt = corrupt;
+      streams[c].add(s);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Tests
+    // --------------------------------------------------------------------------
+
+    task run_test();
+      case (test)
+        "workload":   test_workload();
+        "credit_15":  test_credit_15();
+        "short_pdus": test_short_pdus();
+        "credits":    test_credits();
+        "forwarding": test_forwarding();
+        "digests":    test_digests();
+        "scanner":    test_scanner();
+        "latency":    test_latency();
+        "resets":     test_resets();
+        "resync":     test_resync();
+        "errors":     test_errors();
+        default:      bench_fail($sformatf("unknown test %s", test));
+      endcase
+    endtask
+
+    // ==========================================================================
+    // Workload: 4 KiB data PDUs over 64 connections at line rate
+    // ==========================================================================
+
+    function real steady_rate();
+      int n;
+      int lo;
+      int hi;
+      n = accept_halves.size();
+      if (n < 20) return 0.0;
+      lo = n / 10;
+      hi = n - n / 10;
+      return real'(accept_halves[hi] - accept_halves[lo]) / real'(accept_edge[hi] - accept_edge[lo]);
+    endfunction
+
+    task add_workload_pdus(int conns [$], int per_conn, int first_tag);
+      foreach (conns[i]) begin
+        int c;
+        c = conns[i];
+        for (int k = 0; k < per_conn; k++) begin
+          pdu_spec_t s;
+          int        t;
+          conn_state st;
+          st = model.track[c].st;
+          t = (first_tag + 4 * i + k / 2) % 1024;
+          if (k % 2 == 0) post_tag(t, 1, 8192, buffer_of(t));
+          s = spec(st.iscsi, 1, 1, st.iscsi ? ISCSI_DATA_IN : NVME_C2H_DATA);
+          s.length = 4096;
+          s.tag = t;
+          s.offset = (k % 2) * 4096;
+          if (!st.iscsi && k % 2 == 1) s.flags = 8'h04;
+          streams[c].add(s);
+        end
+      end
+    endtask
+
+    task test_workload();
+      int     conns [$];
+      int     drain_conns [$];
+      longint release_edge;
+      longint last_done;
+      int     phase_first;
+      int     phase_last;
+      int     open_beat;
+      longint halves;
+      real    engine_rate;
+      longint start_edge;
+
+      start_clocks_and_reset();
+      for (int c = 0; c < 64; c++) begin
+        setup_conn(c, 1, c % 2, 1, 1, 12 + (c % 13));
+        conns.push_back(c);
+      end
+      add_workload_pdus(conns, 2, 0);
+      clear_counters(16'hFFFF);
+
+      // Steady line rate, credits at once
+      start_edge = core_cycle;
+      model.latency_check = 1;
+      count_tready = 1;
+      log_acceptance = 1;
+      send_interleaved(conns, 1460);
+      drain();
+      count_tready = 0;
+      log_acceptance = 0;
+      model.latency_check = 0;
+      $display("FIGURE beats_per_cycle %0.4f", steady_rate());
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      $display("FIGURE tready_low_cycles %0d", tready_low_cycles);
+      $display("FIGURE cycles %0d", core_cycle - start_edge);
+      $display("BENCH %0d beats of latency checked, %0d ingress 256-bit beats", model.timed_beats, ingress_halves);
+
+      // Engine rate: with credits held, the FIFO and the pipeline fill. The
+      // MAC then stops, credits return at once, and the rate is the number of
+      // 256-bit beats that were waiting over the cycles until the link has
+      // carried the last of their bytes. The credit restart and the pipeline
+      // tail are inside the window, so the figure is a little low.
+      for (int c = 0; c < 16; c++) drain_conns.push_back(c);
+      add_workload_pdus(drain_conns, 2, 512);
+      phase_first = model.beats.size();
+      dma_hold = 1;
+      send_interleaved(drain_conns, 1460);
+      while (!(mac_tready_low_run > 40)) @(posedge core_clk);
+      mac_pause = 1;
+      wait_cycles(20);
+      release_edge = core_cycle;
+      halves = 0;
+      phase_last = model.beats.size();
+      for (int b = phase_first; b < phase_last; b++) begin
+        if (model.beats[b].finished < 0 && model.beats[b].timed) halves += model.beats[b].halves;
+      end
+      expect_stalls = 1;
+      expect_credit_wait = 1;
+      dma_hold = 0;
+      last_done = release_edge;
+      open_beat = phase_first;
+      for (int guard = 0; guard < 20000 && open_beat < phase_last; guard++) begin
+        @(posedge core_clk);
+        while (open_beat < phase_last && (model.beats[open_beat].finished >= 0 || !model.beats[open_beat].timed)) begin
+          if (model.beats[open_beat].finished > last_done) last_done = model.beats[open_beat].finished;
+          open_beat++;
+        end
+      end
+      if (open_beat < phase_last) bench_fail("the held beats did not drain");
+      engine_rate = (last_done > release_edge) ? real'(halves) / real'(last_done - release_edge) : 0.0;
+      $display("FIGURE engine_beats_per_cycle %0.4f", engine_rate);
+      $display("BENCH engine drain: %0d beats in %0d cycles", halves, last_done - release_edge);
+      mac_pause = 0;
+      drain();
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R1: back-to-back responses of 24 and 28 bytes, two ends in a beat
+    // ==========================================================================
+
+    task test_short_pdus();
+      int conns [$];
+      start_clocks_and_reset();
+      setup_conn(1, 1, 0, 0, 0, 16);
+      setup_conn(2, 1, 0, 1, 0, 16);
+      setup_conn(3, 1, 1, 0, 0, 16);
+      conns = '{1, 2, 3};
+      model.latency_measure = 1;
+
+      // 60 responses of 24 bytes and 52 of 28 bytes in a 1,460-byte segment,
+      // the last header of each cut by the segment end
+      for (int k = 0; k < 6 * 61; k++) add_response(1);
+      for (int k = 0; k < 6 * 53; k++) add_response(2);
+      for (int k = 0; k < 60; k++) begin
+        pdu_spec_t s;
+        s = spec(1, 0, 0, ISCSI_NOP_IN);
+        s.length = (k % 3 == 0) ? r.range(1, 12) : 0;
+        streams[3].add(s);
+      end
+      send_interleaved(conns, 1460);
+      drain();
+      $display("BENCH short responses: worst latency %0d cycles", model.worst_latency);
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R5: data digests of 33 to 37 bytes, segments of 1,441 to 1,443 bytes
+    // ==========================================================================
+
+    task test_digests();
+      int conns [$];
+      start_clocks_and_reset();
+      setup_conn(4, 1, 0, 1, 1, 16);
+      setup_conn(5, 1, 1, 1, 1, 16);
+      setup_conn(6, 1, 0, 0, 1, 16);
+      setup_conn(7, 1, 1, 0, 1, 16);
+      conns = '{4, 5, 6, 7};
+      for (int rep = 0; rep < 8; rep++) begin
+        foreach (conns[i]) begin
+          for (int length = 33; length <= 37; length++) begin
+            add_data_pdu(conns[i], length, r.chance(35) ? CORRUPT_DATA_DIGEST : CORRUPT_NONE);
+            if (r.chance(30)) add_response(conns[i]);
+          end
+          add_data_pdu(conns[i], r.range(1, 64), r.chance(35) ? CORRUPT_DATA_DIGEST : CORRUPT_NONE);
+        end
+      end
+      send_interleaved(conns, 1443, 2);
+      drain();
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R2: 32-byte data PDUs at lane 4 against a credit every other cycle;
+    // credits stopped at random, so that the FIFO fills and its pointers wrap
+    // ==========================================================================
+
+    task test_credits();
+      int conns [$];
+      int group [$];
+      start_clocks_and_reset();
+      setup_conn(8, 1, 0, 0, 0, 16);
+      for (int c = 0; c < 8; c++) begin
+        setup_conn(100 + c, 1, c % 2, c % 3 != 0, 1, 16);
+        conns.push_back(100 + c);
+      end
+
+      // A 36-byte PDU first puts every later start at lane 4
+      begin
+        pdu_spec_t s;
+        int        t;
+        t = next_tag;
+        next_tag++;
+        post_tag(t, 1, 12 + 8 * 500, buffer_of(t));
+        s = spec(0, 0, 0, NVME_C2H_DATA);
+        s.tag = t;
+        s.length = 12;
+        s.offset = 0;
+        streams[8].add(s);
+        for (int k = 0; k < 500; k++) begin
+          s.length = 8;
+          s.offset = 12 + 8 * k;
+          if (k % 60 == 59) begin
+            t = next_tag;
+            next_tag++;
+            post_tag(t, 1, 8, buffer_of(t));
+            s.tag = t;
+            s.offset = 0;
+          end
+          streams[8].add(s);
+        end
+      end
+      dma_period = 2;
+      group = '{8};
+      send_interleaved(group, 1440);
+      drain();
+      dma_period = 1;
+
+      expect_stalls = 1;
+      expect_credit_wait = 1;
+      dma_delay_max = 20;
+      for (int burst = 0; burst < 5; burst++) begin
+        foreach (conns[i]) add_mixed(conns[i], 2500);
+        fork
+          send_interleaved(conns, 1460, 1200);
+        join_none
+        for (int k = 0; k < 4; k++) begin
+          dma_hold = 1;
+          dma_period = r.range(1, 3);
+          wait_cycles(r.range(100, 900));
+          dma_hold = 0;
+          wait_cycles(r.range(50, 400));
+        end
+        dma_period = 1;
+        drain(100);
+      end
+      conns.push_back(8);
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R8: the workload shape at 16 and at 15 credits
+    // ==========================================================================
+
+    task test_credit_15();
+      int conns [$];
+      start_clocks_and_reset();
+      for (int c = 0; c < 16; c++) begin
+        setup_conn(100 + c, 1, c % 2, 1, 1, 16);
+        conns.push_back(100 + c);
+      end
+
+      // The DMA engine frees a place 13 cycles after it takes a beat, which
+      // with the bench's own 3 cycles makes the 16-cycle loop of spec 6.3
+      dma_delay = 13;
+      for (int credits = 16; credits >= 15; credits--) begin
+        if (credits == 15) dma_withhold = 1;
+        add_workload_pdus(conns, 4, 100 + 64 * (16 - credits));
+        model.worst_latency = 0;
+        model.latency_measure = 1;
+        accept_halves.delete();
+        accept_edge.delete();
+        log_acceptance = 1;
+        send_interleaved(conns, 1460);
+        drain();
+        log_acceptance = 0;
+        model.latency_measure = 0;
+        $display("FIGURE beats_per_cycle_%0d_credits %0.4f", credits, steady_rate());
+        $display("FIGURE latency_cycles_%0d_credits %0d", credits, model.worst_latency);
+      end
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R3: context forwarding, split headers, AHS, every PDU type
+    // ==========================================================================
+
+    task add_mixed(int c, int bytes);
+      conn_state st;
+      st = model.track[c].st;
+      while (streams[c].available() < bytes) begin
+        int pick;
+        pick = r.range(0, 9);
+        if (pick < 4) begin
+          add_data_pdu(c, r.range(1, 700));
+        end else if (pick < 7 || st.iscsi) begin
+          add_response(c);
+        end else begin
+          pdu_spec_t s;
+          s = spec(0, st.header_digest, st.data_digest, (pick == 7) ? NVME_ICRESP : NVME_TERM_REQ);
+          s.length = r.range(0, 128);
+          streams[c].add(s);
+        end
+      end
+    endtask
+
+    task test_forwarding();
+      int conns [$];
+      int a;
+      int b;
+      int c3;
+      start_clocks_and_reset();
+      for (int c = 10; c <= 18; c++) conns.push_back(c);
+      setup_conn(10, 1, 0, 1, 1, 16);
+      setup_conn(11, 1, 1, 1, 1, 16);
+      setup_conn(12, 1, 0, 0, 0, 16);
+      setup_conn(13, 1, 0, 1, 1, 16);
+      setup_conn(14, 1, 1, 0, 1, 16);
+      setup_conn(15, 1, 1, 1, 1, 16);
+      setup_conn(16, 1, 0, 0, 1, 16);
+      setup_conn(17, 1, 1, 1, 0, 16);
+      setup_conn(18, 1, 0, 1, 0, 12);
+
+      // R3: A B A and A B C A of 1 to 12 beats, back to back after a stall,
+      // with a consumer offset write while A is processed
+      for (int rep = 0; rep < 16; rep++) begin
+        int order [$];
+        int shift;
+        bit [23:0] earlier;
+        shift = rep % 3;
+        a = 10 + shift;
+        b = 10 + (shift + 1) % 3;
+        c3 = 10 + (shift + 2) % 3;
+        order = (rep % 2 == 0) ? '{a, b, a} : '{a, b, c3, a};
+        earlier = model.track[a].st.producer;
+        dma_hold = 1;
+        foreach (order[i]) begin
+          int beats_in;
+          int length;
+          beats_in = (rep < 4) ? 1 : r.range(1, 12);
+          length = 64 * beats_in - r.range(0, 63);
+          add_mixed(order[i], length);
+          send(streams[order[i]].cut(length));
+        end
+        while (!(mac_idle())) @(posedge core_clk);
+        wait_cycles(r.range(5, 40));
+        dma_hold = 0;
+        wait_cycles(r.range(0, 12));
+        set_consumer(a, earlier - 24'(r.range(0, 64)));
+        drain(60);
+      end
+
+      // A header split across two segments with other connections between
+      for (int rep = 0; rep < 6; rep++) begin
+        int  c;
+        int  at;
+        int  cut_at;
+        pdu_info_t p;
+        c = (rep % 2 == 0) ? 13 : 15;
+        if (c == 15) begin
+          pdu_spec_t s;
+          s = spec(1, 1, 1, r.chance(50) ? ISCSI_RESPONSE : ISCSI_DATA_IN);
+          s.ahs_words = r.range(1, 32);
+          s.length = r.range(0, 300);
+          if (s.kind == ISCSI_DATA_IN) begin
+            s.tag = next_tag;
+            post_tag(next_tag, 1, 400, buffer_of(next_tag));
+            next_tag++;
+          end
+          streams[c].add(s);
+        end else begin
+          add_data_pdu(c, r.range(1, 300));
+        end
+        p = model.pdus[c][model.pdus[c].size() - 1];
+        add_mixed(c, 200);
+        cut_at = int'(p.start - streams[c].vnext) + r.range(1, (c == 15) ? 60 : 23);
+        while (cut_at > 1460) begin
+          send(streams[c].cut(1460));
+          cut_at -= 1460;
+        end
+        if (cut_at > 0) send(streams[c].cut(cut_at));
+        add_mixed(14, 300);
+        send(streams[14].cut(r.range(100, 300)));
+        add_mixed(16, 300);
+        send(streams[16].cut(r.range(64, 300)));
+        send(streams[c].cut(streams[c].available()));
+        drain(60);
+      end
+
+      // Every PDU type, AHS, empty tail beats, padding before data
+      for (int k = 0; k < 30; k++) begin
+        pdu_spec_t s;
+        s = spec(0, 0, 1, NVME_C2H_DATA);
+        s.pad = r.range(0, 200);
+        s.length = r.range(1, 500);
+        s.tag = next_tag;
+        s.flags = 8'(r.range(0, 3) << 2);
+        post_tag(next_tag, 1, 600, buffer_of(next_tag));
+        next_tag++;
+        streams[16].add(s);
+        add_mixed(16, streams[16].available() + 100);
+        s = spec(1, 1, 0, (k % 2) ? ISCSI_DATA_IN : ISCSI_LOGIN_RESP);
+        s.ahs_words = r.range(0, 32);
+        s.length = r.range(0, 400);
+        s.tag = next_tag;
+        post_tag(next_tag, 1, 600, buffer_of(next_tag));
+        next_tag++;
+        streams[17].add(s);
+        add_mixed(17, streams[17].available() + 60);
+      end
+      for (int k = 0; k < 12; k++) begin
+        segment sg;
+        int c;
+        c = 16 + (k % 2);
+        sg = streams[c].cut(64 * r.range(1, 6));
+        if (sg != null) sg.empty_tail = (k % 3 != 2);
+        send(sg);
+      end
+      begin
+        int group [$];
+        group = '{16, 17, 14};
+        send_interleaved(group, 900, 800);
+      end
+      drain();
+
+      // Ring wraps of a 4 KiB ring, the consumer following
+      for (int burst = 0; burst < 6; burst++) begin
+        int group [$];
+        for (int k = 0; k < 40; k++) begin
+          if (r.chance(50)) add_response(18);
+          else add_data_pdu(18, r.range(20, 120), CORRUPT_NONE, FILL_RANDOM, 2);
+        end
+        group = '{18};
+        send_interleaved(group, 1460, 1000);
+        drain(60);
+        set_consumer(18, model.track[18].st.producer);
+      end
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Resync: losses at every kind of place, false candidates, crowded beats
+    // ==========================================================================
+
+    // Segments of connection c up to stream position target
+    function void send_until(int c, longint target, int length = 1460);
+      while (streams[c].vnext < target) begin
+        int n;
+        n = int'(target - streams[c].vnext);
+        if (n > length) n = r.range(length / 2, length);
+        send(streams[c].cut(n));
+      end
+    endfunction
+
+    // A lost segment that ends at target
+    function void lose_until(int c, longint target);
+      if (streams[c].vnext >= target) void'(streams[c].cut(1, 1));
+      else void'(streams[c].cut(int'(target - streams[c].vnext), 1));
+    endfunction
+
+    task add_resync_traffic(int c, int count, int fill, int bad_at = -1, int longest = 900);
+      conn_state st;
+      st = model.track[c].st;
+      for (int k = 0; k < count; k++) begin
+        if (k == bad_at) begin
+          add_response(c, CORRUPT_HEADER_DIGEST);
+        end else if (r.chance(55)) begin
+          add_data_pdu(c, r.range(longest / 3, longest), CORRUPT_NONE, fill);
+        end else begin
+          add_response(c);
+        end
+      end
+    endtask
+
+    // A pattern that makes every fourth offset a plausible iSCSI header
+    function void crowd_pdu(int c);
+      pdu_spec_t s;
+      bytes_t    q;
+      conn_state st;
+      bit        good;
+      int        at;
+      st = model.track[c].st;
+      s = spec(1, st.header_digest, st.data_digest, ISCSI_TEXT_RESP);
+      s.length = 96;
+      good = build_pdu(r, s, q);
+      at = 48 + 4 * st.header_digest;
+      for (int i = 0; i < 64; i++) q[at + 32 + i] = (i % 4 == 0) ? 8'h20 : 8'h00;
+      if (st.data_digest) begin
+        bit [31:0] d;
+        d = crc32c(q, at, 96);
+        for (int i = 0; i < 4; i++) q[at + 96 + i] = d[8 * i +: 8];
+      end
+      model.add_pdu(c, streams[c].vend, q.size(), good);
+      foreach (q[i]) streams[c].pending.push_back(q[i]);
+      streams[c].vend += q.size();
+    endfunction
+
+    task test_resync();
+      int conns [$];
+      start_clocks_and_reset();
+      conns = '{20, 21, 22, 23};
+      setup_conn(20, 1, 0, 1, 1, 16);
+      setup_conn(21, 1, 1, 1, 1, 16);
+      setup_conn(22, 1, 0, 0, 1, 16);
+      setup_conn(23, 1, 1, 0, 0, 16);
+      setup_conn(24, 1, 0, 1, 1, 16);
+
+      foreach (conns[i]) begin
+        int c;
+        c = conns[i];
+        add_resync_traffic(c, 4, FILL_RANDOM);
+        send_until(c, streams[c].vend);
+        for (int loss = 0; loss < 5; loss++) begin
+          int        j0;
+          longint    stop;
+          longint    target;
+          pdu_info_t p;
+          j0 = model.pdus[c].size();
+          add_resync_traffic(c, 3, FILL_FALSE);
+          if (c == 21 && loss >= 3) begin
+            crowd_pdu(c);
+            crowd_pdu(c);
+          end
+          add_resync_traffic(c, 16, FILL_FALSE, (loss == 2 && model.track[c].st.header_digest) ? 1 : -1);
+          if (c == 21 && loss >= 3) begin
+            for (int k = 0; k < 6; k++) begin
+              crowd_pdu(c);
+              add_resync_traffic(c, 1, FILL_FALSE);
+            end
+            add_resync_traffic(c, 6, FILL_FALSE);
+          end
+          // Where the lost segment starts and where the next one starts
+          p = model.pdus[c][j0];
+          case (loss)
+            0: stop = p.start + p.length / 2;
+            1: stop = p.start + 6;
+            default: stop = p.start;
+          endcase
+          p = model.pdus[c][j0 + 1];
+          case (loss)
+            0, 3: target = p.start + r.range(1, 40);
+            1:    target = p.start + p.length / 2;
+            default: target = p.start;
+          endcase
+          send_until(c, stop);
+          lose_until(c, target);
+          streams[c].bounded = 1;
+          streams[c].extra = (c == 21 && loss >= 3) ? 6 : 2;
+          send_until(c, streams[c].vend);
+          streams[c].bounded = 0;
+          // Other connections in step meanwhile
+          add_mixed(24, 3000);
+          begin
+            int group [$];
+            group = '{24};
+            send_interleaved(group, 1460);
+          end
+          drain(100);
+        end
+      end
+
+      // A second loss while the first is still being resynchronized
+      begin
+        int c;
+        c = 22;
+        add_resync_traffic(c, 30, FILL_FALSE);
+        send_until(c, model.pdus[c][model.pdus[c].size() - 30].start + 100);
+        lose_until(c, model.pdus[c][model.pdus[c].size() - 29].start + 50);
+        send(streams[c].cut(400));
+        lose_until(c, model.pdus[c][model.pdus[c].size() - 25].start + 7);
+        streams[c].bounded = 1;
+        streams[c].extra = 2;
+        send_until(c, streams[c].vend);
+        streams[c].bounded = 0;
+        drain(100);
+      end
+      conns.push_back(24);
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R6: scanner release by RESYNC_CYCLES, by RESYNC_BEATS, by a setup write
+    // ==========================================================================
+
+    task wait_owner(int want, int limit, output longint at, output int queued);
+      int owner;
+      longint start;
+      start = core_cycle;
+      at = -1;
+      queued = 0;
+      while (core_cycle - start < limit) begin
+        scanner_owner(owner, queued);
+        if (owner == want) begin
+          at = core_cycle;
+          return;
+        end
+        wait_cycles(20);
+      end
+      bench_fail($sformatf("connection %0d did not own the scanner within %0d cycles", want, limit));
+    endtask
+
+    task wait_scanner_free(int limit);
+      int     owner;
+      int     queued;
+      longint start;
+      start = core_cycle;
+      forever begin
+        scanner_owner(owner, queued);
+        if (owner < 0 && queued == 0) break;
+        if (core_cycle - start > limit) begin
+          bench_fail($sformatf("scanner still owned by conn %0d, %0d waiting", owner, queued));
+          break;
+        end
+        wait_cycles(50);
+      end
+    endtask
+
+    task test_scanner();
+      int     conns [$];
+      longint t3;
+      longint t9;
+      int     queued;
+      int     owner;
+      start_clocks_and_reset();
+      model.released_exact = 1;
+      conns = '{3, 9};
+      for (int variant = 0; variant < 3; variant++) begin
+        setup_conn(3, 1, 0, 1, 1, 16);
+        setup_conn(9, 1, 1, 1, 1, 16);
+        case (variant)
+          0: begin
+            ahb_write(REG_RESYNC_CYCLES, 3000);
+            ahb_write(REG_RESYNC_BEATS, 16'hFFFF);
+          end
+          1: begin
+            ahb_write(REG_RESYNC_CYCLES, 24'hFF_FFFF);
+            ahb_write(REG_RESYNC_BEATS, 200);
+          end
+          default: begin
+            ahb_write(REG_RESYNC_CYCLES, 24'hFF_FFFF);
+            ahb_write(REG_RESYNC_BEATS, 16'hFFFF);
+          end
+        endcase
+
+        // Connection 3 loses a segment and takes the scanner
+        add_resync_traffic(3, 4, FILL_RANDOM);
+        send_until(3, streams[3].vend);
+        add_resync_traffic(3, 2, FILL_RANDOM);
+        lose_until(3, streams[3].vend - 200);
+        send(streams[3].cut(120));
+        drain(50);
+        wait_owner(3, 2000, t3, queued);
+
+        // Connection 9 loses one and waits in the queue
+        add_resync_traffic(9, 4, FILL_RANDOM);
+        send_until(9, streams[9].vend);
+        add_resync_traffic(9, 2, FILL_RANDOM);
+        lose_until(9, model.pdus[9][model.pdus[9].size() - 1].start + 20);
+        add_resync_traffic(9, 60, FILL_RANDOM, -1, 300);
+        mac_idle_percent = 85;
+        send(streams[9].cut(300));
+        while (!(mac_idle())) @(posedge core_clk);
+        wait_cycles(100);
+        scanner_owner(owner, queued);
+        if (owner != 3 || queued != 1) bench_fail($sformatf("STATUS owner %0d queue %0d, expected 3 and 1", owner, queued));
+        fork
+          send_until(9, streams[9].vend, 700);
+        join_none
+        // Consumer offset returns never release the scanner
+        consumer_writes = 1;
+        fork
+          begin
+            bit [23:0] value;
+            value = consumer_word[9][23:0];
+            while (consumer_writes) begin
+              wait_cycles(150);
+              if (consumer_writes) set_consumer(9, value);
+            end
+          end
+        join_none
+
+        case (variant)
+          0: begin
+            wait_owner(9, 4000, t9, queued);
+            if (t9 - t3 > 3000 + 300) bench_fail($sformatf("scanner released %0d cycles after it was taken", t9 - t3));
+            model.released_lo++;
+            model.released_hi++;
+          end
+          1: begin
+            streams[3].add_raw(8000);
+            mac_idle_percent = 0;
+            send_until(3, streams[3].vend, 600);
+            mac_idle_percent = 85;
+            wait_owner(9, 8000, t9, queued);
+            model.released_lo++;
+            model.released_hi++;
+          end
+          default: begin
+            wait_cycles(400);
+            ahb_write(context_addr(3, 0), setup_word0[3]);
+            model.context_write(3, 0, setup_word0[3]);
+            wait_owner(9, 1000, t9, queued);
+          end
+        endcase
+        model.anchor_bound(9, stream_position[9], 1);
+        while (!(mac_idle())) @(posedge core_clk);
+        consumer_writes = 0;
+        mac_idle_percent = 0;
+        drain(100);
+
+        // Connection 3 starts afresh and runs in step
+        setup_conn(3, 1, 0, 1, 1, 16);
+        add_resync_traffic(3, 6, FILL_RANDOM);
+        send_until(3, streams[3].vend);
+        drain(100);
+        scanner_owner(owner, queued);
+        if (owner != -1 || queued != 0) bench_fail($sformatf("scanner still busy: owner %0d queue %0d", owner, queued));
+        check_counters();
+      end
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R7: latency at line rate, data end followed by two or eight responses
+    // ==========================================================================
+
+    task test_latency();
+      int conns [$];
+      start_clocks_and_reset();
+      conns = '{30, 31};
+      setup_conn(30, 1, 0, 1, 1, 16);
+      setup_conn(31, 1, 1, 1, 1, 16);
+      clear_counters(16'hFFFF);
+      model.latency_check = 1;
+      for (int variant = 0; variant < 4; variant++) begin
+        int responses;
+        int phase;
+        responses = (variant < 2) ? 2 : 8;
+        phase = variant % 2;
+        for (int g = 0; g < 12; g++) begin
+          foreach (conns[i]) begin
+            int     c;
+            int     fixed;
+            int     length;
+            longint end_at;
+            c = conns[i];
+            // Data end in the first or the second half of a MAC beat
+            fixed = model.track[c].st.iscsi ? 48 + 4 + 4 : 24 + 4 + 4;
+            end_at = streams[c].vend + fixed - 1;
+            length = 1024 * r.range(1, 3);
+            length += int'((64 + 32 * phase + r.range(0, 31) - ((end_at + length) % 64)) % 64);
+            if (model.track[c].st.iscsi) length -= length % 4;
+            add_data_pdu(c, length);
+            for (int k = 0; k < responses; k++) begin
+              pdu_spec_t s;
+              s = spec(model.track[c].st.iscsi, 1, 1, model.track[c].st.iscsi ? ISCSI_RESPONSE : NVME_CAPSULE_RESP);
+              streams[c].add(s);
+            end
+          end
+        end
+        send_interleaved(conns, 1408);
+        drain(100);
+        $display("BENCH latency variant %0d: worst %0d cycles so far", variant, model.worst_latency);
+      end
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Errors: digests, tags, overruns, format, ring full, disabled connection
+    // ==========================================================================
+
+    task test_errors();
+      int conns [$];
+      int group [$];
+      bit [31:0] value;
+      start_clocks_and_reset();
+      conns = '{40, 41, 42, 43, 44, 45};
+      setup_conn(40, 1, 0, 1, 1, 16);
+      setup_conn(41, 1, 1, 1, 1, 16);
+      setup_conn(42, 1, 0, 0, 0, 16);
+      setup_conn(43, 1, 1, 1, 0, 16);
+      setup_conn(44, 1, 0, 1, 0, 12);
+      setup_conn(45, 0, 0, 1, 1, 16);
+
+      // Every kind of error, each followed by good PDUs to resynchronize on
+      for (int i = 0; i < 4; i++) begin
+        int c;
+        conn_state st;
+        c = 40 + i;
+        st = model.track[c].st;
+        for (int round = 0; round < 7; round++) begin
+          case (round)
+            0: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 1);
+            1: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 2);
+            2: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 3);
+            3: add_data_pdu(c, r.range(40, 600), st.data_digest ? CORRUPT_DATA_DIGEST : CORRUPT_NONE);
+            4: add_data_pdu(c, r.range(40, 600), CORRUPT_FIELD);
+            5: add_data_pdu(c, r.range(40, 600), st.header_digest ? CORRUPT_HEADER_DIGEST : CORRUPT_FIELD);
+            default: add_response(c, st.header_digest ? CORRUPT_HEADER_BYTE : CORRUPT_FIELD);
+          endcase
+          for (int k = 0; k < 14; k++) begin
+            if (r.chance(50)) add_data_pdu(c, r.range(20, 500));
+            else add_response(c);
+          end
+        end
+        group.push_back(c);
+      end
+      add_mixed(45, 3000);
+      group.push_back(45);
+      send_interleaved(group, 1460, 1200);
+      drain();
+      check_counters();
+
+      // Counter clear of some counters
+      clear_counters(16'h0CF0);
+      for (int k = 0; k < 16; k++) begin
+        longint lo;
+        longint hi;
+        if (k == COUNT_STALL_CYCLES || k == COUNT_CREDIT_WAIT) continue;
+        model.counter_range(k, lo, hi);
+        ahb_read(REG_COUNTER + 16'(4 * k), value);
+        if (longint'(value) < lo || longint'(value) > hi) bench_fail($sformatf("COUNTER[%0d] %0d after a partial clear, expected %0d to %0d", k, value, lo, hi));
+      end
+
+      // Ring full on a 4 KiB ring with the consumer at 0x800
+      begin
+        bit [23:0] fill_to;
+        while (model.pdus[44].size() < 400 && streams[44].available() < 2600) begin
+          if (r.chance(50)) add_response(44);
+          else add_data_pdu(44, r.range(30, 200), CORRUPT_NONE, FILL_RANDOM, 2);
+        end
+        group = '{44};
+        send_interleaved(group, 1460, 900);
+        drain(60);
+        set_consumer(44, 24'h800);
+        while (streams[44].available() < 5200) begin
+          if (r.chance(50)) add_response(44);
+          else add_data_pdu(44, r.range(30, 200), CORRUPT_NONE, FILL_RANDOM, 2);
+        end
+        send_interleaved(group, 1460, 900);
+        drain(60);
+        set_consumer(44, model.track[44].st.producer);
+        for (int k = 0; k < 20; k++) add_response(44);
+        send_interleaved(group, 1460, 900);
+        drain(60);
+      end
+
+      // Tag withdrawn between two PDUs that name it
+      begin
+        pdu_spec_t s;
+        int t;
+        t = 900;
+        post_tag(t, 1, 4096, buffer_of(t));
+        s = spec(0, 1, 1, NVME_C2H_DATA);
+        s.tag = t;
+        s.length = 300;
+        streams[40].add(s);
+        send_until(40, streams[40].vend);
+        drain(60);
+        post_tag(t, 0, 4096, buffer_of(t));
+        streams[40].add(s);
+        for (int k = 0; k < 4; k++) add_response(40);
+        send_until(40, streams[40].vend);
+        drain(60);
+      end
+
+      // The disabled connection enabled afresh
+      setup_conn(45, 1, 0, 1, 1, 16);
+      add_mixed(45, 3000);
+      group = '{45};
+      send_interleaved(group, 1460, 1000);
+      drain();
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // R4: each reset alone in mid-traffic, an access right after each
+    // ==========================================================================
+
+    task reset_traffic_setup();
+      for (int c = 50; c < 62; c++) begin
+        setup_conn(c, 1, c % 2, (c % 3) != 0, (c % 4) != 0, 16);
+        reset_conns.push_back(c);
+      end
+    endtask
+
+    task reset_traffic(int bytes);
+      foreach (reset_conns[i]) add_mixed(reset_conns[i], bytes);
+      send_interleaved(reset_conns, 1460, 900);
+    endtask
+
+    // Stop the MAC between segments, or inside one, with the FIFO and the
+    // pipeline still busy
+    task stop_mac(bit cut_segment);
+      wait_cycles(r.range(200, 600));
+      if (cut_segment) begin
+        while (!(mac_segment != null && mac_offset >= 128 && mac_offset + 64 < mac_segment.data.size())) @(posedge core_clk);
+        mac_pause = 1;
+        while (mac_presenting) @(posedge core_clk);
+      end else begin
+        mac_hold_segments = 1;
+        while (!(mac_segment == null && !mac_presenting)) @(posedge core_clk);
+      end
+      wait_cycles(r.range(0, 30));
+    endtask
+
+    // After a core or FIFO reset: wait for quiet, then align the model with
+    // the producer offsets that the context SRAMs kept
+    task reset_barrier(bit clear_counts);
+      bit [31:0] value;
+      mac_queue.delete();
+      wait_cycles(300);
+      for (int c = 0; c < 256; c++) begin
+        bit found;
+        found = 0;
+        foreach (reset_conns[i]) if (reset_conns[i] == c) found = 1;
+        if (found) begin
+          ahb_read(context_addr(c, 3), value);
+          model.reset_barrier(c, value[23:0], 0, clear_counts);
+        end else begin
+          model.reset_barrier(c, model.track[c].st.producer, 0, clear_counts);
+        end
+      end
+    endtask
+
+    // Each connection alone, so that the scanner is free for its loss. A
+    // segment cut by the reset goes on first, as a segment after a loss.
+    task resync_all();
+      int order [$];
+      if (mac_segment != null) begin
+        order.push_back(mac_segment.conn);
+        mac_segment.bounded = 1;
+        mac_restart = 1;
+      end
+      foreach (reset_conns[i]) if (order.size() == 0 || reset_conns[i] != order[0]) order.push_back(reset_conns[i]);
+      mac_pause = 0;
+      mac_hold_segments = 0;
+      foreach (order[i]) begin
+        int c;
+        c = order[i];
+        if (i > 0) wait_scanner_free(3000);
+        add_resync_traffic(c, 20, FILL_RANDOM);
+        streams[c].bounded = 1;
+        streams[c].extra = 1;
+        send_until(c, streams[c].vend);
+        streams[c].bounded = 0;
+        drain(80);
+      end
+    endtask
+
+    task core_reset_event(bit cut_segment);
+      bit [31:0] value;
+      bit        error;
+      bit        abandoned;
+      longint    rise_edge;
+      ahb_write(REG_RESYNC_BEATS, 16'h0123);
+      reset_traffic(6000);
+      // Beats stay in the DMA buffer across the reset
+      dma_delay = 40;
+      stop_mac(cut_segment);
+      #(r.range(0, 2559) * 0.001);
+      core_rst_n = 0;
+      wait_cycles(4);
+      if (dma_link_up !== 1'b0) bench_fail("dma_link_up still high four cycles into a core reset");
+      ahb_access(0, REG_RESYNC_BEATS, 0, 2, value, error, abandoned);
+      if (!error) bench_fail("AHB access to a core register during a core reset ended OKAY");
+      ahb_expect(REG_VERSION, 32'hFFFF_FFFF, 32'h5046_4501, "VERSION during a core reset");
+      @(posedge mac_rx_clk);
+      if (mac_rx_tready !== 1'b0) bench_fail("mac_rx_tready high during a core reset");
+      repeat (6) @(posedge mac_rx_clk);
+      #(r.range(0, 2559) * 0.001);
+      core_rst_n = 1;
+      rise_edge = core_cycle;
+      // An access in the first cycle after the release
+      ahb_access(0, REG_RESYNC_BEATS, 0, 2, value, error, abandoned);
+      if (!error && value[15:0] != 16'h0400) bench_fail($sformatf("RESYNC_BEATS %04h right after a core reset", value[15:0]));
+      while (dma_link_up !== 1'b1) @(posedge core_clk);
+      if (core_cycle - rise_edge < 33 || core_cycle - rise_edge > 38) begin
+        bench_fail($sformatf("dma_link_up rose %0d cycles after core_rst_n", core_cycle - rise_edge));
+      end
+      dma_delay = 0;
+      reset_barrier(1);
+      // The core reset cleared the counters, so nothing seen before counts
+      model.clear_counters(16'hFFFF);
+      ahb_expect(REG_RESYNC_BEATS, 32'hFFFF, 32'h0400, "RESYNC_BEATS after a core reset");
+      ahb_expect(REG_COUNTER + 4 * COUNT_SEGMENTS, 32'hFFFF_FFFF, 0, "segments after a core reset");
+      ahb_expect(REG_COUNTER + 4 * COUNT_PDUS, 32'hFFFF_FFFF, 0, "pdus after a core reset");
+      clear_counters(16'hC000);
+      resync_all();
+    endtask
+
+    task mac_reset_event(int kind);
+      bit [31:0] value;
+      int        low_run;
+      reset_traffic(6000);
+      case (kind)
+        // A segment cut on the MAC side: the MAC drops the rest with it
+        0: begin
+          wait_cycles(r.range(200, 600));
+          while (!(mac_segment != null && mac_offset > 64)) @(posedge core_clk);
+          $display("BENCH the reset cuts a segment of conn %0d at byte %0d of %0d", mac_segment.conn, mac_offset,
+                   mac_segment.data.size());
+        end
+        // Complete segments in the FIFO behind held credits
+        1: begin
+          stop_mac(0);
+          wait_cycles(200);
+          dma_hold = 1;
+          mac_queue.delete();
+          foreach (reset_conns[i]) begin
+            if (i < 8) send(streams[reset_conns[i]].cut(64 * r.range(1, 4) - r.range(0, 40)));
+          end
+          mac_hold_segments = 0;
+          while (!mac_idle()) @(posedge core_clk);
+          wait_cycles(20);
+        end
+        default: stop_mac(1);
+      endcase
+      #(r.range(0, 2559) * 0.001);
+      mac_rx_rst_n = 0;
+      if (kind == 0) mac_abort = 1;
+      repeat (4) @(posedge mac_rx_clk);
+      if (mac_rx_tready !== 1'b0) bench_fail("mac_rx_tready high during a MAC reset");
+      repeat (2) @(posedge mac_rx_clk);
+      mac_hold_segments = 1;
+      #(r.range(0, 2559) * 0.001);
+      mac_rx_rst_n = 1;
+      // An access in the first cycle after the release
+      ahb_expect(REG_VERSION, 32'hFFFF_FFFF, 32'h5046_4501, "VERSION right after a MAC reset");
+      ahb_read(REG_COUNTER + 4 * COUNT_SEGMENTS, value);
+      mac_abort = 0;
+      dma_hold = 0;
+      low_run = 0;
+      while (mac_rx_tready !== 1'b1 && low_run < 200) begin
+        @(posedge mac_rx_clk);
+        low_run++;
+      end
+      if (low_run >= 200) bench_fail("mac_rx_tready stayed low after a MAC reset");
+      if (dma_link_up !== 1'b1) bench_fail("dma_link_up fell in a MAC reset");
+      reset_barrier(0);
+      clear_counters(16'hFFFF);
+      resync_all();
+    endtask
+
+    task fab_reset_event(int index);
+      bit [31:0] value;
+      bit        error;
+      bit        abandoned;
+      bit [15:0] old_value;
+      bit [15:0] new_value;
+      ahb_read(REG_RESYNC_BEATS, value);
+      old_value = value[15:0];
+      new_value = old_value ^ 16'h0F0F;
+      reset_traffic(4000);
+      wait_cycles(r.range(100, 500));
+      // An access in progress when the reset comes is abandoned
+      fork
+        begin
+          bit [31:0] d;
+          bit        e;
+          bit        a;
+          ahb_access((index % 2) == 0, REG_RESYNC_BEATS, {16'd0, new_value}, 2, d, e, a);
+        end
+      join_none
+      wait_cycles(r.range(0, 12));
+      #(r.range(0, 1999) * 0.001);
+      fab_rst_n = 0;
+      ahb_abandon = 1;
+      repeat (6) @(posedge fab_clk);
+      while (ahb_busy) @(posedge core_clk);
+      #(r.range(0, 1999) * 0.001);
+      fab_rst_n = 1;
+      ahb_abandon = 0;
+      // The synchronizer ends the reset within three cycles
+      repeat (3) @(posedge fab_clk);
+      ahb_access(0, REG_RESYNC_BEATS, 0, 2, value, error, abandoned);
+      if (error) bench_fail("AHB access right after a fabric reset ended with ERROR");
+      if (value[15:0] != old_value && value[15:0] != new_value) begin
+        bench_fail($sformatf("RESYNC_BEATS %04h after an abandoned write of %04h over %04h", value[15:0], new_value, old_value));
+      end
+      drain(100);
+    endtask
+
+    // Responses of the AHB slave to refused and unmapped accesses, and the
+    // staging of a tag's low word
+    task ahb_responses();
+      bit [31:0] value;
+      bit        error;
+      bit        abandoned;
+      bit [15:0] unmapped [7] = '{16'h0010, 16'h00FC, 16'h0140, 16'h0204, 16'h1FFC, 16'h6000, 16'hFFFC};
+      ahb_access(0, REG_VERSION, 0, 0, value, error, abandoned);
+      if (!error) bench_fail("byte read ended OKAY");
+      ahb_access(1, REG_RESYNC_BEATS, 7, 1, value, error, abandoned);
+      if (!error) bench_fail("halfword write ended OKAY");
+      ahb_access(0, 16'h0002, 0, 2, value, error, abandoned);
+      if (!error) bench_fail("misaligned read ended OKAY");
+      ahb_access(1, 16'h200A, 0, 2, value, error, abandoned);
+      if (!error) bench_fail("misaligned write ended OKAY");
+      ahb_expect(REG_RESYNC_BEATS, 32'hFFFF, 32'h0400, "RESYNC_BEATS after refused writes");
+      foreach (unmapped[i]) begin
+        ahb_write(unmapped[i], 32'hFFFF_FFFF);
+        ahb_expect(unmapped[i], 32'hFFFF_FFFF, 0, "unmapped address");
+      end
+      ahb_write(context_addr(50, 3), 32'h00AB_CDEF);
+      ahb_expect(context_addr(50, 3), 32'h00FF_FFFF, 0, "producer offset after a write");
+      post_tag(700, 1, 1000, buffer_of(700));
+      ahb_write(16'h4000 + 8 * 700, 32'h1234_5678);
+      ahb_expect(16'h4000 + 8 * 700, 32'hFFFF_FFFF, buffer_of(700) & 32'hFFFF_FFFF, "staged tag low word");
+      ahb_write(16'h4004 + 8 * 700, 32'h8000_1080);
+      model.tag_write(16'h4000 + 8 * 700, 32'h1234_5678);
+      model.tag_write(16'h4004 + 8 * 700, 32'h8000_1080);
+      ahb_expect(16'h4000 + 8 * 700, 32'hFFFF_FFFF, 32'h1234_5678, "tag low word");
+      ahb_expect(16'h4004 + 8 * 700, 32'hFFFF_FFFF, 32'h8000_1080, "tag high word");
+      ahb_write(REG_RESYNC_CYCLES, 32'hFFFF_FFFF);
+      ahb_expect(REG_RESYNC_CYCLES, 32'hFFFF_FFFF, 32'h00FF_FFFF, "RESYNC_CYCLES width");
+      ahb_write(REG_RESYNC_CYCLES, 32'h0001_0000);
+    endtask
+
+    task test_resets();
+      start_clocks_and_reset();
+      reset_traffic_setup();
+      ahb_responses();
+      for (int k = 0; k < 2; k++) begin
+        $display("BENCH core reset %0d at %0t", k, $time);
+        core_reset_event(k);
+        check_counters();
+      end
+      for (int k = 0; k < 3; k++) begin
+        $display("BENCH MAC reset %0d at %0t", k, $time);
+        mac_reset_event(k);
+        check_counters();
+      end
+      for (int k = 0; k < 3; k++) begin
+        $display("BENCH fabric reset %0d at %0t", k, $time);
+        fab_reset_event(k);
+      end
+      final_checks(reset_conns);
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  real watchdog_us = 400.0;
+
+  initial begin
+    string     text;
+    bit [63:0] start;
+    if ($value$plusargs("test=%s", text)) test = text;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace=%d", trace_conn));
+    void'($value$plusargs("reset_order=%d", reset_order));
+    start = 64'(seed) ^ hash(test);
+    r = new(start);
+    mac_phase_ns = r.range(0, 2559) * 0.001;
+    model = new();
+    for (int c = 0; c < 256; c++) stream_position[c] = 0;
+    $display("BENCH test %s seed %0d core period %0.3f ns mac phase %0.3f ns", test, seed, period_ns, mac_phase_ns);
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        bench_fail($sformatf("watchdog after %0.0f us", watchdog_us));
+        finish_run();
+      end
+    join_none
+    steps = new();
+    steps.run_test();
+    finish_run();
+  end
+
+  function automatic bit [63:0] hash(string s);
+    bit [63:0] h;
+    h = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < s.len(); i++) h = (h ^ 64'(s[i])) * 64'h0000_0100_0000_01B3;
+    return h;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + model.errors;
+    if (model.latency_violations > 0) total++;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d bench errors, %0d model errors, %0d latency violations", bench_errors, model.errors,
+               model.latency_violations);
+      $error("pfe_tb: %s failed", test);
+    end
+    $finish;
+  endtask
+
+endmodule
