@@ -9,19 +9,9 @@ module pfe_clock_mux (
   output logic clock_out
 );
 
-  logic functional_select;
-
-  INVx1_ASAP7_75t_R u_mode_invert (
-    .A (scan_mode),
-    .Y (functional_select)
-  );
-
-  AO22x2_ASAP7_75t_R u_select (
-    .A1 (clock_in),
-    .A2 (functional_select),
-    .B1 (scan_clock),
-    .B2 (scan_mode),
-    .Y  (clock_out)
-  );
+  // Written as a plain select and mapped by synthesis. Kit cells placed by
+  // hand here, ahead of the clock gates' latch models, stopped every clock
+  // in the cycle-based simulator, which sign-off's bench uses.
+  assign clock_out = scan_mode ? scan_clock : clock_in;
 
 endmodule
