@@ -15,6 +15,10 @@ source $constraints/pfe_clocks.tcl
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester's clock is parked low in use. The clock muxes do not pass it
+# with scan_mode low, so it drives nothing that this mode times.
+set_case_analysis 0 [get_ports scan_clk]
+
 source $constraints/pfe_environment.tcl
 source $constraints/pfe_ports.tcl
 
