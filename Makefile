@@ -23,7 +23,34 @@ SHELL         := /bin/bash
 
 all: lint synth early equivalence bench floorplan place
 
-ci: all
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every landing: lint, synthesis, the flow through placement with the layout
+# check, equivalence of the placed netlist with the RTL, sign-off's lock,
+# design and bench checks, and its early run on the placed design. A
+# sign-off verdict of FAIL or ERROR fails the target; OPEN (every failure
+# listed in signoff/pending) and PARTIAL pass.
+CI_CHECKS ?= lock,design,bench
+
+ci: lint synth place
+	$(MAKE) --no-print-directory equivalence EQ_NAME=place EQ_NETLIST=$(BUILD)/layout/3_place.v
+	$(MAKE) --no-print-directory ci-function ci-early
+
+.PHONY: ci-function ci-early
+
+ci-function:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function \
+	  > $(BUILD)/signoff/ci-function.log 2>&1 || { tail -40 $(BUILD)/signoff/ci-function.log; exit 1; }
+	@grep -h "^FAIL\|^OPEN\|^SIGNOFF" $(BUILD)/signoff/ci-function.log
+
+ci-early:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/ci-early \
+	  > $(BUILD)/signoff/ci-early.log 2>&1 || { tail -40 $(BUILD)/signoff/ci-early.log; exit 1; }
+	@grep -h "^FAIL\|^SIGNOFF" $(BUILD)/signoff/ci-early.log
 
 # ----------------------------------------------------------------------------
 # Design files
@@ -461,3 +488,33 @@ check-scan-bad: $(CHECK_CELL_DIR)/models.txt
 	  CHECK_NETLIST=$(abspath $(CHECK_DIR)/scan/bad/$(TOP).v) CHECK_CHAINS=$(abspath $(CHECK_DIR)/scan/bad/check_scan_chains.sv) \
 	  CHECK_CASE=$(CHECK_CASES)/scan_enable_cut.tcl)
 	$(call run_sim_bad,check_scan_tb,$(CHECK_DIR)/scan/bad/scan_enable_cut.log,$(call check_scan_files,$(CHECK_DIR)/scan/bad),scan)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the final layout, then the project's own checks,
+# the targets named check-*. The run takes over 20 minutes and about 36 GB,
+# so never start two at once. Four cores keep a block of this size within
+# the machine's memory. Both parts always run, and either failing fails
+# the target.
+SIGNOFF_LOG  := $(BUILD)/signoff/$(TOP).log
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@echo "signoff: $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	grep -h "^FAIL\|^SIGNOFF" $(SIGNOFF_LOG) || { tail -20 $(SIGNOFF_LOG); status=1; }; \
+	checks=$$({ $(MAKE) --no-print-directory -qp 2>/dev/null || true; } \
+	          | sed -n 's/^\(check-[A-Za-z0-9_.-]*\):.*/\1/p' | sort -u); \
+	if [ -n "$$checks" ]; then \
+	  echo "signoff: project checks $$(echo $$checks)"; \
+	  $(MAKE) --no-print-directory $$checks || status=1; \
+	else \
+	  echo "signoff: no project checks (check-*) are defined"; \
+	fi; \
+	exit $$status

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : floorplan, power grid, scan and placement of pfe
+# layout.mk : layout of pfe from floorplan to GDS and views
 # ============================================================================
 
 LAYOUT_DIR     ?= $(BUILD)/layout
@@ -9,14 +9,21 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 LAYOUT_LOGS    := $(LAYOUT_DIR)/logs
 OPENROAD       ?= openroad
 
+# The sign-off modes, each with its SDC in constraints/
+LAYOUT_MODES   := func shift
+
 # Placement depends on the thread count, so it is pinned here and in the
 # settings, whatever THREADS the command line gives.
 $(LAYOUT_DIR)/%: override THREADS := 8
 
-.PHONY: floorplan place layout_check layout_check_bad
+.PHONY: floorplan place layout_check layout_check_bad cts route final views clean_views
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.png layout_check
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png \
+       $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/6_final_$(mode)_timing.rpt)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -36,6 +43,21 @@ STAGE_INPUTS_layout_stitch    = $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_gplace.odb flow
 STAGE_INPUTS_layout_place     = $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_stitch.odb flow/pfe_place.tcl
 STAGE_INPUTS_layout_image     = $(LAYOUT_DIR)/3_place.def flow/pfe_image.tcl flow/pfe_settings.tcl $(LEF)
 
+# From the clock tree on, the stages share the report procedures, and the
+# routed ones read the platform's extraction rules.
+LAYOUT_LATE := $(LAYOUT_COMMON) flow/pfe_reports.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LYT  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT     ?= klayout
+
+STAGE_INPUTS_layout_cts         = $(LAYOUT_LATE) $(LAYOUT_DIR)/3_place.odb flow/pfe_cts.tcl
+STAGE_INPUTS_layout_route       = $(LAYOUT_LATE) $(LAYOUT_DIR)/4_cts.odb flow/pfe_route.tcl
+STAGE_INPUTS_layout_eco_func    = $(LAYOUT_LATE) $(LAYOUT_DIR)/5_route.odb flow/pfe_eco.tcl
+STAGE_INPUTS_layout_final       = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_eco_func.odb flow/pfe_eco.tcl
+STAGE_INPUTS_layout_modes       = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_final.odb flow/pfe_modes.tcl
+STAGE_INPUTS_layout_gds         = $(LAYOUT_DIR)/6_final.def flow/pfe_gds.py $(LAYOUT_LYT) $(LEF) $(LAYOUT_GDS)
+STAGE_INPUTS_layout_final_image = $(LAYOUT_DIR)/6_final.def flow/pfe_image.tcl flow/pfe_settings.tcl $(LEF)
+
 STAGE_TOOLS_layout_floorplan = $(PNR_TOOL) -version
 STAGE_TOOLS_layout_scan_swap = $(PNR_TOOL) -version
 STAGE_TOOLS_layout_pdn       = $(PNR_TOOL) -version
@@ -43,6 +65,14 @@ STAGE_TOOLS_layout_gplace    = $(PNR_TOOL) -version
 STAGE_TOOLS_layout_stitch    = $(PNR_TOOL) -version
 STAGE_TOOLS_layout_place     = $(PNR_TOOL) -version
 STAGE_TOOLS_layout_image     = $(OPENROAD) -version
+
+STAGE_TOOLS_layout_cts         = $(PNR_TOOL) -version
+STAGE_TOOLS_layout_route       = $(PNR_TOOL) -version
+STAGE_TOOLS_layout_eco_func    = $(PNR_TOOL) -version
+STAGE_TOOLS_layout_final       = $(PNR_TOOL) -version
+STAGE_TOOLS_layout_modes       = $(PNR_TOOL) -version
+STAGE_TOOLS_layout_gds         = $(KLAYOUT) -v
+STAGE_TOOLS_layout_final_image = $(OPENROAD) -version
 
 # A stamp hashes the database of the stage before, so that database is
 # made first.
@@ -53,6 +83,13 @@ $(STAMPS)/layout_gplace.hash: $(LAYOUT_DIR)/1_pdn.odb
 $(STAMPS)/layout_stitch.hash: $(LAYOUT_DIR)/2_gplace.odb
 $(STAMPS)/layout_place.hash: $(LAYOUT_DIR)/2_stitch.odb
 $(STAMPS)/layout_image.hash: $(LAYOUT_DIR)/3_place.def
+$(STAMPS)/layout_cts.hash: $(LAYOUT_DIR)/3_place.odb
+$(STAMPS)/layout_route.hash: $(LAYOUT_DIR)/4_cts.odb
+$(STAMPS)/layout_eco_func.hash: $(LAYOUT_DIR)/5_route.odb
+$(STAMPS)/layout_final.hash: $(LAYOUT_DIR)/6_eco_func.odb
+$(STAMPS)/layout_modes.hash: $(LAYOUT_DIR)/6_final.odb
+$(STAMPS)/layout_gds.hash: $(LAYOUT_DIR)/6_final.def
+$(STAMPS)/layout_final_image.hash: $(LAYOUT_DIR)/6_final.def
 
 # A stage runs one script in a fresh session, from the database of the one
 # before, and keeps its log: $(call run_stage,SCRIPT,OUTPUT,INPUT,VARIABLES)
@@ -86,10 +123,54 @@ $(LAYOUT_DIR)/2_stitch.odb: $(STAMPS)/layout_stitch.hash
 	$(call run_stage,pfe_scan_stitch.tcl,2_stitch,2_gplace)
 	grep -h "^scan stitch:" $(LAYOUT_LOGS)/2_stitch.log
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def &: $(STAMPS)/layout_place.hash
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(STAMPS)/layout_place.hash
 	$(call run_stage,pfe_place.tcl,3_place,2_stitch,PLACE_STEP=detail)
 	cat $(LAYOUT_REPORTS)/3_place_timing.rpt
 	grep -h "^cells\|^Design area" $(LAYOUT_REPORTS)/3_place_area.rpt
+
+# The tree stage reads the constraints a second time once the tree is
+# built, by a name of its own.
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/layout_cts.hash
+	$(call run_stage,pfe_cts.tcl,4_cts,3_place,TREE_SDC=$(abspath $(LAYOUT_SDC)))
+	grep -h "^cts:" $(LAYOUT_LOGS)/4_cts.log
+	cat $(LAYOUT_REPORTS)/4_cts_clocks.rpt $(LAYOUT_REPORTS)/4_cts_timing.rpt $(LAYOUT_REPORTS)/4_cts_area.rpt
+
+$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/layout_route.hash
+	$(call run_stage,pfe_route.tcl,5_route,4_cts)
+	grep -h "^route:" $(LAYOUT_LOGS)/5_route.log
+	cat $(LAYOUT_REPORTS)/5_route_timing.rpt
+
+# The ECO runs on each sign-off mode's constraints in turn, functional
+# first, and the shift run writes the final views.
+$(LAYOUT_DIR)/6_eco_func.odb: $(STAMPS)/layout_eco_func.hash
+	$(call run_stage,pfe_eco.tcl,6_eco_func,5_route,ECO_MODE=func SDC_FILE=$(abspath constraints/$(TOP)_func.sdc))
+	grep -h "^eco:" $(LAYOUT_LOGS)/6_eco_func.log
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(STAMPS)/layout_final.hash
+	$(call run_stage,pfe_eco.tcl,6_final,6_eco_func,ECO_MODE=shift SDC_FILE=$(abspath constraints/$(TOP)_shift.sdc) \
+	  FINAL_VIEWS=1)
+	grep -h "^eco:" $(LAYOUT_LOGS)/6_final.log
+	cat $(LAYOUT_REPORTS)/6_final_area.rpt
+
+# Timing of the final layout in each sign-off mode, and the mode's
+# constraints as the layout resolves them
+$(LAYOUT_REPORTS)/6_final_%_timing.rpt $(LAYOUT_DIR)/6_final_%.sdc: $(STAMPS)/layout_modes.hash
+	$(call run_stage,pfe_modes.tcl,6_final_$*,6_final,MODE=$* SDC_FILE=$(abspath constraints/$(TOP)_$*.sdc) \
+	  OUTPUT_SDC=$(abspath $(LAYOUT_DIR)/6_final_$*.sdc))
+	cat $(LAYOUT_REPORTS)/6_final_$*_timing.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The cells stay instances of the kit's layouts. The SRAMs have none and
+# are left as empty cells.
+$(LAYOUT_DIR)/6_final.gds: $(STAMPS)/layout_gds.hash
+	$(KLAYOUT) -zz -r flow/pfe_gds.py -rd def_file=$(abspath $(LAYOUT_DIR)/6_final.def) -rd gds_file=$(abspath $@) \
+	  -rd tech_file=$(LAYOUT_LYT) -rd lef_files="$(LEF)" -rd cell_gds_files="$(LAYOUT_GDS)" \
+	  -rd allow_empty="$(subst $(empty) $(empty),|,$(MACROS))" > $(LAYOUT_LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+	grep -h "^gds:" $(LAYOUT_LOGS)/6_final_gds.log
 
 # ----------------------------------------------------------------------------
 # Picture and checks
@@ -99,6 +180,12 @@ $(LAYOUT_DIR)/3_place.png: $(STAMPS)/layout_image.hash
 	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DEF=$(abspath $(LAYOUT_DIR)/3_place.def) OUTPUT_IMAGE=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/pfe_image.tcl > $(LAYOUT_LOGS)/3_place_image.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/3_place_image.log; exit 1; }
+	test -s $@
+
+$(LAYOUT_DIR)/6_final.png: $(STAMPS)/layout_final_image.hash
+	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DEF=$(abspath $(LAYOUT_DIR)/6_final.def) OUTPUT_IMAGE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/pfe_image.tcl > $(LAYOUT_LOGS)/6_final_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/6_final_image.log; exit 1; }
 	test -s $@
 
 layout_check_args = --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
@@ -117,3 +204,51 @@ layout_check_bad: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def
 	  if [ $$status -ne 1 ]; then echo "the layout check ended with $$status on $$case ($$log)"; exit 1; fi; \
 	  grep -h "^FAIL" $$log; \
 	done
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The abstract, a timing model and parasitics for each corner, the netlist
+# and the mode constraints, for a level above. The models are written from
+# constraints without set_driving_cell.
+VIEW_DIR     := $(BUILD)/views
+VIEW_SDC_DIR := $(VIEW_DIR)/constraints
+VIEW_CORNERS := slow fast
+VIEW_FILES   := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+                $(foreach mode,$(LAYOUT_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+$(VIEW_DIR)/%: override THREADS := 8
+
+views: $(VIEW_FILES)
+
+$(VIEW_SDC_DIR)/$(TOP)_func.sdc: $(wildcard constraints/*)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(wildcard constraints/*); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	! grep -l "set_driving_cell" $(@D)/*
+
+STAGE_INPUTS_views = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_final.odb $(VIEW_SDC_DIR)/$(TOP)_func.sdc flow/pfe_views.tcl
+STAGE_TOOLS_views  = $(PNR_TOOL) -version
+
+$(STAMPS)/views.hash: $(LAYOUT_DIR)/6_final.odb $(VIEW_SDC_DIR)/$(TOP)_func.sdc
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(STAMPS)/views.hash
+	@mkdir -p $(VIEW_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) VIEW_CORNER=$* \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/$(TOP)_func.sdc) \
+	  $(PNR) flow/pfe_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_slow.lib
+	test -s $@
+
+$(VIEW_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/6_final_%.sdc
+	cp $< $@
+
+clean: clean_views
+
+clean_views:
+	rm -rf $(VIEW_DIR)

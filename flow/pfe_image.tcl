@@ -20,6 +20,10 @@ foreach master [list $fifo_master $context_master $tag_master] {
 }
 read_def $::env(INPUT_DEF)
 
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
+
 # Supply nets hidden, so that the cells show between the macros
 save_image -width $image_width -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(OUTPUT_IMAGE)

@@ -99,3 +99,14 @@ report_cell_usage -verbose >> $report_dir/3_place_area.rpt
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
+
+# Netlist for the equivalence check, without taps and end caps
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [file rootname $::env(OUTPUT_DB)].v

@@ -1,0 +1,354 @@
+# ============================================================================
+# pfe_cts.tcl : clock trees, SRAM clock taps and repair of pfe
+# ============================================================================
+
+set stage_start [clock seconds]
+
+source [file dirname [file normalize [info script]]]/pfe_setup.tcl
+source $flow_dir/pfe_reports.tcl
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own next to its pin, so
+# that the logic behind it sees the same drive and load in any context.
+# Clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# Left on their nets, the SRAMs would get a macro tree of their own, clocked
+# far ahead of the flops, and hold repair would run out of room at their
+# pins. They are taken off now and tapped from the register tree later.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || ![is_clock_pin $cell $pin_name]} {
+      continue
+    }
+    set domain ""
+    foreach clock $functional_clocks {
+      if {[clock_arrival [get_pins [$inst getName]/$pin_name] $clock slow] ne ""} {
+        set domain $clock
+      }
+    }
+    if {$domain eq ""} {
+      error "cts: no functional clock reaches [$inst getName]/$pin_name"
+    }
+    lappend sram_clocks [list [$inst getName] $pin_name $domain]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# LVT buffers, like the flops. The skew bound keeps the builder from
+# spending skew on data paths.
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_max_skew  50
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin hangs on its domain's register tree, about sram_lead
+# ahead of the flops that launch into it. This buys hold margin at the SRAM
+# inputs without hold buffers, and costs those paths the same setup time.
+# The tap is taken above any clock gate, so the SRAM clock is never gated.
+set sram_lead      30.0
+set tap_buffer     BUFx12f_ASAP7_75t_L
+set tap_delay      20.0
+set tap_tolerance  6.0
+set tap_limit      6
+
+# Nets of the tree from a leaf net up to the clock mux, leaf first, with
+# the arrival on each. Nets below a clock gate are left out, and so is the
+# mux's own output, whose weak driver would slow the whole tree.
+proc tree_taps {leaf clock} {
+  set taps {}
+  set net $leaf
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return $taps
+    }
+    set inst [$driver getInst]
+    set cell [get_cells [$inst getName]]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set time [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]] $clock slow]
+    set clock_input ""
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+        if {[is_clock_pin $cell [[$iterm getMTerm] getName]]} {
+          set clock_input $iterm
+        }
+      }
+    }
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      lappend taps [list $net $time]
+      set net [[lindex $inputs 0] getNet]
+    } elseif {$clock_input ne ""} {
+      set taps {}
+      set net [$clock_input getNet]
+    } else {
+      return $taps
+    }
+  }
+}
+
+set tap_report [open $report_dir/4_cts_sram_taps.rpt w]
+puts $tap_report [format "%-44s %-5s %-10s %6s %10s %10s %10s" sram pin clock flops flops_ps target_ps sram_ps]
+foreach entry $sram_clocks {
+  lassign $entry inst_name pin_name clock
+  set inst [$block findInst $inst_name]
+
+  # Flops of the pin's domain that launch into the SRAM, and the leaf net
+  # that clocks most of them
+  set launch_pins [sram_launch_pins $inst_name $clock]
+  if {[llength $launch_pins] == 0} {
+    error "cts: no $clock flop launches into $inst_name"
+  }
+  set leaves {}
+  foreach pin $launch_pins {
+    set owner [$block findInst [get_full_name [$pin instance]]]
+    dict incr leaves [[[$owner findITerm [get_property $pin lib_pin_name]] getNet] getName]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  lassign [arrival_spread $launch_pins $clock slow] count low mean high
+  set target [expr {$mean - $sram_lead}]
+
+  # The pin gets a buffer of its own on the deepest tap that leaves room
+  # for it. Where that is still late, the buffer moves up the tree, and
+  # where it is early, more buffers follow it.
+  set taps [tree_taps [$block findNet $leaf] $clock]
+  if {[llength $taps] == 0} {
+    error "cts: no ungated tap on the $clock tree for $inst_name/$pin_name"
+  }
+  set level [expr {[llength $taps] - 1}]
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    set time [lindex $taps $index 1]
+    if {$time ne "" && $time + $tap_delay <= $target} {
+      set level $index
+      break
+    }
+  }
+  set sram_iterm [$inst findITerm $pin_name]
+  set sram_pin [get_pins $inst_name/$pin_name]
+  $sram_iterm connect [lindex $taps $level 0]
+  set tap [insert_buffer -buffer_cell $tap_buffer -load_pins $sram_pin \
+             -buffer_name sram_clock_tap -net_name sram_clock_tap]
+  set tap_input [[$block findInst [get_full_name $tap]] findITerm A]
+  estimate_parasitics -placement
+  set arrival [clock_arrival $sram_pin $clock slow]
+  while {$arrival > $target + $tap_tolerance && $level < [llength $taps] - 1} {
+    incr level
+    $tap_input disconnect
+    $tap_input connect [lindex $taps $level 0]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $sram_pin $clock slow]
+  }
+  set buffers 1
+  while {$arrival < $target - 2 * $tap_tolerance && $buffers < $tap_limit} {
+    insert_buffer -buffer_cell $tap_buffer -load_pins $sram_pin \
+      -buffer_name sram_clock_tap -net_name sram_clock_tap
+    incr buffers
+    estimate_parasitics -placement
+    set arrival [clock_arrival $sram_pin $clock slow]
+  }
+  puts $tap_report [format "%-44s %-5s %-10s %6d %10.1f %10.1f %10.1f" \
+    $inst_name $pin_name $clock $count $mean $target $arrival]
+}
+close $tap_report
+
+# ----------------------------------------------------------------------------
+# One insertion delay
+# ----------------------------------------------------------------------------
+
+# The clock mux that a port feeds, through any buffers that the builder put
+# on the port's wire
+proc clock_mux {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "cts: $port_name reaches [llength $loads] loads on [$net getName], not one clock mux"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+      return $inst
+    }
+    set net [[output_iterm $inst] getNet]
+  }
+}
+
+# Delay buffers go in at one place (insert_buffer's -net or -load_pins)
+# until the flops' mean arrival is within half a buffer of the target.
+# Returns the count of buffers and the mean reached.
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step   18.0
+set delay_limit  40
+
+proc pad_clock {pins clock target name where} {
+  global delay_buffer delay_limit delay_step
+  set mean [lindex [arrival_spread $pins $clock slow] 2]
+  set count 0
+  set step $delay_step
+  while {$target - $mean > $step / 2.0 && $count < $delay_limit} {
+    insert_buffer -buffer_cell $delay_buffer {*}$where -buffer_name $name -net_name $name
+    incr count
+    estimate_parasitics -placement
+    set before $mean
+    set mean [lindex [arrival_spread $pins $clock slow] 2]
+    set step [expr {$mean - $before}]
+  }
+  return [list $count $mean]
+}
+
+# The fab_clk tree is far smaller than the core_clk tree, so it gets delay
+# buffers at its root until both reach their flops at the same mean time
+# at the slow corner. The paths between the two clocks then see only the
+# skew of each tree.
+set core_pins [register_clock_pins core_clk]
+set core_mean [lindex [arrival_spread $core_pins core_clk slow] 2]
+set fab_root  [[output_iterm [clock_mux fab_clk]] getNet]
+lassign [pad_clock [register_clock_pins fab_clk] fab_clk $core_mean fab_clk_delay \
+           [list -net [get_nets [$fab_root getName]]]] count fab_mean
+puts [format "cts: %d delay buffers on fab_clk, mean arrival %.1f ps against %.1f ps on core_clk" \
+  $count $fab_mean $core_mean]
+
+# The target is core_clk's own insertion delay, which must stay within the
+# limit at its latest flop
+set insertion_limit 350.0
+set core_latest [lindex [arrival_spread $core_pins core_clk slow] 3]
+if {$core_latest > $insertion_limit} {
+  error [format "cts: core_clk reaches its latest flop at %.1f ps, over %.0f ps" $core_latest $insertion_limit]
+}
+
+# In shift mode every flop runs on scan_clk, through the clock mux of its
+# domain, and the capture checks of the functional paths between domains
+# stay on. The scan_clk inputs of the muxes are padded until each domain
+# sees scan_clk when the latest one does, so that those paths need few
+# hold buffers. scan_mode is held at 1 while this is measured.
+set scan_mode_port scan_mode
+set scan_clock ""
+foreach clock [get_clocks *] {
+  if {[get_full_name $clock] ni $functional_clocks} {
+    set scan_clock [get_full_name $clock]
+  }
+}
+set_case_analysis 1 [get_ports $scan_mode_port]
+set domains {}
+foreach clock $functional_clocks {
+  set mux [clock_mux $clock]
+  foreach iterm [$mux getITerms] {
+    set pin [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [clock_arrival $pin $scan_clock slow] ne ""} {
+      dict set domains $clock [list [register_clock_pins $clock] $pin]
+    }
+  }
+}
+
+# The muxes share the scan_clk wire, so a buffer at one moves the others a
+# little, and a second round evens that out.
+foreach round {1 2} {
+  set means [lmap {clock entry} $domains {lindex [arrival_spread [lindex $entry 0] $scan_clock slow] 2}]
+  set latest [tcl::mathfunc::max {*}$means]
+  dict for {clock entry} $domains {
+    lassign $entry pins scan_input
+    lassign [pad_clock $pins $scan_clock $latest ${clock}_scan_delay [list -load_pins $scan_input]] count mean
+    puts [format "cts: round %d, %d delay buffers on the scan_clk input of %s, mean arrival %.1f ps against %.1f ps" \
+      $round $count $clock $mean $latest]
+  }
+}
+unset_case_analysis [get_ports $scan_mode_port]
+
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+write_clock_report $report_dir/4_cts_clocks_tree.rpt $functional_clocks
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The port delays count from the registers' mean clock arrival, which is
+# known only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+set hold_margin 10
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+set hold_start [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: hold repair added [expr {[llength [$block getInsts]] - $hold_start}] cells"
+
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_clock_report  $report_dir/4_cts_clocks.rpt $functional_clocks
+write_timing_report $report_dir/4_cts_timing.rpt
+write_area_report   $report_dir/4_cts_area.rpt
+report_checks -scenes slow -path_delay max -group_path_count 1 > $report_dir/4_cts_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 1 >> $report_dir/4_cts_paths.rpt
+
+write_db $::env(OUTPUT_DB)
+
+puts "cts: [expr {[clock seconds] - $stage_start}] s"
