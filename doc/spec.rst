@@ -454,5 +454,31 @@ accepts any resume point that section 5.2 allows.
 9 Sizes
 =======
 
-The sizes below come from the first synthesis of the full design and are
-entered there.
+The first synthesis of the full design, at the slow corner with registers
+kept, gave the sizes in the following table. The second column is the
+value of RESYNC_CHECKERS.
+
+=======================================  ==========  ==========
+Figure                                   4 checkers  2 checkers
+=======================================  ==========  ==========
+Cells, macros included                   89,429      85,056
+Registers                                14,225      14,348
+Standard-cell area (um2)                 11,090      10,451
+Macro area in Liberty (um2)              7,338       7,338
+=======================================  ==========  ==========
+
+The plan's estimate of 50,000 cells is exceeded at every legal value.
+RESYNC_CHECKERS is set to 2, the value that comes nearest to it, and the
+scanner keeps its full function with two candidates. Most of the rest lies
+in the 32 plausibility checkers with their registered results, the two
+CRC32C matrices of the framer and one in each candidate, the 256-bit
+rotators of the framer and placement, and the 256-bit beat registers of the
+pipeline sections. The count is recorded against the specification's
+ceiling of 100,000 cells.
+
+The outline follows from the standard-cell area of the netlist. With the
+cells and macros at 54% of the core less the keep-out and a width of 1.5
+times the height, the 2-checker netlist gives a core of 226.42 by
+150.93 um and a keep-out of 30.24 um. The die adds a margin of 2.16 um on
+each side. These figures come from the floorplan stage, which derives them
+afresh from each netlist.

@@ -5,7 +5,7 @@
 module pfe
   import pfe_pkg::*;
 #(
-  parameter int RESYNC_CHECKERS = 4
+  parameter int RESYNC_CHECKERS = 2
 ) (
   input  logic         core_clk,
   input  logic         fab_clk,
