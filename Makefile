@@ -518,3 +518,22 @@ signoff: final
 	  echo "signoff: no project checks (check-*) are defined"; \
 	fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+
+# doc/pfe_layout.png is committed. It is drawn from the newest layout of
+# this build: the final one when it exists, else the placed one.
+PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/3_place.def)
+
+.PHONY: picture
+
+# The layout viewer leaves out cells at small sizes, so the picture is
+# drawn large and scaled down by ImageMagick.
+picture: $(PICTURE_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DEF=$(abspath $(PICTURE_DEF)) OUTPUT_IMAGE=$(abspath $(BUILD)/picture.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/pfe_image.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	convert $(BUILD)/picture.png -resize 560x -strip doc/pfe_layout.png
+	@echo "picture: doc/pfe_layout.png from $(PICTURE_DEF)"

@@ -27,7 +27,8 @@ R2    32-byte C2HData at lane 4 gives three link       serious   no credit reser
       scheme                                                      pipeline through valid and ready
 R3    A, B, A segments read a stale context; an AHB    serious   the context is read and written only at the         test=forwarding: A-B-A and
       write during A is lost                                      aligner's stage, with a write-back buffer that      A-B-C-A after a credit stall, AHB
-                                                                  reads check; AHB writes merge into the newest copy  consumer offset write during A
+                                                                  reads check; AHB writes merge into the newest       consumer offset write during A
+                                                                  copy
 R4    One side of the FIFO reset while the other       serious   the FIFO is reset as a whole by a four-phase        test=resets: each reset alone in
       reads stale entries or a mixed Gray pointer                 handshake; pointers held at zero until both sides   mid-traffic at several phases,
                                                                   have seen both edges                                AHB access right after release

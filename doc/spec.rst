@@ -375,18 +375,18 @@ it at the MAC input to the cycle in which the last link beat that carries
 its bytes is valid. It must be at most 24 with the DMA engine returning
 credits at once. The following table gives the budget.
 
-==========================================================  ======
-Step                                                        Cycles
-==========================================================  ======
-Input register, SRAM write, Gray pointer update             3
-Pointer synchronizer, worst phase                           3
-SRAM read and read register                                 2
-512 to 256 split, second half                               1
-Scanner stage                                               3
-Aligner, header decode, digest, tag read                    5
-Host-alignment merge with its two-cycle wait, link register 4
-Total                                                       21
-==========================================================  ======
+=============================================================  ======
+Step                                                           Cycles
+=============================================================  ======
+Input register, SRAM write, Gray pointer update                3
+Pointer synchronizer, worst phase                              3
+SRAM read and read register                                    2
+512 to 256 split, second half                                  1
+Scanner stage                                                  3
+Aligner, header decode, digest, tag read                       5
+Host-alignment merge with its two-cycle wait, link register    4
+Total                                                          21
+=============================================================  ======
 
 Three cycles remain for a beat that waits behind an extra run. A stream of
 back-to-back PDUs shorter than 28 bytes gives more than one header start a

@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. README.rst : table of the layout and sign-off runs of pfe
+.. ===========================================================================
+
+========
+pfe runs
+========
+
+Each run that decided something has a record in this folder. The table
+gives the stage that each reached and its main figures. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with the flow constraints and 5% OCV, hold at
+the fast corner, in ps. Area is the standard-cell area in um2.
+
+====  ==========================  ===========  ========  ========  ========  =========  =====  ======
+Run   Netlist                     Stage        WNS core  TNS core  Hold      Overflow   DRC    Area
+====  ==========================  ===========  ========  ========  ========  =========  =====  ======
+r01   4 checkers, before d6a04f0  synthesis    -378      n/a       n/a       n/a        n/a    11,090
+r02   4 checkers, before d6a04f0  placement    +6.6      0         n/a       n/a        n/a    n/a
+r03   4 checkers, before c2035a5  final        +28.2     0         +10.3     2 tracks   6      13,826
+r04   2 checkers, near 6846387    placement    -9.1      -61.6     n/a       n/a        n/a    12,409
+====  ==========================  ===========  ========  ========  ========  =========  =====  ======
+
+The synthesis figure of r01 is the worst path with ideal clocks and no
+buffering, as synthesis reports it. The placement figures use estimated
+wires. Sign-off has not been run on any of these layouts.
