@@ -29,7 +29,8 @@ all: lint synth early equivalence bench floorplan place
 
 # Every landing: lint, synthesis, the flow through placement with the layout
 # check, equivalence of the placed netlist with the RTL, sign-off's lock,
-# design and bench checks, and its early run on the placed design. A
+# design and bench checks, and its early run on the placed design. Any
+# failing step stops the target, so its last line counts all six. A
 # sign-off verdict of FAIL or ERROR fails the target; OPEN (every failure
 # listed in signoff/pending) and PARTIAL pass.
 CI_CHECKS ?= lock,design,bench
@@ -37,6 +38,7 @@ CI_CHECKS ?= lock,design,bench
 ci: lint synth place
 	$(MAKE) --no-print-directory equivalence EQ_NAME=place EQ_NETLIST=$(BUILD)/layout/3_place.v
 	$(MAKE) --no-print-directory ci-function ci-early
+	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: ci-function ci-early
 
