@@ -184,10 +184,20 @@ contiguous lanes that go to one place: the ring, or one direct buffer. A
 run also ends before each header start, before the resume point of a
 resynchronized connection, after each PDU end, after a header digest, and
 at the end of the ring, so that the bytes of a run are contiguous in host
-memory. Each run takes one
-cycle, so a beat with one run takes one cycle, and a beat such as the end
-of one PDU's direct data, the next header and the start of its direct data
-takes three.
+memory. Each run takes one cycle, so a beat with one run takes one cycle,
+and a beat such as the end of one PDU's direct data, the next header and
+the start of its direct data takes three.
+
+One case is joined to save a cycle. A ring run that ends its PDU inside a
+full beat of a continuing segment also takes the next header's first bytes
+up to the end of the beat, when those bytes give the header's length (at
+least 2 bytes for NVMe/TCP, 5 for iSCSI) and cannot hold the whole header
+(at most 23 bytes for NVMe/TCP). The joined run carries the end of the
+first PDU at its own lane. Where the ring has less than 128 bytes of free
+space, or of room before its end, the two parts are taken as two runs, so
+that each is placed or dropped on its own. Without this, a burst of short
+responses behind a data PDU needs more than one cycle a beat and overruns
+the latency bound.
 
 3.3 Digests
 -----------
@@ -390,7 +400,9 @@ Total                                                          21
 
 Three cycles remain for a beat that waits behind an extra run. A stream of
 back-to-back PDUs shorter than 28 bytes gives more than one header start a
-beat, and its latency is then bounded only by the FIFO depth.
+beat, and its latency is then bounded only by the FIFO depth. The review's
+case of a data PDU's end followed by eight 28-byte responses at line rate
+reaches 24 cycles exactly, with no margin.
 
 6.3 Credit loop
 ---------------

@@ -54,6 +54,10 @@ module pfe_aligner
   output logic [5:0]   capture_lo,
   output logic [5:0]   capture_count,
   output logic [7:0]   capture_offset,
+  output logic         restart,
+  output logic [4:0]   restart_lo,
+  output logic [5:0]   restart_count,
+  input  logic [8:0]   restart_length,
   output logic         fields_load,
   output logic [98:0]  fields_loaded,
   input  logic [98:0]  fields,
@@ -85,6 +89,9 @@ module pfe_aligner
   output logic         prep_init,
   output logic         prep_first,
   output logic [31:0]  prep_remainder,
+  output logic         prep_two,
+  output logic [4:0]   prep_split,
+  output logic [255:0] prep_data,
   output logic         loop_fire,
   input  logic [31:0]  remainder,
   input  logic         residue_match,
@@ -156,6 +163,8 @@ module pfe_aligner
     logic         pdu_end;
     logic         cut;         // a run ends after this record
     logic         undecided;   // last header bytes, whose checks come a cycle later
+    logic         two;         // the next PDU's header starts at lane split
+    logic [5:0]   split;
     logic         failed;      // the connection went out of step before these bytes
     logic         guessed;     // data taken as direct before its tag word arrived
     logic         header_check;
@@ -182,6 +191,8 @@ module pfe_aligner
     logic         member;
     logic         pdu_start;
     logic         pdu_end;
+    logic [5:0]   end_hi;
+    logic         two;
     logic         header_check;
     logic         data_check;
     logic         failed;
@@ -202,6 +213,7 @@ module pfe_aligner
     logic [9:0]   tag;
     logic [39:0]  address;
     logic         pdu_end;
+    logic [5:0]   end_hi;
     logic         header_check;
     logic         data_check;
     logic         failed;
@@ -363,6 +375,7 @@ module pfe_aligner
   logic [7:0]   head_offset_next;
   logic         length_known_next;
   body_t        body_next;
+  body_t        body_looked;
   logic         tag_pending_next;
   logic [7:0]   truncate_status_next;
 
@@ -474,6 +487,43 @@ module pfe_aligner
     end
   end
 
+  // A header whose type, or whole data length, is already held ends its PDU without data
+  logic header_only;
+
+  assign header_only = iscsi ? (head_offset >= 8'd8 && fields[23:4] == 20'd0)
+                             : (fields[98:91] == 8'h01 || fields[98:91] == 8'h05 || fields[98:91] == 8'h09);
+
+  // Joined record: a ring region that ends its PDU inside a full beat of a continuing segment
+  // takes the next header's first bytes with it, when they give that header's length and
+  // cannot hold all of it. The region's length comes from registers, or it is the rest of an
+  // NVMe/TCP header of 24 or 28 bytes whose first byte came with the previous beat.
+  logic       join_static;
+  logic       join_learned;
+  logic [6:0] join_upper;
+  logic [6:0] join_lower;
+  logic       join_candidate;
+  logic [5:0] join_length;
+
+  assign join_static  = (step == STEP_RUN) && !beat_done && !tag_pending && !first_pending
+                        && (beat_count == 6'd32) && !beat_last && !severed && !(source_valid && source.beat.first)
+                        && ((region == HEAD) ? (head_offset != 8'd0 && header_only)
+                                             : (following == DONE && !(region == DATA && body.direct)));
+  assign join_learned = (region == HEAD) && !length_known;
+  assign join_upper   = {1'b0, available} - (iscsi ? 7'd5 : 7'd2);
+  assign join_lower   = iscsi ? 7'd0 : ({1'b0, available} - 7'd23);
+
+  always_comb begin
+    if (join_learned) begin
+      join_candidate = join_static && (lo == 6'd0) && !iscsi && (fields[98:91] != 8'h01);
+    end else begin
+      join_candidate = join_static && (remaining[19:6] == 14'd0) && !join_upper[6]
+                       && ({1'b0, remaining[5:0]} <= join_upper)
+                       && (join_lower[6] || ({1'b0, remaining[5:0]} >= join_lower));
+    end
+  end
+
+  assign join_length = join_learned ? 6'(continue_length) - 6'd1 : remaining[5:0];
+
   always_comb begin
     logic        can_continue;
     logic        can_open;
@@ -483,6 +533,8 @@ module pfe_aligner
     logic        finishing;
     logic        cut;
     logic        learning;
+    logic        joining;
+    logic [5:0]  first_hi;
     logic [19:0] length_now;
     logic [2:0]  first_region;
     logic        loss;
@@ -541,7 +593,10 @@ module pfe_aligner
     finishing       = 1'b0;
     cut             = 1'b0;
     learning        = 1'b0;
+    joining         = 1'b0;
+    first_hi        = '0;
     length_now      = remaining;
+    restart         = 1'b0;
     first_region    = HEAD;
     loss            = 1'b0;
     started         = 1'b0;
@@ -566,6 +621,7 @@ module pfe_aligner
       body_next.base    = tag_base;
       tag_pending_next  = 1'b0;
     end
+    body_looked = body_next;
 
     case (step)
       STEP_IDLE: begin
@@ -620,6 +676,7 @@ module pfe_aligner
             record.hi        = cut ? 6'(beat_lane) : beat_count;
             record.crc_count = cut ? 6'(beat_lane) - lo : available;
             available_next   = cut ? beat_count - 6'(beat_lane) : 6'd0;
+            first_hi         = record.hi;
             record.ring      = 1'b1;
             record.cut       = 1'b1;
             if (cut) begin
@@ -641,9 +698,14 @@ module pfe_aligner
             end
             region_done = (length_now[19:6] == 14'd0) && (length_now[5:0] <= available) && !learning;
             finishing   = (length_now[19:6] != 14'd0) || (length_now[5:0] >= available);
-            record.hi        = finishing ? beat_count : lo + length_now[5:0];
+
+            joining = join_candidate;
+            first_hi         = finishing ? beat_count : lo + length_now[5:0];
+            record.hi        = (finishing || joining) ? beat_count : first_hi;
+            record.two       = joining;
+            record.split     = first_hi;
             record.crc_count = finishing ? available : length_now[5:0];
-            available_next   = finishing ? 6'd0 : available - length_now[5:0];
+            available_next   = (finishing || joining) ? 6'd0 : available - length_now[5:0];
             record.ring         = !(region == DATA && (body_next.direct || (tag_pending && !tag_done)));
             record.guessed      = (region == DATA) && tag_pending && !tag_done;
             record.member       = 1'b1;
@@ -722,8 +784,8 @@ module pfe_aligner
             end
           end
           record.crc_start = lo;
-          record.aligned   = aligned_to(beat_data, record.hi[4:0]);
-          record.cut       = record.cut || finishing || record.pdu_end || record.header_check || !record.ring;
+          record.aligned   = aligned_to(beat_data, first_hi[4:0]);
+          record.cut       = record.cut || finishing || joining || record.pdu_end || record.header_check || !record.ring;
           lo_next          = record.hi;
           if (finishing) begin
             if (!beat_last && !severed && !(source_valid && source.beat.first)) begin
@@ -743,12 +805,14 @@ module pfe_aligner
             end else begin
               step_next = STEP_END;
             end
+          end else if (joining) begin
+            can_continue = 1'b1;
           end
         end
       end
 
       STEP_END: begin
-        if (stage1_ready && writeback_ready && !tag_pending) begin
+        if (stage1_ready && writeback_ready && (!tag_pending || tag_done)) begin
           emit            = 1'b1;
           record.last     = 1'b1;
           record.cut      = 1'b1;
@@ -778,6 +842,15 @@ module pfe_aligner
     retire_offset      = head_offset_next;
     retire_known       = length_known_next;
     retire_body        = body_next;
+
+    // A joined record leaves the next header open after its first bytes
+    if (joining) begin
+      restart           = 1'b1;
+      region_next       = HEAD;
+      head_offset_next  = {2'd0, restart_count};
+      length_known_next = 1'b1;
+      remaining_next    = {11'd0, restart_length - {3'd0, restart_count}};
+    end
 
     // Next beat: a continuation of the open segment, or the first beat of the next one
     if (source_valid) begin
@@ -893,6 +966,9 @@ module pfe_aligner
     end
   end
 
+  assign restart_lo    = lo[4:0] + join_length[4:0];
+  assign restart_count = available - join_length;
+
   assign fields_loaded     = loaded_detail;
   assign writeback_conn    = conn;
   assign writeback_context = quick_end ? pack(image, retire_out_of_step, retire_region,
@@ -902,7 +978,7 @@ module pfe_aligner
                                         : pack(image, out_of_step, region,
                                               (region == HEAD) ? {length_known, remaining[10:0], head_offset}
                                                                : remaining,
-                                              (region == HEAD) ? fields : {14'd0, body});
+                                              (region == HEAD) ? fields : {14'd0, body_looked});
 
   // A FIFO reset cuts the open segment: the beats already taken are all it has
   always_ff @(posedge clock) begin
@@ -984,13 +1060,16 @@ module pfe_aligner
   logic     stage2_leave;
   logic     stage2_ready;
   logic     last_piece;
+  logic     roomy;
+  logic     split_wait;
+  logic     split_now;
 
   assign out_advance  = !out_valid || out_ready;
   assign stage3_ready = !stage3_valid || out_advance;
   assign stage2_fire  = stage2_valid && stage3_ready;
   assign stage2_leave = stage2_fire && last_piece;
   assign stage2_ready = !stage2_valid || stage2_leave;
-  assign stage1_ready = !stage1_valid || stage2_ready;
+  assign stage1_ready = !stage1_valid || (stage2_ready && !split_wait);
 
   // A header's checks arrive the cycle after its last record; a failed one leaves its bytes
   // in the ring with no end, and the connection out of step. Data taken as direct before
@@ -1011,6 +1090,7 @@ module pfe_aligner
     result.data_check   = 1'b0;
     result.crc_active   = 1'b0;
     result.undecided    = 1'b0;
+    result.two          = 1'b0;
     result.failed       = 1'b1;
     result.cut          = 1'b1;
     result.status       = '0;
@@ -1050,9 +1130,9 @@ module pfe_aligner
   logic    merge;
   record_t merged;
 
-  assign merge = emit && stage1_valid && !settled.cut && incoming.show && incoming.ring
+  assign merge = emit && stage1_valid && !settled.cut && incoming.show && incoming.ring && !incoming.two
                  && !incoming.pdu_start && !incoming.failed && settled.ring && (incoming.lo == settled.hi);
-  assign stage1_leave = stage1_valid && stage2_ready && ((emit && !merge) || (!emit && settled.cut));
+  assign stage1_leave = stage1_valid && stage2_ready && !split_wait && ((emit && !merge) || (!emit && settled.cut));
 
   always_comb begin
     merged              = settled;
@@ -1088,9 +1168,32 @@ module pfe_aligner
     end
   end
 
+  // Second run of a split record: the next header's first bytes, in place up to lane 31
+  record_t second;
+
+  always_comb begin
+    second              = settled;
+    second.lo           = settled.split;
+    second.two          = 1'b0;
+    second.first        = 1'b0;
+    second.pdu_start    = !settled.failed;
+    second.pdu_end      = 1'b0;
+    second.header_check = 1'b0;
+    second.data_check   = 1'b0;
+    second.crc_active   = 1'b1;
+    second.crc_init     = 1'b1;
+    second.crc_start    = settled.split;
+    second.crc_count    = settled.hi - settled.split;
+    second.aligned      = settled.data;
+    second.status       = '0;
+    second.status[STATUS_ISCSI] = settled.status[STATUS_ISCSI];
+  end
+
   always_ff @(posedge clock) begin
     if (emit) begin
       stage1 <= merge ? merged : incoming;
+    end else if (split_now) begin
+      stage1 <= second;
     end else begin
       stage1 <= settled;
     end
@@ -1110,26 +1213,34 @@ module pfe_aligner
     prepared.member       = settled.member;
     prepared.pdu_start    = settled.pdu_start;
     prepared.pdu_end      = settled.pdu_end;
+    prepared.end_hi       = settled.two ? settled.split : settled.hi;
+    prepared.two          = settled.two && !split_wait;
     prepared.header_check = settled.header_check;
     prepared.data_check   = settled.data_check;
     prepared.failed       = settled.failed;
     prepared.status       = settled.status;
     prepared.tag          = settled.tag;
     prepared.address      = settled.base + 40'(settled.placed);
+    if (split_wait) begin
+      prepared.hi = settled.split;
+    end
   end
 
-  assign prep_load      = stage1_leave;
+  assign prep_load      = stage1_leave || split_now;
   assign prep_aligned   = settled.aligned;
   assign prep_count     = settled.crc_count;
   assign prep_active    = settled.crc_active && settled.member;
   assign prep_init      = settled.crc_init;
   assign prep_first     = settled.first;
   assign prep_remainder = settled.side.remainder;
+  assign prep_two       = settled.two && !split_wait;
+  assign prep_split     = settled.split[4:0];
+  assign prep_data      = settled.data;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       stage2_valid <= 1'b0;
-    end else if (stage1_leave) begin
+    end else if (stage1_leave || split_now) begin
       stage2_valid <= 1'b1;
     end else if (stage2_leave) begin
       stage2_valid <= 1'b0;
@@ -1137,7 +1248,7 @@ module pfe_aligner
   end
 
   always_ff @(posedge clock) begin
-    if (stage1_leave) begin
+    if (stage1_leave || split_now) begin
       stage2 <= prepared;
     end
   end
@@ -1159,6 +1270,13 @@ module pfe_aligner
   logic        dropped_next;
   logic        drop;
   ending_t     ending;
+
+  // A record that carries the next PDU's first header bytes moves on whole only when the
+  // ring has room for it without a wrap, judged with margin for the record ahead of it.
+  // Otherwise it leaves as two runs, so that each fits or is dropped on its own.
+  assign roomy      = (free[24:7] != '0) && (room[24:7] != '0);
+  assign split_wait = stage1_valid && stage1.two && !roomy;
+  assign split_now  = split_wait && stage2_ready;
 
   always_comb begin
     logic [23:0] producer_now;
@@ -1183,6 +1301,7 @@ module pfe_aligner
       stage2_now.data_check   = 1'b0;
       stage2_now.failed       = 1'b1;
       stage2_now.pdu_start    = 1'b0;
+      stage2_now.two          = 1'b0;
       stage2_now.status       = '0;
     end
 
@@ -1220,6 +1339,7 @@ module pfe_aligner
     ending.tag          = stage2_now.ring ? 10'd0 : stage2_now.tag;
     ending.address      = stage2_now.address;
     ending.pdu_end      = stage2_now.pdu_end;
+    ending.end_hi       = stage2_now.end_hi;
     ending.header_check = stage2_now.header_check;
     ending.data_check   = stage2_now.data_check;
     ending.status       = stage2_now.status;
@@ -1228,6 +1348,7 @@ module pfe_aligner
       last_piece     = !wrap || (room_now == 25'(left));
       ending.lo      = start;
       ending.hi      = wrap ? start + room_now[5:0] : stage2_now.hi;
+      ending.end_hi  = stage2_now.two ? stage2_now.end_hi : ending.hi;
       ending.address = {base_now, 12'd0} + 40'(producer_now & mask_now);
       ending.kept    = fit;
       if (fit) begin
@@ -1248,6 +1369,9 @@ module pfe_aligner
       end
     end
     ending.status[STATUS_RING_DROPPED] = dropped_next;
+    if (stage2_now.two) begin
+      dropped_next = 1'b0;
+    end
     ending.failed   = stage2_now.failed;
     ending.producer = producer_next;
   end
@@ -1262,8 +1386,8 @@ module pfe_aligner
 
   // A segment's ring state is loaded as its first record enters
   always_ff @(posedge clock) begin
-    if (stage1_leave) begin
-      left <= settled.hi - settled.lo;
+    if (stage1_leave || split_now) begin
+      left <= prepared.hi - settled.lo;
     end else if (stage2_fire) begin
       split_lo <= ending.hi;
       left     <= left - room[5:0];
@@ -1323,6 +1447,7 @@ module pfe_aligner
     run.tag        = stage3.tag;
     run.addr       = stage3.address;
     run.end_valid  = end_valid;
+    run.end_hi     = stage3.kept ? stage3.end_hi : 6'd0;
     run.end_status = '0;
     if (end_valid) begin
       run.end_status = stage3.status;

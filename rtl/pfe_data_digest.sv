@@ -14,6 +14,9 @@ module pfe_data_digest
   input  logic         prep_init,
   input  logic         prep_first,
   input  logic [31:0]  prep_remainder,
+  input  logic         prep_two,
+  input  logic [4:0]   prep_split,
+  input  logic [255:0] prep_data,
 
   input  logic         loop_fire,
 
@@ -131,6 +134,18 @@ module pfe_data_digest
     end
   end
 
+  // A header that starts at lane prep_split and runs to lane 31 of a run
+  // that first ends a PDU starts its own remainder here
+  logic [255:0] second_masked;
+  logic [31:0]  second_term;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      second_masked[8*lane +: 8] = (5'(lane) >= prep_split) ? prep_data[8*lane +: 8] : 8'd0;
+    end
+    second_term = crc_matrix(second_masked) ^ TERMS[32*(6'd32 - {1'b0, prep_split}) +: 32];
+  end
+
   // --------------------------------------------------------------------------
   // Loop stage
   // --------------------------------------------------------------------------
@@ -141,7 +156,10 @@ module pfe_data_digest
   logic        loop_active;
   logic        loop_first;
   logic [31:0] loop_side;
+  logic        loop_two;
+  logic [31:0] loop_second;
   logic [31:0] current;
+  logic [31:0] checked;
 
   always_ff @(posedge clock) begin
     if (prep_load) begin
@@ -151,6 +169,8 @@ module pfe_data_digest
       loop_active    <= active;
       loop_first     <= prep_first;
       loop_side      <= prep_remainder;
+      loop_two       <= prep_two;
+      loop_second    <= second_term;
     end
   end
 
@@ -166,13 +186,16 @@ module pfe_data_digest
     end
   end
 
+  // The digest check of a run is made on its first PDU, whose remainder is
+  // kept apart when a second PDU starts in the run
   always_ff @(posedge clock) begin
     if (loop_fire) begin
-      current <= next;
+      current <= loop_two ? loop_second : next;
+      checked <= next;
     end
   end
 
   assign remainder     = current;
-  assign residue_match = (current == RESIDUE);
+  assign residue_match = (checked == RESIDUE);
 
 endmodule

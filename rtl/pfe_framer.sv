@@ -79,6 +79,10 @@ module pfe_framer
   logic [5:0]   capture_lo;
   logic [5:0]   capture_count;
   logic [7:0]   capture_offset;
+  logic         restart;
+  logic [4:0]   restart_lo;
+  logic [5:0]   restart_count;
+  logic [8:0]   restart_length;
   logic         fields_load;
   logic [98:0]  fields_loaded;
   logic [98:0]  fields;
@@ -112,6 +116,9 @@ module pfe_framer
   logic         prep_init;
   logic         prep_first;
   logic [31:0]  prep_remainder;
+  logic         prep_two;
+  logic [4:0]   prep_split;
+  logic [255:0] prep_data;
   logic         loop_fire;
   logic [31:0]  remainder;
   logic         residue_match;
@@ -159,6 +166,10 @@ module pfe_framer
     .capture_lo           (capture_lo),
     .capture_count        (capture_count),
     .capture_offset       (capture_offset),
+    .restart              (restart),
+    .restart_lo           (restart_lo),
+    .restart_count        (restart_count),
+    .restart_length       (restart_length),
     .fields_load          (fields_load),
     .fields_loaded        (fields_loaded),
     .fields               (fields),
@@ -188,6 +199,9 @@ module pfe_framer
     .prep_init            (prep_init),
     .prep_first           (prep_first),
     .prep_remainder       (prep_remainder),
+    .prep_two             (prep_two),
+    .prep_split           (prep_split),
+    .prep_data            (prep_data),
     .loop_fire            (loop_fire),
     .remainder            (remainder),
     .residue_match        (residue_match),
@@ -247,6 +261,10 @@ module pfe_framer
     .lo                   (capture_lo),
     .count                (capture_count),
     .offset               (capture_offset),
+    .restart              (restart),
+    .restart_lo           (restart_lo),
+    .restart_count        (restart_count),
+    .restart_length       (restart_length),
     .load                 (fields_load),
     .load_fields          (fields_loaded),
     .fields               (fields),
@@ -297,6 +315,9 @@ module pfe_framer
     .prep_init      (prep_init),
     .prep_first     (prep_first),
     .prep_remainder (prep_remainder),
+    .prep_two       (prep_two),
+    .prep_split     (prep_split),
+    .prep_data      (prep_data),
     .loop_fire      (loop_fire),
     .remainder      (remainder),
     .residue_match  (residue_match)

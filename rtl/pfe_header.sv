@@ -18,6 +18,12 @@ module pfe_header (
   input  logic [5:0]   count,
   input  logic [7:0]   offset,
 
+  // Header that starts after a PDU end in the same run
+  input  logic         restart,
+  input  logic [4:0]   restart_lo,
+  input  logic [5:0]   restart_count,
+  output logic [8:0]   restart_length,
+
   // Saved fields of a header split across segments
   input  logic         load,
   input  logic [98:0]  load_fields,
@@ -75,7 +81,101 @@ module pfe_header (
   // Capture
   // --------------------------------------------------------------------------
 
-  // Rotated so that header byte k sits at lane k mod 32
+  function automatic logic [7:0] header_byte(input logic [255:0] vector, input int position);
+    return vector[8*(position % 32) +: 8];
+  endfunction
+
+  // Header bytes first to stop-1 of a vector rotated so that header byte k
+  // sits at lane k mod 32, written over the fields held so far
+  function automatic fields_t capture_fields(input fields_t base, input logic [255:0] rotated,
+                                             input logic enable, input logic [7:0] first,
+                                             input logic [8:0] stop, input logic is_iscsi);
+    fields_t     result;
+    logic [7:0]  value;
+    logic [43:0] has;
+    for (int position = 0; position < 44; position++) begin
+      has[position] = enable && (8'(position) >= first) && (9'(position) < stop);
+    end
+    result = base;
+    if (has[0]) begin
+      result.excess = '0;
+      result.flags  = '0;
+      result.hlen   = '0;
+      result.plen   = '0;
+      result.opcode = header_byte(rotated, 0);
+    end
+    if (!is_iscsi) begin
+      value = header_byte(rotated, 1);
+      if (has[1]) result.flags = {|value[7:2], value[1], value[0]};
+      value = header_byte(rotated, 2);
+      if (has[2]) result.hlen = {value == 8'd128, value == 8'd24};
+      if (has[3]) result.pdo = header_byte(rotated, 3);
+      if (has[4]) result.plen[7:0]  = header_byte(rotated, 4);
+      if (has[5]) result.plen[15:8] = header_byte(rotated, 5);
+      value = header_byte(rotated, 6);
+      if (has[6]) begin
+        result.plen[20:16] = value[4:0];
+        result.excess[0]   = result.excess[0] | (|value[7:5]);
+      end
+      value = header_byte(rotated, 7);
+      if (has[7]) result.excess[0] = result.excess[0] | (|value);
+      if (has[8]) result.tag[7:0] = header_byte(rotated, 8);
+      value = header_byte(rotated, 9);
+      if (has[9]) begin
+        result.tag[9:8]  = value[1:0];
+        result.excess[1] = result.excess[1] | (|value[7:2]);
+      end
+      if (has[12]) result.offset[7:0]  = header_byte(rotated, 12);
+      if (has[13]) result.offset[15:8] = header_byte(rotated, 13);
+      value = header_byte(rotated, 14);
+      if (has[14]) begin
+        result.offset[22:16] = value[6:0];
+        result.excess[2]     = result.excess[2] | value[7];
+      end
+      value = header_byte(rotated, 15);
+      if (has[15]) result.excess[2] = result.excess[2] | (|value);
+      if (has[16]) result.length[7:0]  = header_byte(rotated, 16);
+      if (has[17]) result.length[15:8] = header_byte(rotated, 17);
+      value = header_byte(rotated, 18);
+      if (has[18]) begin
+        result.length[19:16] = value[3:0];
+        result.excess[3]     = result.excess[3] | (|value[7:4]);
+      end
+      value = header_byte(rotated, 19);
+      if (has[19]) result.excess[3] = result.excess[3] | (|value);
+    end else begin
+      if (has[4]) result.pdo = header_byte(rotated, 4);
+      value = header_byte(rotated, 5);
+      if (has[5]) begin
+        result.length[19:16] = value[3:0];
+        result.excess[3]     = result.excess[3] | (|value[7:4]);
+      end
+      if (has[6]) result.length[15:8] = header_byte(rotated, 6);
+      if (has[7]) result.length[7:0]  = header_byte(rotated, 7);
+      value = header_byte(rotated, 16);
+      if (has[16]) result.excess[1] = result.excess[1] | (|value);
+      value = header_byte(rotated, 17);
+      if (has[17]) result.excess[1] = result.excess[1] | (|value);
+      value = header_byte(rotated, 18);
+      if (has[18]) begin
+        result.tag[9:8]  = value[1:0];
+        result.excess[1] = result.excess[1] | (|value[7:2]);
+      end
+      if (has[19]) result.tag[7:0] = header_byte(rotated, 19);
+      value = header_byte(rotated, 40);
+      if (has[40]) result.excess[2] = result.excess[2] | (|value);
+      value = header_byte(rotated, 41);
+      if (has[41]) begin
+        result.offset[22:16] = value[6:0];
+        result.excess[2]     = result.excess[2] | value[7];
+      end
+      if (has[42]) result.offset[15:8] = header_byte(rotated, 42);
+      if (has[43]) result.offset[7:0]  = header_byte(rotated, 43);
+    end
+    return result;
+  endfunction
+
+  // Bytes of the run issued this cycle
   logic [255:0] rotated;
   logic [4:0]   rotation;
   logic [8:0]   stop;
@@ -89,98 +189,26 @@ module pfe_header (
     rotated = doubled[8*rotation +: 256];
   end
 
-  function automatic logic [7:0] header_byte(input logic [255:0] vector, input int position);
-    return vector[8*(position % 32) +: 8];
-  endfunction
+  assign captured = capture_fields(held, rotated, capture, offset, stop, iscsi);
 
-  // Header byte at this position is in the run
-  function automatic logic has(input logic [5:0] position);
-    return capture && (8'(position) >= offset) && (9'(position) < stop);
-  endfunction
+  // First bytes of a header that starts at lane restart_lo and runs to the
+  // end of the beat, in the cycle that completes the PDU before it
+  logic [255:0] restart_rotated;
+  fields_t      restarted;
 
   always_comb begin
-    logic [7:0] value;
-    captured = held;
-    if (has(0)) begin
-      captured.excess = '0;
-      captured.flags  = '0;
-      captured.hlen   = '0;
-      captured.plen   = '0;
-      captured.opcode = header_byte(rotated, 0);
-    end
-    if (!iscsi) begin
-      value = header_byte(rotated, 1);
-      if (has(1)) captured.flags = {|value[7:2], value[1], value[0]};
-      value = header_byte(rotated, 2);
-      if (has(2)) captured.hlen = {value == 8'd128, value == 8'd24};
-      if (has(3)) captured.pdo = header_byte(rotated, 3);
-      if (has(4)) captured.plen[7:0]  = header_byte(rotated, 4);
-      if (has(5)) captured.plen[15:8] = header_byte(rotated, 5);
-      value = header_byte(rotated, 6);
-      if (has(6)) begin
-        captured.plen[20:16] = value[4:0];
-        captured.excess[0]   = captured.excess[0] | (|value[7:5]);
-      end
-      value = header_byte(rotated, 7);
-      if (has(7)) captured.excess[0] = captured.excess[0] | (|value);
-      if (has(8)) captured.tag[7:0] = header_byte(rotated, 8);
-      value = header_byte(rotated, 9);
-      if (has(9)) begin
-        captured.tag[9:8] = value[1:0];
-        captured.excess[1] = captured.excess[1] | (|value[7:2]);
-      end
-      if (has(12)) captured.offset[7:0]  = header_byte(rotated, 12);
-      if (has(13)) captured.offset[15:8] = header_byte(rotated, 13);
-      value = header_byte(rotated, 14);
-      if (has(14)) begin
-        captured.offset[22:16] = value[6:0];
-        captured.excess[2] = captured.excess[2] | value[7];
-      end
-      value = header_byte(rotated, 15);
-      if (has(15)) captured.excess[2] = captured.excess[2] | (|value);
-      if (has(16)) captured.length[7:0]  = header_byte(rotated, 16);
-      if (has(17)) captured.length[15:8] = header_byte(rotated, 17);
-      value = header_byte(rotated, 18);
-      if (has(18)) begin
-        captured.length[19:16] = value[3:0];
-        captured.excess[3] = captured.excess[3] | (|value[7:4]);
-      end
-      value = header_byte(rotated, 19);
-      if (has(19)) captured.excess[3] = captured.excess[3] | (|value);
-    end else begin
-      if (has(4)) captured.pdo = header_byte(rotated, 4);
-      value = header_byte(rotated, 5);
-      if (has(5)) begin
-        captured.length[19:16] = value[3:0];
-        captured.excess[3] = captured.excess[3] | (|value[7:4]);
-      end
-      if (has(6)) captured.length[15:8] = header_byte(rotated, 6);
-      if (has(7)) captured.length[7:0]  = header_byte(rotated, 7);
-      value = header_byte(rotated, 16);
-      if (has(16)) captured.excess[1] = captured.excess[1] | (|value);
-      value = header_byte(rotated, 17);
-      if (has(17)) captured.excess[1] = captured.excess[1] | (|value);
-      value = header_byte(rotated, 18);
-      if (has(18)) begin
-        captured.tag[9:8] = value[1:0];
-        captured.excess[1] = captured.excess[1] | (|value[7:2]);
-      end
-      if (has(19)) captured.tag[7:0] = header_byte(rotated, 19);
-      value = header_byte(rotated, 40);
-      if (has(40)) captured.excess[2] = captured.excess[2] | (|value);
-      value = header_byte(rotated, 41);
-      if (has(41)) begin
-        captured.offset[22:16] = value[6:0];
-        captured.excess[2] = captured.excess[2] | value[7];
-      end
-      if (has(42)) captured.offset[15:8] = header_byte(rotated, 42);
-      if (has(43)) captured.offset[7:0]  = header_byte(rotated, 43);
-    end
+    logic [511:0] doubled;
+    doubled         = {data, data};
+    restart_rotated = doubled[8*restart_lo +: 256];
   end
+
+  assign restarted = capture_fields(held, restart_rotated, 1'b1, 8'd0, {3'd0, restart_count}, iscsi);
 
   always_ff @(posedge clock) begin
     if (load) begin
       held <= fields_t'(load_fields);
+    end else if (restart) begin
+      held <= restarted;
     end else if (capture) begin
       held <= captured;
     end
@@ -288,15 +316,20 @@ module pfe_header (
   end
 
   // Header, AHS or ICResp rest, and header digest
-  always_comb begin
-    if (iscsi) begin
-      header_length = 9'd48 + {1'b0, captured.pdo[5:0], 2'b00} + (header_digest ? 9'd4 : 9'd0);
-    end else if (captured.opcode == 8'h01) begin
-      header_length = 9'd128;
+  function automatic logic [8:0] length_of(input fields_t value, input logic is_iscsi, input logic digest);
+    if (is_iscsi) begin
+      return 9'd48 + {1'b0, value.pdo[5:0], 2'b00} + (digest ? 9'd4 : 9'd0);
+    end else if (value.opcode == 8'h01) begin
+      return 9'd128;
+    end else if ((value.opcode == 8'h05 || value.opcode == 8'h07 || value.opcode == 8'h09) && value.flags[0]) begin
+      return 9'd28;
     end else begin
-      header_length = nvme_header_digest ? 9'd28 : 9'd24;
+      return 9'd24;
     end
-  end
+  endfunction
+
+  assign header_length  = length_of(captured, iscsi, header_digest);
+  assign restart_length = length_of(restarted, iscsi, header_digest);
 
   always_ff @(posedge clock) begin
     if (decode_fire) begin

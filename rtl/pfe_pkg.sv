@@ -21,7 +21,8 @@ package pfe_pkg;
     logic [4:0]   resume_lane;
   } marked_beat_t;
 
-  // Run from the aligner to placement
+  // Run from the aligner to placement. A PDU that ends in the run ends at
+  // lane end_hi-1, which is the run's last lane unless a header follows it.
   typedef struct packed {
     logic [255:0] data;
     logic [4:0]   lo;
@@ -31,6 +32,7 @@ package pfe_pkg;
     logic [9:0]   tag;
     logic [39:0]  addr;
     logic         end_valid;
+    logic [5:0]   end_hi;
     logic [7:0]   end_status;
   } run_t;
 

@@ -64,12 +64,14 @@ module pfe_place
   logic [5:0]   length;
   logic [5:0]   tail;
   logic [5:0]   last;
+  logic [5:0]   end_last;
   logic [4:0]   shift;
   logic         byte_run;
   logic         status_run;
   logic         active;
   logic         completes;
   logic         spans;
+  logic         end_spans;
   logic         first_end;
   logic         second_end;
   logic [9:0]   run_tag;
@@ -83,17 +85,20 @@ module pfe_place
   assign length     = in_run.hi - {1'b0, in_run.lo};
   assign tail       = {1'b0, start_lane} + length;
   assign last       = tail - 6'd1;
+  assign end_last   = {1'b0, start_lane} + in_run.end_hi - {1'b0, in_run.lo} - 6'd1;
   assign shift      = start_lane - in_run.lo;
   assign byte_run   = length != 6'd0;
   assign status_run = !byte_run && in_run.end_valid;
   assign active     = take && (byte_run || status_run);
 
   // A byte run that reaches lane 31 completes its first line, and one that
-  // goes past it starts the next line, where its end then lies
+  // goes past it starts the next line. The PDU end lies in the line that
+  // holds the end lane, which is the run's last lane unless a header follows.
   assign completes  = tail[5];
   assign spans      = last[5];
-  assign first_end  = in_run.end_valid && !spans;
-  assign second_end = in_run.end_valid && spans;
+  assign end_spans  = end_last[5];
+  assign first_end  = in_run.end_valid && !end_spans;
+  assign second_end = in_run.end_valid && end_spans;
 
   assign run_tag      = in_run.ring ? 10'd0 : in_run.tag;
   assign next_address = in_run.addr + {34'd0, length};
@@ -159,11 +164,11 @@ module pfe_place
     end
     first_line.end_valid = first_end ? {base_ends[0], 1'b1} : base_ends;
     if (!base_ends[0]) begin
-      first_line.end_lane0   = last[4:0];
+      first_line.end_lane0   = end_last[4:0];
       first_line.end_status0 = in_run.end_status;
     end
     if (!base_ends[1]) begin
-      first_line.end_lane1   = last[4:0];
+      first_line.end_lane1   = end_last[4:0];
       first_line.end_status1 = in_run.end_status;
     end
   end
@@ -213,7 +218,7 @@ module pfe_place
       if (spans) begin
         partial.strb        <= second_mask;
         partial.end_valid   <= {1'b0, second_end};
-        partial.end_lane0   <= last[4:0];
+        partial.end_lane0   <= end_last[4:0];
         partial.end_status0 <= in_run.end_status;
       end else begin
         partial.strb        <= first_line.strb;
