@@ -234,6 +234,8 @@ module pfe_resync
   logic [QUEUE-1:0]      queue_shift;
   logic                  queue_drop_hit;
   logic                  want_new;
+  logic                  resumed_valid;
+  logic [7:0]            resumed_conn;
   logic                  take_head;
   logic                  take_want;
   logic                  take;
@@ -262,7 +264,28 @@ module pfe_resync
   assign queue_drop_hit = |queue_match_drop;
   assign drop_owner     = drop_valid && owner_valid && (drop_conn == owner_conn);
   assign want_new       = want_valid && !(owner_valid && (want_conn == owner_conn))
+                          && !(resumed_valid && (want_conn == resumed_conn))
                           && !(|queue_match_want) && !(drop_valid && (drop_conn == want_conn));
+
+  // The framer asks when it opens a segment, so the request of the segment
+  // that holds the resume point can arrive after the confirmation. Requests
+  // of the confirmed connection are ignored until its marked beat has been
+  // handed on, by which time every earlier segment has been opened.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      resumed_valid <= 1'b0;
+    end else if (mark_hit) begin
+      resumed_valid <= 1'b1;
+    end else if (out_valid && out_ready && out_beat.resume && (out_beat.beat.conn == resumed_conn)) begin
+      resumed_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (mark_hit) begin
+      resumed_conn <= owner_conn;
+    end
+  end
 
   // A drop in the same cycle holds the head back one cycle
   assign take_head  = !owner_valid && (queue_count != '0) && !drop_valid;

@@ -185,8 +185,8 @@ module pfe_resync_candidate
     end
   end
 
-  // The fields that shape the CRC mask are read by the hit lane alone,
-  // which keeps the start selection off that path
+  // The fields that shape the CRC mask at a hit are read by the hit lane
+  // alone, which keeps the start selection off that path
   assign first_region = lane_region[lane];
   assign first_ahs    = lane_ahs[lane];
 
@@ -203,12 +203,32 @@ module pfe_resync_candidate
   assign field_fail = hit & (!first_ok || (chain && ((lane_ahead[lane][4:3] != 2'b11) || !second_ok
                                                      || second_ahead[21])));
 
+  // Digest region of the first header, at a start. A false header with a
+  // far next header would otherwise hold its candidate until that point,
+  // since only the headers that follow it had their digests checked.
+  logic        start_on;
+  logic        start_ends;
+  logic [4:0]  start_lane;
+  logic [5:0]  start_ahs;
+
+  always_comb begin
+    start_lane = '0;
+    start_ahs  = '0;
+    for (int index = 0; index < 32; index++) begin
+      start_lane |= {5{start_select[index]}} & 5'(index);
+      start_ahs  |= {6{start_select[index]}} & lane_ahs[index];
+    end
+  end
+
+  assign start_on   = start & (|(start_select & lane_region));
+  assign start_ends = start_on & ~iscsi & (start_lane <= 5'd4);
+
   // --------------------------------------------------------------------------
   // Regions of this chunk
   // --------------------------------------------------------------------------
 
   // A region carried from earlier chunks, the region of the header at the
-  // hit lane, and the region of a second header
+  // hit lane or at the start lane, and the region of a second header
   logic        carried_on;
   logic        carried_ends;
   logic [4:0]  carried_last;
@@ -219,7 +239,7 @@ module pfe_resync_candidate
   logic [31:0] lane_mask;
   logic [31:0] constant;
 
-  assign carried_on   = (region_left != '0) & checked;
+  assign carried_on   = (region_left != '0) & checked & ~start;
   assign carried_ends = carried_on & (region_left <= 8'd32);
   assign carried_last = region_left[4:0] - 5'd1;
   assign first_on     = hit & first_region;
@@ -248,6 +268,13 @@ module pfe_resync_candidate
       lane_mask |= lanes_from(second_lane);
       constant  ^= start_term(second_lane);
     end
+    if (start_on) begin
+      lane_mask |= lanes_from(start_lane) & (start_ends ? lanes_through(start_lane + 5'd27) : '1);
+      constant  ^= start_term(start_lane);
+    end
+    if (start_ends) begin
+      constant ^= end_term(start_lane + 5'd27);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -265,8 +292,8 @@ module pfe_resync_candidate
     if (start) begin
       ahead_next       = first_ahead;
       near_next        = first_near;
-      region_left_next = 8'd0;
-      checked_next     = 1'b0;
+      region_left_next = start_on ? region_past(start_lane, start_ahs, iscsi) : 8'd0;
+      checked_next     = start_on;
       accepted_next    = header_digest ? 3'd0 : 3'd1;
     end else if (hit) begin
       ahead_next       = final_ahead;
@@ -297,7 +324,7 @@ module pfe_resync_candidate
       masked_data[8*index +: 8] = chunk_data[8*index +: 8] & {8{lane_mask[index]}};
     end
     for (int row = 0; row < 32; row++) begin
-      crc_next[row] = !start & (^({masked_data, crc} & CHUNK_ROWS[row]) ^ constant[row]);
+      crc_next[row] = ^({masked_data, start ? 32'd0 : crc} & CHUNK_ROWS[row]) ^ constant[row];
     end
   end
 
@@ -328,7 +355,7 @@ module pfe_resync_candidate
       check_pending <= 1'b0;
     end else if (start) begin
       active        <= start_ok;
-      check_pending <= start_ok;
+      check_pending <= start_ok & check_point;
       verified      <= '0;
     end else begin
       if (check_pending) begin

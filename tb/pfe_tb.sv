@@ -666,7 +666,6 @@ module pfe_tb;
 
 
     task start_clocks_and_reset();
-      run_clocks();
       core_rst_n = 0;
       fab_rst_n = 0;
       mac_rx_rst_n = 0;
@@ -754,6 +753,15 @@ module pfe_tb;
         foreach (model.track[c].ends[i]) if (!model.track[c].ends[i].optional) n++;
       end
       return n;
+    endfunction
+
+    // Segments not yet sent are dropped. The next segment of each of their
+    // connections then does not follow the previous one, so it carries the
+    // loss flag. Without it a candidate that the engine confirmed ahead of
+    // the hole marks a resume point across it.
+    function void drop_queued();
+      foreach (mac_queue[i]) streams[mac_queue[i].conn].gap = 1;
+      mac_queue.delete();
     endfunction
 
     // Wait until the MAC has sent everything and the link has been quiet
@@ -1817,7 +1825,7 @@ module pfe_tb;
     // the producer offsets that the context SRAMs kept
     task reset_barrier(bit clear_counts);
       bit [31:0] value;
-      mac_queue.delete();
+      drop_queued();
       wait_cycles(300);
       for (int c = 0; c < 256; c++) begin
         bit found;
@@ -2070,6 +2078,14 @@ module pfe_tb;
     model = new();
     for (int c = 0; c < 256; c++) stream_position[c] = 0;
     $display("BENCH test %s seed %0d core period %0.3f ns mac phase %0.3f ns", test, seed, period_ns, mac_phase_ns);
+
+    // The clocks run in a process of this module, not in one forked by a
+    // method of the bench class. The cycle-based simulator did not evaluate
+    // the clock gates' latches on edges made by such a process, so the gated
+    // clocks stopped, or rose after the other core registers had already
+    // taken their new values.
+    run_clocks();
+
     fork
       begin
         #(watchdog_us * 1000.0);
