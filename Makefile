@@ -29,11 +29,11 @@ all: lint synth early equivalence bench floorplan place
 
 # Every landing: lint, synthesis, the flow through placement with the layout
 # check, equivalence of the placed netlist with the RTL, sign-off's lock,
-# design and bench checks, and its early run on the placed design. Any
+# design, bench and mutant checks, and its early run on the placed design. Any
 # failing step stops the target, so its last line counts all six. A
 # sign-off verdict of FAIL or ERROR fails the target; OPEN (every failure
 # listed in signoff/pending) and PARTIAL pass.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci: lint synth place
 	$(MAKE) --no-print-directory equivalence EQ_NAME=place EQ_NETLIST=$(BUILD)/layout/3_place.v
@@ -44,7 +44,7 @@ ci: lint synth place
 
 ci-function:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function \
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-function \
 	  > $(BUILD)/signoff/ci-function.log 2>&1 || { tail -40 $(BUILD)/signoff/ci-function.log; exit 1; }
 	@grep -h "^FAIL\|^OPEN\|^SIGNOFF" $(BUILD)/signoff/ci-function.log
 
