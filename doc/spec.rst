@@ -479,7 +479,9 @@ Standard-cell area (um2)                 11,090      10,451
 Macro area in Liberty (um2)              7,338       7,338
 =======================================  ==========  ==========
 
-The plan's estimate of 50,000 cells is exceeded at every legal value.
+The joined run of section 3.2, added later for the latency bound, brought
+the 2-checker netlist to 90,763 cells. The plan's estimate of 50,000 cells
+is exceeded at every legal value.
 RESYNC_CHECKERS is set to 2, the value that comes nearest to it, and the
 scanner keeps its full function with two candidates. Most of the rest lies
 in the 32 plausibility checkers with their registered results, the two
@@ -490,7 +492,7 @@ ceiling of 100,000 cells.
 
 The outline follows from the standard-cell area of the netlist. With the
 cells and macros at 54% of the core less the keep-out and a width of 1.5
-times the height, the 2-checker netlist gives a core of 226.42 by
-150.93 um and a keep-out of 30.24 um. The die adds a margin of 2.16 um on
+times the height, the 2-checker netlist of run r06 gives a core of 230.04
+by 153.36 um and a keep-out of 30.78 um. The die adds a margin of 2.16 um on
 each side. These figures come from the floorplan stage, which derives them
 afresh from each netlist.
