@@ -311,13 +311,18 @@ asks again at its next segment. The scanner is released on confirmation,
 on a setup write to the owner, when the owner has sent RESYNC_BEATS beats
 without a confirmation, or when RESYNC_CYCLES cycles have passed since it
 was taken. An owner released without confirmation asks again at its next
-segment. The longest waiting connection takes the scanner next.
+segment. The longest waiting connection takes the scanner next. A request
+from a connection that was just confirmed is ignored until the beat that
+holds its resume point has passed, since a segment that began before that
+point may ask after the confirmation.
 
 The scanner sees the beats of its owner before the aligner does. In each
 beat it tests all 32 byte offsets for a plausible header with the field
 checks of section 2.2 or 2.3, as far as the beat holds the fields. The
 lowest plausible offsets, up to RESYNC_CHECKERS of them, each take a free
-candidate checker. A candidate checks the header digest, if the connection
+candidate checker. A candidate is not started when its predicted next
+header lies beyond the bytes that the owner can still send before the
+RESYNC_BEATS release, since it could never be confirmed. A candidate checks the header digest, if the connection
 has header digests, and then follows its predicted next headers. A
 candidate fails at the first implausible header or wrong header digest. The
 first that passes three PDUs in a row is confirmed, and the scanner marks
@@ -329,7 +334,8 @@ The aligner resumes the connection in step at the marked lane. Its bytes
 before that point went to the ring as out-of-step bytes. Because a
 candidate starts only in a beat that it scans, direct placement resumes at
 the fourth to the tenth PDU start after the scanner is taken, when at most
-RESYNC_CHECKERS offsets of a beat are plausible and the scanner is free. A
+RESYNC_CHECKERS offsets of a beat are plausible, the scanner is free and
+its checkers are not held by earlier false candidates. A
 new candidate's first header is judged on its fields, and its digest is
 checked while the candidate follows the next headers, so with header
 digests the resume point lies most often at the fifth or sixth PDU start.

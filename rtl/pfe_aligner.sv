@@ -953,7 +953,7 @@ module pfe_aligner
         disabled  = 1'b1;
         step_next = STEP_DROP;
       end else begin
-        lost = loss && !state_out;
+        lost = lost || (loss && !state_out);
         want = out_of_step_next && !source.resume;
         step_next = (loss && started) ? STEP_TRUNCATE : STEP_RUN;
         if (out_of_step_next && source.resume && source.resume_lane == 5'd0) begin

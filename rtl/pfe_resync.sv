@@ -622,8 +622,21 @@ module pfe_resync
   logic [CHECKERS-1:0][31:0] candidate_claim;
   logic [31:0]               claimed;
   logic                      allow_start;
+  logic [15:0]               beats_left;
+  logic [POSITION:0]         reach_span;
+  logic [21:0]               reach;
 
   assign allow_start = result_valid && !commit_valid;
+
+  // Bytes that can still arrive after the result chunk before the owner is
+  // released by RESYNC_BEATS. A header further ahead is never confirmed in
+  // this ownership, so its candidate is not started. Without this a false
+  // header with a long length would hold a checker to the release.
+  assign beats_left = (beat_count >= bound_beats) ? 16'd0 : bound_beats - beat_count;
+  assign reach_span = {1'b0, owner_position} + {4'd0, beats_left, 5'd0}
+                      - {1'b0, result_chunk + CHUNK'(1), 5'd0};
+  assign reach      = reach_span[POSITION] ? 22'd0
+                      : (reach_span[POSITION-1:22] != '0) ? '1 : reach_span[21:0];
 
   // A lane that a running candidate reaches in this chunk starts no other
   always_comb begin
@@ -671,6 +684,7 @@ module pfe_resync
       .start         (candidate_start[candidate]),
       .start_select  (candidate_select[candidate]),
       .claimed       (claimed),
+      .reach         (reach),
       .kill          (candidate_kill[candidate]),
       .active        (candidate_active[candidate]),
       .claim         (candidate_claim[candidate]),

@@ -23,6 +23,7 @@ module pfe_resync_candidate
   input  logic              start,
   input  logic [31:0]       start_select,
   input  logic [31:0]       claimed,
+  input  logic [21:0]       reach,
   input  logic              kill,
 
   output logic              active,
@@ -347,7 +348,7 @@ module pfe_resync_candidate
   logic start_ok;
 
   assign crc_fail = check_pending & (crc != '0);
-  assign start_ok = first_ok & ~(|(start_select & claimed));
+  assign start_ok = first_ok & ~(|(start_select & claimed)) & (first_ahead < reach);
 
   always_ff @(posedge control_clock) begin
     if (reset || kill || crc_fail) begin
