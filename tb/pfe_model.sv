@@ -115,6 +115,7 @@ package pfe_model_pkg;
     longint start;
     longint length;
     bit     good;
+    bit     field_bad;
   } pdu_info_t;
 
   typedef struct {
@@ -345,11 +346,12 @@ package pfe_model_pkg;
     // Setup from the bench
     // ------------------------------------------------------------------------
 
-    function void add_pdu(int c, longint start, longint length, bit good);
+    function void add_pdu(int c, longint start, longint length, bit good, bit field_bad = 0);
       pdu_info_t p;
       p.start = start;
       p.length = length;
       p.good = good;
+      p.field_bad = field_bad;
       pdus[c].push_back(p);
     endfunction
 
@@ -718,6 +720,14 @@ package pfe_model_pkg;
         while (j < pdus[c].size() && pdus[c][j].start < base + n) begin
           if (resume_allowed(c, j, st.last_loss)) begin
             snapshot s;
+            // A resume at a header that fails the field checks leaves the
+            // connection out of step at once, which the link cannot show,
+            // but it counts a confirmation, a lost step and a format error
+            if (pdus[c][j].field_bad) begin
+              st.count(COUNT_RESYNC_CONFIRMED, 0, 1);
+              st.count(COUNT_LOST_STEP, 0, 1);
+              st.count(COUNT_FORMAT_ERRORS, 0, 1);
+            end
             s = new();
             s.st = st.copy();
             s.log_index = index;

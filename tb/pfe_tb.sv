@@ -304,8 +304,11 @@ module pfe_tb;
     end
   end
 
+  // The handle is tested on its own. Inside a longer condition the
+  // cycle-based simulator dropped its comparison with null.
   function automatic bit mac_idle();
-    return mac_queue.size() == 0 && mac_segment == null && !mac_presenting;
+    if (mac_segment != null) return 0;
+    return mac_queue.size() == 0 && !mac_presenting;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -326,6 +329,7 @@ module pfe_tb;
 
   int       credit_count = 0;
   longint   credit_low_cycles = 0;
+  longint   credit_noise_until = 0;
   longint   last_link_edge = 0;
   bit [255:0] host_line [bit [34:0]];
   bit [31:0]  host_valid [bit [34:0]];
@@ -356,12 +360,15 @@ module pfe_tb;
           end
         end
       end
+      // Credits while the link is down are stray pulses that the block
+      // must ignore. They stop a few cycles before the link can rise, since
+      // a pulse in the cycle in which it rises counts.
       if (link && dma_link_seen && dma_to_grant > 0 && core_cycle - dma_last_credit >= dma_period) begin
         dma_credit <= 1;
         dma_to_grant--;
         dma_last_credit = core_cycle;
       end else begin
-        dma_credit <= 0;
+        dma_credit <= !link && core_cycle < credit_noise_until && r.chance(80);
       end
       dma_link_seen = link;
     end else begin
@@ -596,6 +603,9 @@ module pfe_tb;
   conn_stream streams [256];
   int next_tag = 0;
   int reset_conns [$];
+  localparam int STRAY_CONN = 63;
+  localparam int LANE_CONN  = 25;
+  localparam int FLAGS_CONN = 26;
   bit consumer_writes = 0;
 
   // The steps and tests are methods of one class, so that the simulator
@@ -887,6 +897,8 @@ module pfe_tb;
         1: post_tag(t, 0, 65536, buffer_of(t));
         2: s.tag = st.iscsi ? 64'h0001_2345 : 64'(1024 + r.range(0, 60000));
         3: post_tag(t, 1, int'(s.offset) + length - r.range(1, 8), buffer_of(t));
+        4: post_tag(t, 1, int'(s.offset) + length, buffer_of(t));
+        5: post_tag(t, 1, int'(s.offset) + length - 1, buffer_of(t));
         default: ;
       endcase
       streams[c].add(s);
@@ -1420,6 +1432,8 @@ module pfe_tb;
       setup_conn(22, 1, 0, 0, 1, 16);
       setup_conn(23, 1, 1, 0, 0, 16);
       setup_conn(24, 1, 0, 1, 1, 16);
+      setup_conn(LANE_CONN, 1, 0, 1, 0, 16);
+      setup_conn(FLAGS_CONN, 1, 0, 0, 0, 20);
 
       foreach (conns[i]) begin
         int c;
@@ -1490,8 +1504,161 @@ module pfe_tb;
         streams[c].bounded = 0;
         drain(100);
       end
+
+      // True headers at the last lanes of the scanner's chunks, behind
+      // false ones. The lost segment ends lane bytes before the second
+      // pattern PDU, and every later segment is a whole number of chunks.
+      for (int lane = 30; lane <= 31; lane++) begin
+        int     c;
+        int     j0;
+        c = LANE_CONN;
+        add_resync_traffic(c, 3, FILL_RANDOM);
+        send_until(c, streams[c].vend);
+        j0 = model.pdus[c].size();
+        add_lane_pattern(c, lane, 30);
+        add_resync_traffic(c, 6, FILL_RANDOM);
+        lose_until(c, model.pdus[c][j0 + 1].start - lane);
+        streams[c].bounded = 1;
+        streams[c].extra = 2;
+        while (streams[c].available() > 0) send(streams[c].cut(1440));
+        streams[c].bounded = 0;
+        drain(100);
+      end
+
+      // A false chain held by two checkers at once, the later one to be
+      // freed before the true start
+      begin
+        int c;
+        int j0;
+        c = LANE_CONN;
+        add_resync_traffic(c, 3, FILL_RANDOM);
+        send_until(c, streams[c].vend);
+        j0 = model.pdus[c].size();
+        add_duplicate_pattern(c, 20);
+        add_resync_traffic(c, 6, FILL_RANDOM);
+        lose_until(c, model.pdus[c][j0].start + 104);
+        streams[c].bounded = 1;
+        streams[c].extra = 2;
+        while (streams[c].available() > 0) send(streams[c].cut(1440));
+        streams[c].bounded = 0;
+        drain(100);
+      end
+
+      // False chains that fail the field checks only on HDGSTF or only on
+      // HLEN, on a connection without header digests
+      for (int kind = 0; kind < 4; kind++) begin
+        int     c;
+        int     at;
+        longint first;
+        c = FLAGS_CONN;
+        add_resync_traffic(c, 3, FILL_RANDOM);
+        send_until(c, streams[c].vend);
+        at = streams[c].available();
+        first = streams[c].vend + 24 + 200;
+        add_data_pdu(c, 26000);
+        near_miss_chains(c, at + 24 + 200, kind);
+        add_resync_traffic(c, 16, FILL_RANDOM);
+        lose_until(c, first - 160 - r.range(0, 20));
+        streams[c].bounded = 1;
+        streams[c].extra = 2;
+        send_until(c, streams[c].vend);
+        streams[c].bounded = 0;
+        drain(100);
+      end
       conns.push_back(24);
+      conns.push_back(LANE_CONN);
+      conns.push_back(FLAGS_CONN);
       final_checks(conns);
+    endtask
+
+    // Chains of false headers from pending byte at, on a connection without
+    // digests, each near miss passing every field check but one. Kinds 0
+    // and 1 are five C2HData of 160 bytes with HDGSTF set or with HLEN 28,
+    // all at one lane of the scanner's chunks. Kinds 2 and 3 are CapsuleResp
+    // with the same faults, each followed by a plausible C2HData of 168 bytes
+    // that brings the next one back to that lane. A chain reaches past the
+    // scanner's stages, so that a confirmation can be marked, and ends on a
+    // bad type. The next chain starts one lane later, 32 in all, because a
+    // checker of one lane may be the faulty one.
+    function void near_miss_chains(int c, int at, int kind);
+      for (int lane = 0; lane < 32; lane++) begin
+        for (int k = 0; k < ((kind < 2) ? 5 : 6); k++) begin
+          bytes_t h;
+          bit     near;
+          bit     data;
+          int     step;
+          near = (kind < 2) || (k % 2 == 0);
+          data = (kind < 2) || !near;
+          step = (kind < 2) ? 160 : (near ? 24 : 168);
+          h = {};
+          for (int i = 0; i < step; i++) h.push_back(8'(r.next()));
+          h[0] = data ? 8'h07 : 8'h05;
+          h[1] = (near && kind % 2 == 0) ? 8'h01 : 8'h00;
+          h[2] = (near && kind % 2 == 1) ? 8'd28 : 8'd24;
+          h[3] = data ? 8'd24 : 8'd0;
+          put_le32(h, 4, 32'(step));
+          if (data) put_le32(h, 16, 32'(step - 24));
+          foreach (h[i]) streams[c].pending[at + i] = h[i];
+          at += step;
+        end
+        streams[c].pending[at] = 8'hFF;
+        at += 1;
+      end
+    endfunction
+
+    // C2HData PDUs of 512 bytes, each starting at lane 24 of the scanner's
+    // chunks when the first lies 104 bytes after a chunk start. Four chunks
+    // before each next start, a false CapsuleResp at lane 4 takes the first
+    // checker and a false C2HData at lane 12 the second, which follows it to
+    // another false header in the next chunk. A false header two chunks
+    // before the start then takes the first checker again and predicts the
+    // same next header as the second with fewer headers accepted, so it must
+    // be freed in time for the true start. The false chain ends on a bad
+    // type 48 bytes into the next PDU.
+    task add_duplicate_pattern(int c, int count);
+      for (int k = 0; k < count; k++) begin
+        int at;
+        at = streams[c].available();
+        add_data_pdu(c, 484);
+        if (k > 0) streams[c].pending[at + 48] = 8'hFF;
+        if (k < count - 1) begin
+          false_header(c, at + 364, 8'h05, 28);
+          false_header(c, at + 372, 8'h07, 40);
+          false_header(c, at + 412, 8'h07, 148);
+          false_header(c, at + 448, 8'h07, 112);
+        end
+      end
+    endtask
+
+    // A false NVMe/TCP header with a good header digest at pending byte at,
+    // for a connection with header digests and without data digests
+    function void false_header(int c, int at, bit [7:0] kind, int length);
+      bytes_t h;
+      h = {};
+      for (int i = 0; i < 28; i++) h.push_back(8'(r.next()));
+      h[0] = kind;
+      h[1] = 8'h01;
+      h[2] = 8'd24;
+      h[3] = (kind == 8'h07) ? 8'd28 : 8'd0;
+      put_le32(h, 4, 32'(length));
+      if (kind == 8'h07) put_le32(h, 16, 32'(length - 28));
+      put_le32(h, 24, crc32c(h, 0, 24));
+      foreach (h[i]) streams[c].pending[at + i] = h[i];
+    endfunction
+
+    // C2HData PDUs of 96 bytes, each starting at the given lane of the
+    // scanner's chunks when the first lies there. The chunk that holds each
+    // next start also holds a plausible false CapsuleResp at lane 8, which
+    // takes the first free checker, and the byte at lane 29 is never zero.
+    task add_lane_pattern(int c, int lane, int count);
+      bit [7:0] fake [8] = '{8'h05, 8'h01, 8'h18, 8'h00, 8'h1C, 8'h00, 8'h00, 8'h00};
+      for (int k = 0; k < count; k++) begin
+        int at;
+        at = streams[c].available();
+        add_data_pdu(c, 68);
+        foreach (fake[i]) streams[c].pending[at + 96 - lane + 8 + i] = fake[i];
+        if (streams[c].pending[at + 96 - lane + 29] == 0) streams[c].pending[at + 96 - lane + 29] = 8'hA5;
+      end
     endtask
 
     // ==========================================================================
@@ -1633,7 +1800,114 @@ module pfe_tb;
         if (owner != -1 || queued != 0) bench_fail($sformatf("scanner still busy: owner %0d queue %0d", owner, queued));
         check_counters();
       end
+      scanner_queue_order(conns);
       final_checks(conns);
+    endtask
+
+    // Eighteen connections go out of step one after the other while the
+    // first holds the scanner. Sixteen wait in the queue, and the last finds
+    // it full and asks again at its next segment. Setup writes then release
+    // each owner in turn, and one drops a waiting connection from the
+    // middle. STATUS must show the owners in arrival order and the length
+    // of the queue.
+    task scanner_queue_order(ref int conns [$]);
+      int     order [$];
+      int     expected [$];
+      int     owner;
+      int     queued;
+      longint at;
+      ahb_write(REG_RESYNC_CYCLES, 24'hFF_FFFF);
+      ahb_write(REG_RESYNC_BEATS, 16'hFFFF);
+      for (int k = 0; k < 18; k++) begin
+        order.push_back(64 + (k * 7) % 32);
+        setup_conn(order[k], 1, k % 2, 1, 1, 16);
+        conns.push_back(order[k]);
+      end
+      queue_fill(order);
+
+      // Releases in arrival order, the last connection asking again once
+      // there is room
+      for (int k = 1; k < 18; k++) expected.push_back(order[k]);
+      for (int step = 0; expected.size() > 0; step++) begin
+        int previous;
+        scanner_owner(previous, queued);
+        setup_conn(previous, 1, model.track[previous].st.iscsi, 1, 1, 16);
+        wait_owner(expected[0], 1000, at, queued);
+        void'(expected.pop_front());
+        if (step == 0) begin
+          send(streams[order[17]].cut(r.range(40, 80)));
+          while (!mac_idle()) @(posedge core_clk);
+          wait_cycles(60);
+          scanner_owner(owner, queued);
+        end
+        if (step == 3) begin
+          setup_conn(expected[5], 1, model.track[expected[5]].st.iscsi, 1, 1, 16);
+          expected.delete(5);
+          wait_cycles(20);
+          scanner_owner(owner, queued);
+        end
+        if (queued != expected.size()) bench_fail($sformatf("STATUS queue %0d, expected %0d", queued, expected.size()));
+      end
+      scanner_owner(owner, queued);
+      if (owner >= 0) setup_conn(owner, 1, model.track[owner].st.iscsi, 1, 1, 16);
+      wait_scanner_free(200);
+
+      // Releases by RESYNC_CYCLES, at an even and at an odd spacing, so that
+      // the queue moves at cycles that no bus access lines up
+      order.pop_back();
+      for (int spacing = 300; spacing <= 301; spacing++) begin
+        int seen [$];
+        bit same;
+        queue_fill(order);
+        ahb_write(REG_RESYNC_CYCLES, spacing);
+        for (int guard = 0; guard < 400; guard++) begin
+          scanner_owner(owner, queued);
+          if (owner < 0 && queued == 0) break;
+          if (owner >= 0 && (seen.size() == 0 || seen[seen.size() - 1] != owner)) seen.push_back(owner);
+          wait_cycles(20);
+        end
+        model.released_lo += order.size();
+        model.released_hi += order.size();
+        // The first owner has held the scanner past the bound already
+        if (seen.size() > 0 && seen[0] == order[0]) void'(seen.pop_front());
+        same = seen.size() == order.size() - 1;
+        foreach (seen[i]) if (same && seen[i] != order[i + 1]) same = 0;
+        if (!same) begin
+          string text;
+          text = "";
+          foreach (seen[i]) text = {text, $sformatf(" %0d", seen[i])};
+          bench_fail($sformatf("owners released by RESYNC_CYCLES %0d came in the order%s", spacing, text));
+        end
+        ahb_write(REG_RESYNC_CYCLES, 24'hFF_FFFF);
+        foreach (order[i]) setup_conn(order[i], 1, model.track[order[i]].st.iscsi, 1, 1, 16);
+      end
+      drain(100);
+    endtask
+
+    // Each connection in turn loses a segment and sends the next, so that
+    // the first takes the scanner and the others queue in that order
+    task queue_fill(int order [$]);
+      int     owner;
+      int     queued;
+      longint at;
+      foreach (order[k]) begin
+        int c;
+        c = order[k];
+        add_resync_traffic(c, 8, FILL_RANDOM, -1, 300);
+        lose_until(c, model.pdus[c][model.pdus[c].size() - 7].start + 10);
+        send(streams[c].cut(r.range(40, 80)));
+        while (!mac_idle()) @(posedge core_clk);
+        wait_cycles(60);
+        if (k == 0) begin
+          wait_owner(c, 2000, at, queued);
+        end else begin
+          scanner_owner(owner, queued);
+          if (owner != order[0] || queued != ((k < 17) ? k : 16)) begin
+            bench_fail($sformatf("STATUS owner %0d queue %0d after conn %0d went out of step, expected %0d and %0d",
+                                 owner, queued, c, order[0], (k < 17) ? k : 16));
+          end
+        end
+      end
     endtask
 
     // ==========================================================================
@@ -1705,7 +1979,7 @@ module pfe_tb;
         conn_state st;
         c = 40 + i;
         st = model.track[c].st;
-        for (int round = 0; round < 7; round++) begin
+        for (int round = 0; round < 9; round++) begin
           case (round)
             0: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 1);
             1: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 2);
@@ -1713,7 +1987,10 @@ module pfe_tb;
             3: add_data_pdu(c, r.range(40, 600), st.data_digest ? CORRUPT_DATA_DIGEST : CORRUPT_NONE);
             4: add_data_pdu(c, r.range(40, 600), CORRUPT_FIELD);
             5: add_data_pdu(c, r.range(40, 600), st.header_digest ? CORRUPT_HEADER_DIGEST : CORRUPT_FIELD);
-            default: add_response(c, st.header_digest ? CORRUPT_HEADER_BYTE : CORRUPT_FIELD);
+            6: add_response(c, st.header_digest ? CORRUPT_HEADER_BYTE : CORRUPT_FIELD);
+            // Data that ends exactly at the end of its buffer, and one byte past it
+            7: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 4);
+            default: add_data_pdu(c, r.range(40, 600), CORRUPT_NONE, FILL_RANDOM, 5);
           endcase
           for (int k = 0; k < 14; k++) begin
             if (r.chance(50)) add_data_pdu(c, r.range(20, 500));
@@ -1799,6 +2076,7 @@ module pfe_tb;
         setup_conn(c, 1, c % 2, (c % 3) != 0, (c % 4) != 0, 16);
         reset_conns.push_back(c);
       end
+      setup_conn(STRAY_CONN, 1, 0, 1, 1, 16);
     endtask
 
     task reset_traffic(int bytes);
@@ -1816,7 +2094,7 @@ module pfe_tb;
         while (mac_presenting) @(posedge core_clk);
       end else begin
         mac_hold_segments = 1;
-        while (!(mac_segment == null && !mac_presenting)) @(posedge core_clk);
+        while (mac_segment != null || mac_presenting) @(posedge core_clk);
       end
       wait_cycles(r.range(0, 30));
     endtask
@@ -1876,6 +2154,7 @@ module pfe_tb;
       dma_delay = 40;
       stop_mac(cut_segment);
       #(r.range(0, 2559) * 0.001);
+      credit_noise_until = NEVER;
       core_rst_n = 0;
       wait_cycles(4);
       if (dma_link_up !== 1'b0) bench_fail("dma_link_up still high four cycles into a core reset");
@@ -1888,6 +2167,7 @@ module pfe_tb;
       #(r.range(0, 2559) * 0.001);
       core_rst_n = 1;
       rise_edge = core_cycle;
+      credit_noise_until = rise_edge + 28;
       // An access in the first cycle after the release
       ahb_access(0, REG_RESYNC_BEATS, 0, 2, value, error, abandoned);
       if (!error && value[15:0] != 16'h0400) bench_fail($sformatf("RESYNC_BEATS %04h right after a core reset", value[15:0]));
@@ -1904,6 +2184,23 @@ module pfe_tb;
       ahb_expect(REG_COUNTER + 4 * COUNT_PDUS, 32'hFFFF_FFFF, 0, "pdus after a core reset");
       clear_counters(16'hC000);
       resync_all();
+      stray_credit_check();
+    endtask
+
+    // The stray credits of the reset must not have counted. With the DMA
+    // engine holding every place, the block may send no more beats than the
+    // credits granted since the link rose.
+    task stray_credit_check();
+      dma_hold = 1;
+      add_mixed(STRAY_CONN, 1400);
+      send(streams[STRAY_CONN].cut(1400));
+      while (!mac_idle()) @(posedge core_clk);
+      wait_cycles(300);
+      dma_hold = 0;
+      drain(100);
+      // A fresh setup gives the scanner up for the next connection
+      setup_conn(STRAY_CONN, 1, 0, 1, 1, 16);
+      wait_scanner_free(3000);
     endtask
 
     task mac_reset_event(int kind);
@@ -1959,15 +2256,23 @@ module pfe_tb;
       resync_all();
     endtask
 
+    // Accesses 0 and 1 write and read a local register, access 2 writes a
+    // consumer offset, which the core carries out in the framer. A write that
+    // reached the core completes there, and the first accesses after the
+    // release must return their own data, never a reply left from before.
     task fab_reset_event(int index);
       bit [31:0] value;
       bit        error;
       bit        abandoned;
-      bit [15:0] old_value;
-      bit [15:0] new_value;
-      ahb_read(REG_RESYNC_BEATS, value);
-      old_value = value[15:0];
-      new_value = old_value ^ 16'h0F0F;
+      bit [15:0] address;
+      bit [31:0] mask;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      address = (index == 2) ? context_addr(STRAY_CONN, 2) : REG_RESYNC_BEATS;
+      mask = (index == 2) ? 32'h00FF_FFFF : 32'h0000_FFFF;
+      ahb_read(address, value);
+      old_value = value & mask;
+      new_value = old_value ^ (32'h000F_0F0F & mask);
       reset_traffic(4000);
       wait_cycles(r.range(100, 500));
       // An access in progress when the reset comes is abandoned
@@ -1976,7 +2281,7 @@ module pfe_tb;
           bit [31:0] d;
           bit        e;
           bit        a;
-          ahb_access((index % 2) == 0, REG_RESYNC_BEATS, {16'd0, new_value}, 2, d, e, a);
+          ahb_access(index != 1, address, new_value, 2, d, e, a);
         end
       join_none
       wait_cycles(r.range(0, 12));
@@ -1990,11 +2295,18 @@ module pfe_tb;
       ahb_abandon = 0;
       // The synchronizer ends the reset within three cycles
       repeat (3) @(posedge fab_clk);
-      ahb_access(0, REG_RESYNC_BEATS, 0, 2, value, error, abandoned);
+      ahb_access(0, address, 0, 2, value, error, abandoned);
       if (error) bench_fail("AHB access right after a fabric reset ended with ERROR");
-      if (value[15:0] != old_value && value[15:0] != new_value) begin
-        bench_fail($sformatf("RESYNC_BEATS %04h after an abandoned write of %04h over %04h", value[15:0], new_value, old_value));
+      if ((value & mask) != old_value && (value & mask) != new_value) begin
+        bench_fail($sformatf("%04h holds %08h after an abandoned write of %08h over %08h", address, value & mask,
+                             new_value, old_value));
       end
+      if (index == 2 && (value & mask) == new_value) begin
+        consumer_word[STRAY_CONN] = new_value;
+        model.context_write(STRAY_CONN, 2, new_value);
+      end
+      ahb_expect(context_addr(reset_conns[index], 0), 32'h0000_01FF, setup_word0[reset_conns[index]],
+                 "context word 0 after a fabric reset");
       drain(100);
     endtask
 
@@ -2052,6 +2364,26 @@ module pfe_tb;
         fab_reset_event(k);
       end
       final_checks(reset_conns);
+      shift_mode_resets();
+    endtask
+
+    // In shift mode the synchronized resets are inactive whatever the reset
+    // pins do, so the link timer runs and the FIFO handshake ends on scan_clk
+    // alone. The check comes last, since it leaves no usable state.
+    task shift_mode_resets();
+      monitor_on = 0;
+      core_rst_n = 0;
+      fab_rst_n = 0;
+      mac_rx_rst_n = 0;
+      repeat (8) @(posedge mac_rx_clk);
+      if (dma_link_up !== 1'b0 || mac_rx_tready !== 1'b0) bench_fail("link up or tready high in a reset before shift mode");
+      scan_mode = 1;
+      scan_en = 1;
+      repeat (60) @(posedge scan_clk);
+      if (dma_link_up !== 1'b1) bench_fail("dma_link_up low in shift mode with core_rst_n held low");
+      if (mac_rx_tready !== 1'b1) bench_fail("mac_rx_tready low in shift mode with the resets held low");
+      scan_en = 0;
+      scan_mode = 0;
     endtask
 
   endclass

@@ -336,7 +336,7 @@ package pfe_tb_pkg;
       bytes_t q;
       bit     good;
       good = build_pdu(r, s, q);
-      model.add_pdu(conn, vend, q.size(), good);
+      model.add_pdu(conn, vend, q.size(), good, s.corrupt == CORRUPT_FIELD);
       foreach (q[i]) pending.push_back(q[i]);
       vend += q.size();
     endfunction
