@@ -6,6 +6,10 @@ include = "signoff/pfe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# fab_clk is divided from the same generator as core_clk, 2:1 with aligned
+# rising edges, and every path between them is timed
+related_clocks = [["core_clk", "fab_clk"]]
+
 [files]
 synth = "build/synth/pfe.v"
 def   = "build/layout/6_final.def"
@@ -55,3 +59,54 @@ reason = "scan flops are swapped and the chains stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave takes every transfer as a single one on HTRANS[1]"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_write.write_gray_q", "u_ingress_read.read_gray_q",
+          "u_ingress_write.request_q", "u_ingress_write.acknowledge_q",
+          "u_ingress_read.request_q", "u_ingress_read.acknowledge_q"]
+reason = "Gray pointers of the ingress FIFO and its four-phase reset handshake, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_write.sideband_q"]
+reason = "FIFO sideband words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.capture"]
+modes  = ["func"]
+reason = "asynchronous reset input, released and asserted through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset_sync.capture"]
+modes  = ["func"]
+reason = "asynchronous reset input, released and asserted through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mac_rx_rst_n"]
+to     = ["u_mac_reset_sync.capture"]
+modes  = ["func"]
+reason = "asynchronous reset input, released and asserted through a plain two-flop synchronizer"
