@@ -19,7 +19,7 @@ r02   4 checkers, before d6a04f0  placement    +6.6      0         n/a       n/a
 r03   4 checkers, before c2035a5  final        +28.2     0         +10.3     2 tracks   6      13,826
 r04   2 checkers, near 6846387    placement    -9.1      -61.6     n/a       n/a        n/a    12,409
 r06   2 checkers, c330552         placement    +15.2     0         n/a       n/a        n/a    n/a
-r07   2 checkers, before 805c48e  sign-off     slack     PASS      PASS      n/a        open   n/a
+r07   2 checkers, before 805c48e  sign-off     met       0         met       n/a        n/a    n/a
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
