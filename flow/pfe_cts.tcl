@@ -39,6 +39,55 @@ proc output_iterm {inst} {
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Clock muxes at their pins
+# ----------------------------------------------------------------------------
+
+# The clock mux that a port feeds, through the buffers that the builder
+# put on the port's wire. Synthesis may tie the port to more than one pin
+# of the mux cell, so the wire can fork on its way there.
+proc clock_mux {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+          lappend next [[output_iterm $inst] getNet]
+        } elseif {[$inst getName] ni $found} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] != 1} {
+    error "cts: $port_name reaches [llength $found] cells through its buffers, not one clock mux"
+  }
+  return [$block findInst [lindex $found 0]]
+}
+
+# Placement leaves each clock mux where its scan_mode and scan_clk inputs
+# pull it, near the south edge, so mac_rx_clk ran from the west pin to the
+# south before its tree began. Every mux goes next to its functional clock
+# pin, and the legalizer finds it a site.
+set core_box [$block getCoreArea]
+foreach clock $functional_clocks {
+  set mux [clock_mux $clock]
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set master [$mux getMaster]
+  set x [expr {max([$core_box xMin], min([$core_box xMax] - [$master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core_box yMin], min([$core_box yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $mux setLocation $x $y
+}
+detailed_placement -max_displacement $max_displacement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -205,28 +254,6 @@ close $tap_report
 # One insertion delay
 # ----------------------------------------------------------------------------
 
-# The clock mux that a port feeds, through any buffers that the builder put
-# on the port's wire
-proc clock_mux {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      error "cts: $port_name reaches [llength $loads] loads on [$net getName], not one clock mux"
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
-      return $inst
-    }
-    set net [[output_iterm $inst] getNet]
-  }
-}
-
 # Delay buffers go in at one place (insert_buffer's -net or -load_pins)
 # until the flops' mean arrival is within half a buffer of the target.
 # Returns the count of buffers and the mean reached.
@@ -286,12 +313,17 @@ set_case_analysis 1 [get_ports $scan_mode_port]
 set domains {}
 foreach clock $functional_clocks {
   set mux [clock_mux $clock]
+  set scan_inputs {}
   foreach iterm [$mux getITerms] {
     set pin [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
     if {[$iterm isInputSignal] && [clock_arrival $pin $scan_clock slow] ne ""} {
-      dict set domains $clock [list [register_clock_pins $clock] $pin]
+      lappend scan_inputs $pin
     }
   }
+  if {[llength $scan_inputs] == 0} {
+    error "cts: no scan_clk input found on the clock mux of $clock"
+  }
+  dict set domains $clock [list [register_clock_pins $clock] $scan_inputs]
 }
 
 # The muxes share the scan_clk wire, so a buffer at one moves the others a
@@ -300,8 +332,9 @@ foreach round {1 2} {
   set means [lmap {clock entry} $domains {lindex [arrival_spread [lindex $entry 0] $scan_clock slow] 2}]
   set latest [tcl::mathfunc::max {*}$means]
   dict for {clock entry} $domains {
-    lassign $entry pins scan_input
-    lassign [pad_clock $pins $scan_clock $latest ${clock}_scan_delay [list -load_pins $scan_input]] count mean
+    lassign $entry pins scan_inputs
+    lassign [pad_clock $pins $scan_clock $latest ${clock}_scan_delay \
+               [list -load_pins $scan_inputs -load_pins_on_diff_nets]] count mean
     puts [format "cts: round %d, %d delay buffers on the scan_clk input of %s, mean arrival %.1f ps against %.1f ps" \
       $round $count $clock $mean $latest]
   }

@@ -53,7 +53,30 @@ proc arrival_spread {pins clock scene} {
             [tcl::mathfunc::max {*}$values]]
 }
 
+# A clock port that the mode does not clock, such as a functional clock in
+# shift mode, is a data input that reaches the clock network and would mix
+# its own arrivals into the clock's. It is held at 0 while clocks are
+# measured.
+proc hold_idle_clock_ports {} {
+  global functional_clocks
+  set held {}
+  foreach port_name $functional_clocks {
+    if {[llength [get_clocks -quiet $port_name]] == 0} {
+      set_case_analysis 0 [get_ports $port_name]
+      lappend held $port_name
+    }
+  }
+  return $held
+}
+
+proc release_clock_ports {held} {
+  foreach port_name $held {
+    unset_case_analysis [get_ports $port_name]
+  }
+}
+
 proc write_clock_report {file_name clocks} {
+  set held [hold_idle_clock_ports]
   set report [open $file_name w]
   puts $report [format "%-12s %-6s %8s %10s %10s %10s %10s" clock corner flops min_ps mean_ps max_ps skew_ps]
   foreach clock $clocks {
@@ -65,6 +88,7 @@ proc write_clock_report {file_name clocks} {
     }
   }
   close $report
+  release_clock_ports $held
 }
 
 # ----------------------------------------------------------------------------
@@ -105,6 +129,7 @@ proc sram_launch_pins {inst_name clock} {
 # Each SRAM clock pin at the slow corner, against the mean arrival at the
 # flops of its clock that launch into the SRAM
 proc write_sram_report {file_name clocks} {
+  set held [hold_idle_clock_ports]
   set report [open $file_name w]
   puts $report [format "%-44s %-5s %-10s %6s %10s %10s %10s" sram pin clock flops flops_ps sram_ps lead_ps]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -130,6 +155,7 @@ proc write_sram_report {file_name clocks} {
     }
   }
   close $report
+  release_clock_ports $held
 }
 
 # ----------------------------------------------------------------------------
@@ -141,12 +167,17 @@ proc write_sram_report {file_name clocks} {
 proc write_timing_report {file_name {checks {setup slow max hold fast min hold slow min}}} {
   set report [open $file_name w]
   puts $report [format "%-12s %-6s %-6s %10s %10s %12s %8s" clock check corner worst_ps wns_ps tns_ps failing]
+  set groups {}
   foreach clock [get_clocks *] {
-    set name [get_full_name $clock]
+    lappend groups [get_full_name $clock] [list -path_group [get_full_name $clock]]
+  }
+  # Every path group together, clock gating and asynchronous checks too
+  lappend groups all {}
+  foreach {name group} $groups {
     foreach {check corner delay} $checks {
-      set worst [lindex [find_timing_paths -path_group $name -scenes $corner -path_delay $delay -group_path_count 1] 0]
+      set worst [lindex [find_timing_paths {*}$group -scenes $corner -path_delay $delay -group_path_count 1] 0]
       set worst [expr {$worst eq "" ? "-" : [format %.1f [get_property $worst slack]]}]
-      set paths [find_timing_paths -path_group $name -scenes $corner -path_delay $delay \
+      set paths [find_timing_paths {*}$group -scenes $corner -path_delay $delay \
                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set negative 0.0
       set total 0.0
@@ -166,13 +197,15 @@ proc write_timing_report {file_name {checks {setup slow max hold fast min hold s
 # Area
 # ----------------------------------------------------------------------------
 
-# Standard-cell area without taps and fill, and the count and area of the
-# hold buffers, which repair names hold*
+# Standard-cell area without taps and fill, the count and area of the hold
+# buffers, which repair names hold*, and the utilization as the floorplan
+# counts it: cells, taps and macros over the core less the keep-out
 proc write_area_report {file_name} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set cell_area 0.0
   set cell_count 0
+  set tap_area 0.0
   set macro_area 0.0
   set hold_area 0.0
   set hold_count 0
@@ -183,7 +216,11 @@ proc write_area_report {file_name} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isFiller]} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [$master isFiller]} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -195,11 +232,20 @@ proc write_area_report {file_name} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set keepout_area 0.0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set keepout_area [expr {$keepout_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+    }
+  }
+  set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_area - $keepout_area)}]
   set report [open $file_name w]
   puts $report [format "%-22s %10d" "standard cells" $cell_count]
   puts $report [format "%-22s %10.1f um2" "standard-cell area" $cell_area]
   puts $report [format "%-22s %10.1f um2" "macro area" $macro_area]
   puts $report [format "%-22s %10.1f um2" "core area" $core_area]
+  puts $report [format "%-22s %10.2f %%" "utilization" [expr {100.0 * $utilization}]]
   puts $report [format "%-22s %10d" "hold buffers" $hold_count]
   puts $report [format "%-22s %10.1f um2" "hold buffer area" $hold_area]
   puts $report [format "%-22s %10.2f %%" "hold buffer share" [expr {100.0 * $hold_area / $cell_area}]]
