@@ -2310,6 +2310,62 @@ module pfe_tb;
       drain(100);
     endtask
 
+    // Connection of a segment of which the MAC has sent just two beats, with
+    // at least 20 more to come, else -1
+    function int long_segment_conn();
+      if (mac_segment == null) return -1;
+      if (mac_offset != 128 || mac_segment.data.size() <= 1300) return -1;
+      return mac_segment.conn;
+    endfunction
+
+    // A context read of the connection whose segment is being framed waits
+    // at the core until the segment ends, so the fabric reset comes and goes
+    // while the core still carries it out. Its reply must be dropped.
+    task fab_reset_in_access();
+      bit [31:0] value;
+      bit [31:0] beats;
+      ahb_read(REG_RESYNC_BEATS, beats);
+      for (int k = 0; k < 10; k++) begin
+        int c;
+        // The request toggle restarts at 0 with each reset, so every other
+        // round makes one more access first to try both phases
+        if (k % 2 == 1) ahb_read(REG_RESYNC_BEATS, value);
+        wait_cycles(r.range(50, 200));
+        c = -1;
+        for (int guard = 0; c < 0 && guard < 20000; guard++) begin
+          if (mac_queue.size() < 4) reset_traffic(3000);
+          @(posedge core_clk);
+          c = long_segment_conn();
+        end
+        if (c < 0) begin
+          bench_fail("no long segment to access during a fabric reset");
+          break;
+        end
+        fork
+          begin
+            bit [31:0] d;
+            bit        e;
+            bit        a;
+            ahb_access(0, context_addr(c, 1), 0, 2, d, e, a);
+          end
+        join_none
+        wait_cycles(r.range(10, 14));
+        fab_rst_n = 0;
+        ahb_abandon = 1;
+        repeat (4) @(posedge fab_clk);
+        while (ahb_busy) @(posedge core_clk);
+        fab_rst_n = 1;
+        ahb_abandon = 0;
+        repeat (3) @(posedge fab_clk);
+        ahb_expect(REG_RESYNC_BEATS, 32'hFFFF_FFFF, beats, "first read after a fabric reset");
+        ahb_expect(context_addr(reset_conns[k], 0), 32'h0000_01FF, setup_word0[reset_conns[k]],
+                   "context word 0 after a fabric reset");
+        ahb_expect(context_addr(reset_conns[k + 2], 1), 32'h0FFF_FFFF, setup_word1[reset_conns[k + 2]],
+                   "context word 1 after a fabric reset");
+      end
+      drain(100);
+    endtask
+
     // Responses of the AHB slave to refused and unmapped accesses, and the
     // staging of a tag's low word
     task ahb_responses();
@@ -2363,6 +2419,7 @@ module pfe_tb;
         $display("BENCH fabric reset %0d at %0t", k, $time);
         fab_reset_event(k);
       end
+      fab_reset_in_access();
       final_checks(reset_conns);
       shift_mode_resets();
     endtask
