@@ -360,9 +360,9 @@ module pfe_tb;
           end
         end
       end
-      // Credits while the link is down are stray pulses that the block
-      // must ignore. They stop a few cycles before the link can rise, since
-      // a pulse in the cycle in which it rises counts.
+      // Credits offered while the link is down are stray pulses that the
+      // block must ignore. They stop a few cycles before the link can rise,
+      // since a pulse in the cycle in which it rises counts.
       if (link && dma_link_seen && dma_to_grant > 0 && core_cycle - dma_last_credit >= dma_period) begin
         dma_credit <= 1;
         dma_to_grant--;
@@ -1526,17 +1526,19 @@ module pfe_tb;
       end
 
       // A false chain held by two checkers at once, the later one to be
-      // freed before the true start
-      begin
+      // freed before the true start, and chunks that only look like the
+      // end of a short PDU between the true headers
+      for (int variant = 0; variant < 2; variant++) begin
         int c;
         int j0;
         c = LANE_CONN;
         add_resync_traffic(c, 3, FILL_RANDOM);
         send_until(c, streams[c].vend);
         j0 = model.pdus[c].size();
-        add_duplicate_pattern(c, 20);
+        if (variant == 0) add_duplicate_pattern(c, 20);
+        else add_short_lookalikes(c, 40);
         add_resync_traffic(c, 6, FILL_RANDOM);
-        lose_until(c, model.pdus[c][j0].start + 104);
+        lose_until(c, model.pdus[c][j0].start + ((variant == 0) ? 104 : 64));
         streams[c].bounded = 1;
         streams[c].extra = 2;
         while (streams[c].available() > 0) send(streams[c].cut(1440));
@@ -1627,6 +1629,23 @@ module pfe_tb;
           false_header(c, at + 412, 8'h07, 148);
           false_header(c, at + 448, 8'h07, 112);
         end
+      end
+    endtask
+
+    // C2HData PDUs of 128 bytes, each starting at lane 0 of the scanner's
+    // chunks when the first lies 64 bytes after a chunk start. The third
+    // chunk of each holds at lane 0 the fields of a PDU of 16 bytes, which
+    // would end inside the chunk, and at lane 24 a CapsuleResp type byte. No
+    // header is plausible there, so a candidate passes the chunk unchanged.
+    task add_short_lookalikes(int c, int count);
+      for (int k = 0; k < count; k++) begin
+        int at;
+        at = streams[c].available();
+        add_data_pdu(c, 100);
+        streams[c].pending[at + 64] = 8'hFF;
+        for (int i = 0; i < 4; i++) streams[c].pending[at + 68 + i] = (i == 0) ? 8'd16 : 8'd0;
+        streams[c].pending[at + 88] = 8'h05;
+        streams[c].pending[at + 89] = 8'h00;
       end
     endtask
 
@@ -1852,8 +1871,9 @@ module pfe_tb;
       if (owner >= 0) setup_conn(owner, 1, model.track[owner].st.iscsi, 1, 1, 16);
       wait_scanner_free(200);
 
-      // Releases by RESYNC_CYCLES, at an even and at an odd spacing, so that
-      // the queue moves at cycles that no bus access lines up
+      // Releases by RESYNC_CYCLES, at an even and at an odd spacing. Bus
+      // accesses come on fab_clk, so only these move the queue in cycles of
+      // both parities.
       order.pop_back();
       for (int spacing = 300; spacing <= 301; spacing++) begin
         int seen [$];
@@ -2318,9 +2338,10 @@ module pfe_tb;
       return mac_segment.conn;
     endfunction
 
-    // A context read of the connection whose segment is being framed waits
-    // at the core until the segment ends, so the fabric reset comes and goes
-    // while the core still carries it out. Its reply must be dropped.
+    // A context read of the connection whose segment is being framed can
+    // wait at the core until the segment ends, so the fabric reset may come
+    // and go while the core still carries it out. Its reply must then be
+    // dropped, and the next accesses return their own data.
     task fab_reset_in_access();
       bit [31:0] value;
       bit [31:0] beats;
@@ -2352,7 +2373,7 @@ module pfe_tb;
         wait_cycles(r.range(10, 14));
         fab_rst_n = 0;
         ahb_abandon = 1;
-        repeat (4) @(posedge fab_clk);
+        repeat (5) @(posedge fab_clk);
         while (ahb_busy) @(posedge core_clk);
         fab_rst_n = 1;
         ahb_abandon = 0;
