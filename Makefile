@@ -29,11 +29,12 @@ all: lint synth early equivalence bench floorplan place
 
 # Every landing: lint, synthesis, the flow through placement with the layout
 # check, equivalence of the placed netlist with the RTL, sign-off's lock,
-# design, bench and mutant checks, and its early run on the placed design. Any
+# design, bench, coverage (90% of lines and branches) and mutant checks,
+# and its early run on the placed design. Any
 # failing step stops the target, so its last line counts all six. A
 # sign-off verdict of FAIL or ERROR fails the target; OPEN (every failure
 # listed in signoff/pending) and PARTIAL pass.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: lint synth place
 	$(MAKE) --no-print-directory equivalence EQ_NAME=place EQ_NETLIST=$(BUILD)/layout/3_place.v
