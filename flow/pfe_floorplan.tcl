@@ -112,12 +112,14 @@ proc check_count {master_name instances expected} {
 }
 
 # FIFO: two columns of four at the west edge, centred on mac_rx_clk. The west
-# column is mirrored so that both pin edges face the channel.
+# column is mirrored so that both pin edges face the channel. Abutting
+# macros break M4 spacing between their edge shapes (six markers in the
+# first routed run), so a gap of fifo_row_gap separates the rows.
 set fifo [macros_of $fifo_master]
 check_count $fifo_master $fifo $fifo_count
 lassign [master_size $fifo_master] fifo_width fifo_height
 set column_size [expr {$fifo_count / 2}]
-set fifo_pitch  [expr {ceil($fifo_height / $pin_track_pitch - 1e-9) * $pin_track_pitch}]
+set fifo_pitch  [expr {ceil(($fifo_height + $fifo_row_gap) / $pin_track_pitch - 1e-9) * $pin_track_pitch}]
 set fifo_y0     [snap [expr {$core_y0 + ($core_height - $column_size * $fifo_pitch) / 2.0}] $pin_track_pitch]
 for {set index 0} {$index < $fifo_count} {incr index} {
   set row [expr {$index % $column_size}]

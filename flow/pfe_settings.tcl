@@ -35,6 +35,7 @@ set macro_halo_y            1.08
 set fifo_master             fakeregfile_64x64
 set fifo_count              8
 set fifo_channel            20.0
+set fifo_row_gap            0.96
 set context_master          fakeram_256x128
 set context_count           2
 set context_channel         14.0
