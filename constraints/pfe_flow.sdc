@@ -19,6 +19,15 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 # its functional clock, but each clock mux passes only one of the two.
 set_clock_groups -physically_exclusive -group scan_clk -group {core_clk fab_clk mac_rx_clk}
 
+# mac_rx_clk and fab_clk share no functional path. With scan_en free, the
+# chains join them at lock-up latches, and those joins are timed as shift
+# paths on scan_clk. Between the functional clocks they are bounded like the
+# mac_rx_clk and core_clk crossings, and their hold check is dropped.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mac_rx_clk] -to [get_clocks fab_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks mac_rx_clk]
+set_false_path -hold -from [get_clocks mac_rx_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks mac_rx_clk]
+
 source $constraints/pfe_environment.tcl
 source $constraints/pfe_ports.tcl
 
