@@ -23,6 +23,12 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the functional clock inputs low while it shifts, as the
+# scan shift check's bench does. Left as data inputs, each would take a
+# clock-gating check against scan_clk at its clock mux, which no shift
+# cycle exercises.
+set_case_analysis 0 [get_ports {core_clk fab_clk mac_rx_clk}]
+
 source $constraints/pfe_environment.tcl
 
 # ----------------------------------------------------------------------------
