@@ -29,10 +29,13 @@ final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-# Every stage reads the setup, the settings, the constraints and both
-# corners' libraries. The fast Liberty files sit beside the slow ones.
+# Every stage reads the setup, the settings, the flow constraints and both
+# corners' libraries. The fast Liberty files sit beside the slow ones. The
+# sign-off modes' constraints are read only from the ECO stages on.
 LAYOUT_LIBERTY := $(LIBERTY) $(filter-out $(LIBERTY),$(subst _SS_,_FF_,$(LIBERTY)))
-LAYOUT_COMMON  := flow/layout.mk flow/pfe_setup.tcl flow/pfe_settings.tcl $(wildcard constraints/*) \
+LAYOUT_MODE_SDC := $(foreach mode,$(LAYOUT_MODES),constraints/$(TOP)_$(mode).sdc)
+LAYOUT_COMMON  := flow/layout.mk flow/pfe_setup.tcl flow/pfe_settings.tcl \
+                  $(filter-out $(LAYOUT_MODE_SDC),$(wildcard constraints/*)) \
                   $(LAYOUT_LIBERTY) $(LEF) $(PLATFORM_DIR)/setRC.tcl $(BUILD_FILES)
 
 STAGE_INPUTS_layout_floorplan = $(LAYOUT_COMMON) $(LAYOUT_NETLIST) flow/pfe_floorplan.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -52,9 +55,9 @@ KLAYOUT     ?= klayout
 
 STAGE_INPUTS_layout_cts         = $(LAYOUT_LATE) $(LAYOUT_DIR)/3_place.odb flow/pfe_cts.tcl
 STAGE_INPUTS_layout_route       = $(LAYOUT_LATE) $(LAYOUT_DIR)/4_cts.odb flow/pfe_route.tcl
-STAGE_INPUTS_layout_eco_func    = $(LAYOUT_LATE) $(LAYOUT_DIR)/5_route.odb flow/pfe_eco.tcl
-STAGE_INPUTS_layout_final       = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_eco_func.odb flow/pfe_eco.tcl
-STAGE_INPUTS_layout_modes       = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_final.odb flow/pfe_modes.tcl
+STAGE_INPUTS_layout_eco_func    = $(LAYOUT_LATE) $(LAYOUT_MODE_SDC) $(LAYOUT_DIR)/5_route.odb flow/pfe_eco.tcl
+STAGE_INPUTS_layout_final       = $(LAYOUT_LATE) $(LAYOUT_MODE_SDC) $(LAYOUT_DIR)/6_eco_func.odb flow/pfe_eco.tcl
+STAGE_INPUTS_layout_modes       = $(LAYOUT_LATE) $(LAYOUT_MODE_SDC) $(LAYOUT_DIR)/6_final.odb flow/pfe_modes.tcl
 STAGE_INPUTS_layout_gds         = $(LAYOUT_DIR)/6_final.def flow/pfe_gds.py $(LAYOUT_LYT) $(LEF) $(LAYOUT_GDS)
 STAGE_INPUTS_layout_final_image = $(LAYOUT_DIR)/6_final.def flow/pfe_image.tcl flow/pfe_settings.tcl $(LEF)
 
