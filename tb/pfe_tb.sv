@@ -2445,22 +2445,22 @@ module pfe_tb;
       shift_mode_resets();
     endtask
 
-    // In shift mode the synchronized resets are inactive whatever the reset
+    // In scan mode the synchronized resets are inactive whatever the reset
     // pins do, so the link timer runs and the FIFO handshake ends on scan_clk
-    // alone. The check comes last, since it leaves no usable state.
+    // alone. scan_en stays low: in the netlist, whose chains are stitched,
+    // it would shift every flop instead of letting the timer count. The
+    // check comes last, since it leaves no usable state.
     task shift_mode_resets();
       monitor_on = 0;
       core_rst_n = 0;
       fab_rst_n = 0;
       mac_rx_rst_n = 0;
       repeat (8) @(posedge mac_rx_clk);
-      if (dma_link_up !== 1'b0 || mac_rx_tready !== 1'b0) bench_fail("link up or tready high in a reset before shift mode");
+      if (dma_link_up !== 1'b0 || mac_rx_tready !== 1'b0) bench_fail("link up or tready high in a reset before scan mode");
       scan_mode = 1;
-      scan_en = 1;
       repeat (60) @(posedge scan_clk);
-      if (dma_link_up !== 1'b1) bench_fail("dma_link_up low in shift mode with core_rst_n held low");
-      if (mac_rx_tready !== 1'b1) bench_fail("mac_rx_tready low in shift mode with the resets held low");
-      scan_en = 0;
+      if (dma_link_up !== 1'b1) bench_fail("dma_link_up low in scan mode with core_rst_n held low");
+      if (mac_rx_tready !== 1'b1) bench_fail("mac_rx_tready low in scan mode with the resets held low");
       scan_mode = 0;
     endtask
 
