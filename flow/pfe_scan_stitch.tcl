@@ -251,22 +251,94 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr start $length
 }
 
-# A chain that would end on a synchronizer's first stage ends instead on
-# the nearest flop of the same domain before it.
+# A flop whose output reaches, through logic, a register or a memory of
+# another domain launches a crossing: its receivers take it under a
+# synchronizer or a qualifier. The chain's last flop also drives scan_out,
+# which no such scheme guards, so no chain ends on one either.
+proc crosses_domain {inst} {
+  global domain_of functional_clocks
+  set domain $domain_of([$inst getName])
+  set pending {}
+  foreach pin {QN Q} {
+    if {[has_pin $inst $pin] && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      lappend pending [[$inst findITerm $pin] getNet]
+    }
+  }
+  array set seen {}
+  set visited 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    # A cone too large to follow counts as crossing
+    if {[incr visited] > 20000} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        foreach clock_pin {clk wclk rclk} {
+          if {[has_pin $load $clock_pin] && [[$load findITerm $clock_pin] getNet] ne "NULL"} {
+            foreach port [net_clock_ports [[$load findITerm $clock_pin] getNet]] {
+              if {$port in $functional_clocks && $port ne $domain} {
+                return 1
+              }
+            }
+          }
+        }
+        continue
+      }
+      if {[has_pin $load CLK] && ![has_pin $load GCLK]} {
+        foreach port [net_clock_ports [[$load findITerm CLK] getNet]] {
+          if {$port in $functional_clocks && $port ne $domain} {
+            return 1
+          }
+        }
+        continue
+      }
+      foreach out [$load getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc bad_tail {inst} {
+  global first_stage
+  return [expr {[info exists first_stage([$inst getName])] || [crosses_domain $inst]}]
+}
+
+# A chain that would end on a synchronizer's first stage or on a crossing's
+# launch ends instead on the nearest flop of the same domain before it that
+# is neither.
 set reordered {}
+set moved_tails 0
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
   set tail [lindex $chain $last]
-  if {[info exists first_stage([$tail getName])]} {
+  if {[bad_tail $tail]} {
+    incr moved_tails
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set inst [lindex $chain $index]
-      if {![info exists first_stage([$inst getName])] &&
-          $domain_of([$inst getName]) eq $domain_of([$tail getName])} {
+      if {$domain_of([$inst getName]) eq $domain_of([$tail getName]) && ![bad_tail $inst]} {
         set chain [lreplace $chain $index $index $tail]
         set chain [lreplace $chain $last $last $inst]
         break
       }
     }
+  }
+  if {[bad_tail [lindex $chain end]]} {
+    error "scan stitch: no flop of chain [llength $reordered] can end it"
   }
   lappend reordered $chain
 }
@@ -374,6 +446,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockup_count lock-up latches, [array size first_stage] synchronizer first stages"
+puts "scan stitch: $moved_tails chain ends moved off a synchronizer first stage or a crossing launch"
 
 # ----------------------------------------------------------------------------
 # Scan enable tree
