@@ -445,12 +445,16 @@ pins on vertical ones. The outline is derived in section 9.
 core_clk and fab_clk enter side by side at the centre of the south edge and
 are built to one insertion-delay target of at most 350 ps, with skew under
 80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
+Each clock port drives a buffer at its pin and then its scan clock mux,
+from which the tree starts.
 SRAM clock pins hang on their domain's register tree about 30 ps ahead of
 the registers that launch into them.
 
 Scan uses 16 chains, swapped and stitched by script after placement. A
 chain that crosses domains gets a lock-up latch, and no chain ends on a
-synchronizer's first stage. Clock gates are ICG cells behind
+synchronizer's first stage or on a register whose output reaches another
+domain, since scan_out is guarded by neither a synchronizer nor a
+qualifier. Clock gates are ICG cells behind
 pfe_clock_gate, with the test enable on scan_en. At most 35% of the cells
 may be SLVT.
 

@@ -76,14 +76,27 @@ proc clock_mux {port_name} {
 # pull it, near the south edge, so mac_rx_clk ran from the west pin to the
 # south before its tree began. Every mux goes next to its functional clock
 # pin, and the legalizer finds it a site.
+# buffer_ports leaves the clock ports alone, so each gets its port buffer
+# here, at its pin, with the mux beside it. The buffer is the port's
+# one load, whatever the tree below it.
 set core_box [$block getCoreArea]
+set clock_port_buffer BUFx4_ASAP7_75t_L
 foreach clock $functional_clocks {
   set mux [clock_mux $clock]
+  set port_net [[$block findBTerm $clock] getNet]
+  set inserted [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [$port_net getName]] \
+                  -buffer_name ${clock}_port_buffer -net_name ${clock}_port]
+  set port_buffer [$block findInst [get_full_name $inserted]]
+  if {$port_buffer eq "NULL"} {
+    error "cts: no port buffer was inserted on $clock"
+  }
   set pin_box [[$block findBTerm $clock] getBBox]
-  set master [$mux getMaster]
-  set x [expr {max([$core_box xMin], min([$core_box xMax] - [$master getWidth], [$pin_box xMin]))}]
-  set y [expr {max([$core_box yMin], min([$core_box yMax] - [$master getHeight], [$pin_box yMin]))}]
-  $mux setLocation $x $y
+  foreach inst [list $port_buffer $mux] {
+    set master [$inst getMaster]
+    set x [expr {max([$core_box xMin], min([$core_box xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $inst setLocation $x $y
+  }
 }
 detailed_placement -max_displacement $max_displacement
 
