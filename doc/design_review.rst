@@ -48,8 +48,9 @@ R9    Throughput figure depends on segment lengths     serious   the workload us
                                                                                                                       engine_beats_per_cycle
 R10   East outputs against the insertion delay         none      port budgets count from the mean clock arrival,     sign-off timing in func at every
                                                                   so the insertion delay does not enter them          corner, port-register window
-R11   Hold at the SRAM pins                            minor     SRAM clock pins hang about 30 ps ahead of their     fast-corner hold report on every
-                                                                  launching registers                                 SRAM input after the clock tree
+R11   Hold at the SRAM pins                            minor     SRAM clock pins hang about 30 ps ahead of their     hold report on every SRAM input
+                                                                  launching registers                                 after the clock tree, before hold
+                                                                                                                      repair (4_cts_sram_hold.rpt)
 ====  ===============================================  ========  ==================================================  ===================================
 
 2 Second review

@@ -378,6 +378,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 set hold_start [llength [$block getInsts]]
+write_sram_hold_report $report_dir/4_cts_sram_hold.rpt
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $hold_start}] cells"
 
@@ -390,6 +391,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_clock_report  $report_dir/4_cts_clocks.rpt $functional_clocks
+write_sram_hold_report $report_dir/4_cts_sram_hold_repaired.rpt
 write_timing_report $report_dir/4_cts_timing.rpt
 write_area_report   $report_dir/4_cts_area.rpt
 report_checks -scenes slow -path_delay max -group_path_count 1 > $report_dir/4_cts_paths.rpt

@@ -158,6 +158,50 @@ proc write_sram_report {file_name clocks} {
   release_clock_ports $held
 }
 
+# Hold slack at every SRAM input that is not a clock, the worst over the
+# loaded corners, with the count of pins below zero: the review's run on
+# the SRAM pins (design review R11), written before hold repair.
+proc write_sram_hold_report {file_name} {
+  set report [open $file_name w]
+  puts $report [format "%-44s %6s %12s %8s" sram inputs worst_ps negative]
+  set total 0
+  set total_negative 0
+  set worst_all ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set count 0
+    set negative 0
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[is_clock_pin $cell [get_property $pin lib_pin_name]]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || ![string is double -strict $slack]} {
+        error "sram hold report: no hold slack at [get_full_name $pin]"
+      }
+      incr count
+      if {$slack < 0} {
+        incr negative
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $report [format "%-44s %6d %12.1f %8d" [$inst getName] $count $worst $negative]
+    incr total $count
+    incr total_negative $negative
+    if {$worst_all eq "" || $worst < $worst_all} {
+      set worst_all $worst
+    }
+  }
+  puts $report [format "%-44s %6d %12.1f %8d" all $total $worst_all $total_negative]
+  close $report
+}
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
