@@ -91,6 +91,13 @@ from   = ["u_ingress_write.sideband_q"]
 reason = "FIFO sideband words, read only at entries that the synchronized write pointer shows as written"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_ingress_write.held_sideband"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain 0 holds only mac_rx_clk flops and ends on this register, whose output also drives scan_out[0]; scan_out is read by the tester in shift mode alone, on scan_clk, and in func it is false-pathed and taken by nothing"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.capture"]
