@@ -454,9 +454,16 @@ Scan uses 16 chains, swapped and stitched by script after placement. A
 chain that crosses domains gets a lock-up latch, and no chain ends on a
 synchronizer's first stage or on a register whose output reaches another
 domain, since scan_out is guarded by neither a synchronizer nor a
-qualifier. Clock gates are ICG cells behind
+qualifier. scan_out carries data in shift mode alone; in func it is
+false-pathed, and the end of a chain of mac_rx_clk flops that drives it is
+listed to sign-off as a test-only crossing. Clock gates are ICG cells behind
 pfe_clock_gate, with the test enable on scan_en. At most 35% of the cells
 may be SLVT.
+
+The block is one level with no hardened partition, so the sign-off command
+times it flat: every register, SRAM pin and port in one netlist with the
+parasitics extracted from the final layout, in each mode at each corner.
+No timing view of a partition enters it.
 
 The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps that
 carry the supply pins. For IR analysis each 64x64 two-clock SRAM draws
@@ -502,7 +509,18 @@ ceiling of 100,000 cells.
 
 The outline follows from the standard-cell area of the netlist. With the
 cells and macros at 54% of the core less the keep-out and a width of 1.5
-times the height, the 2-checker netlist of run r06 gives a core of 230.04
-by 153.36 um and a keep-out of 30.78 um. The die adds a margin of 2.16 um on
-each side. These figures come from the floorplan stage, which derives them
-afresh from each netlist.
+times the height, the 2-checker netlist of run r08 gives a core of 229.662
+by 153.090 um (35,159 um2) and a keep-out of 30.51 um. The die adds a margin
+of 2.16 um on each side: 233.982 by 157.410 um, 36,831 um2. These figures
+come from the floorplan stage, which derives them afresh from each netlist;
+run r06 gave 230.04 by 153.36 um.
+
+10 RTL freeze
+=============
+
+The RTL in rtl/ is frozen at commit 805c48e, its last change. The runs
+after it (r08: synthesis, layout to GDS, the gate-level runs of the bench
+on the synthesized and the final netlist, and the whole sign-off run) called
+for no change to it. A later change to rtl/ needs a reason from a report, a
+review finding or a failing test, named in its commit message, and is
+followed by a new layout and sign-off run.
