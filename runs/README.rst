@@ -20,8 +20,12 @@ r03   4 checkers, before c2035a5  final        +28.2     0         +10.3     2 t
 r04   2 checkers, near 6846387    placement    -9.1      -61.6     n/a       n/a        n/a    12,409
 r06   2 checkers, c330552         placement    +15.2     0         n/a       n/a        n/a    n/a
 r07   2 checkers, before 805c48e  sign-off     met       0         met       n/a        n/a    n/a
+r08   2 checkers, 9200c76         sign-off     +19.8     0         +5.9      0          0      13,811
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
 buffering, as synthesis reports it. The placement figures use estimated
 wires. r07 is the first whole sign-off run, on a layout older than its RTL.
+r08 is the layout rebuilt from the RTL of 805c48e; its figures are the
+flow's final reports (hold at FF in shift mode is its worst), and its DRC
+column is the router's, with sign-off's KLayout deck passing as well.
