@@ -122,6 +122,10 @@ goals         PASS    2 of 2
 record        ERROR   runs/signoff.csv has no row for pfe
 ============  ======  =====================================================
 
+A second draw of the DRC windows on the same GDS (``--only drc --seed 1``,
+77 other windows of the 384) also passed, with 46,687 markers in the rules
+that stock blocks break.
+
 After the run the crossing was listed as test-only (513c479): chain 0
 holds only mac_rx_clk flops, and its end drives scan_out[0], which the
 tester reads in shift mode alone. The crossings check then passed alone on
