@@ -186,11 +186,13 @@ ahb_hrdata         out    32     read data
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high on a rising edge of fab_clk. Every transfer inserts wait states
-while the core carries it out. An access with ``ahb_hsize`` other than 2 or
-an address that is not a multiple of 4 ends with a two-cycle ERROR
-response, and so does any access to a core resource (every register below
-but VERSION) while the core domain is in reset. Unmapped addresses read 0
-and ignore writes with OKAY.
+while the core carries it out. With the core idle, which means no segment in
+the FIFO or the pipeline and no link beat waiting for a credit, a context or
+tag access inserts at most five wait states, also as the first access after
+a fabric reset. An access with ``ahb_hsize`` other than 2 or an address that
+is not a multiple of 4 ends with a two-cycle ERROR response, and so does any
+access to a core resource (every register below but VERSION) while the core
+domain is in reset. Unmapped addresses read 0 and ignore writes with OKAY.
 
 2 Registers
 ===========

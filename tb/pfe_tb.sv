@@ -515,6 +515,7 @@ module pfe_tb;
   bit        ahb_got_abandoned = 0;
   bit        ahb_error_first = 0;
   int        ahb_waits = 0;
+  int        ahb_got_waits = 0;
 
   localparam int AHB_IDLE    = 0;
   localparam int AHB_ADDRESS = 1;
@@ -564,6 +565,7 @@ module pfe_tb;
         end else if (ahb_hreadyout === 1'b1) begin
           ahb_got_error = (ahb_hresp === 1'b1);
           ahb_got_rdata = ahb_hrdata;
+          ahb_got_waits = ahb_waits;
           if (ahb_got_error && !ahb_error_first) bench_fail($sformatf("AHB ERROR at %04h without its first cycle", ahb_req_addr));
           if (!ahb_got_error && ahb_error_first) bench_fail($sformatf("AHB ERROR first cycle at %04h ended OKAY", ahb_req_addr));
           if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) bench_fail("AHB response unknown");
@@ -594,6 +596,11 @@ module pfe_tb;
   localparam bit [15:0] REG_RESYNC_CYCLES = 16'h000C;
   localparam bit [15:0] REG_COUNTER       = 16'h0100;
   localparam bit [15:0] REG_COUNTER_CLEAR = 16'h0200;
+
+  // Idle context and tag accesses
+  localparam int IDLE_ACCESS_WAITS = 5;
+  localparam int IDLE_TAG          = 1023;
+
   longint counter_epoch = 0;
   bit     expect_stalls = 0;
   bit     expect_credit_wait = 0;
@@ -2387,6 +2394,75 @@ module pfe_tb;
       drain(100);
     endtask
 
+    // Most wait states of an access with the core idle, as the first access
+    // after a fabric reset (0) and in steady state (1)
+    int idle_waits [2];
+
+    task timed_access(bit write, bit [15:0] address, bit [31:0] data, bit first, output bit [31:0] value);
+      bit    error;
+      bit    abandoned;
+      string what;
+      what = $sformatf("read of %04h", address);
+      if (write) what = $sformatf("write of %04h", address);
+      if (first) what = {what, " as the first access after a fabric reset"};
+      else what = {what, " in steady state"};
+      ahb_access(write, address, data, 2, value, error, abandoned);
+      if (error) bench_fail($sformatf("AHB %s ended with ERROR", what));
+      if (ahb_got_waits > idle_waits[!first]) idle_waits[!first] = ahb_got_waits;
+      if (ahb_got_waits > IDLE_ACCESS_WAITS) begin
+        bench_fail($sformatf("AHB %s took %0d wait states with the core idle, more than %0d", what, ahb_got_waits,
+                             IDLE_ACCESS_WAITS));
+      end
+    endtask
+
+    // Kinds 0 to 3 are a context read, a context write, a tag read and a tag
+    // write. The writes store the values already held, so the model is left
+    // as it is.
+    task idle_access(int kind, int c, bit first);
+      bit [31:0] value;
+      bit [15:0] tag_address;
+      bit [39:0] buffer;
+      tag_address = 16'h4000 + 16'(8 * IDLE_TAG);
+      buffer = buffer_of(IDLE_TAG);
+      case (kind)
+        0: begin
+          timed_access(0, context_addr(c, 0), 0, first, value);
+          if ((value & 32'h0000_01FF) != setup_word0[c]) bench_fail($sformatf("conn %0d word 0 reads %08h", c, value));
+        end
+        1: timed_access(1, context_addr(c, 2), consumer_word[c], first, value);
+        2: begin
+          timed_access(0, tag_address, 0, first, value);
+          if (value != buffer[31:0]) bench_fail($sformatf("tag %0d low word reads %08h", IDLE_TAG, value));
+        end
+        default: begin
+          timed_access(1, tag_address, buffer[31:0], first, value);
+          timed_access(1, tag_address + 4, {24'd0, buffer[39:32]}, 0, value);
+        end
+      endcase
+    endtask
+
+    // Fabric resets with the core idle, at random phases, each followed by
+    // an access of the next kind and then one of every kind
+    task idle_access_times();
+      idle_waits = '{0, 0};
+      post_tag(IDLE_TAG, 0, 0, buffer_of(IDLE_TAG));
+      for (int k = 0; k < 8; k++) begin
+        int c;
+        c = reset_conns[r.range(0, reset_conns.size() - 1)];
+        wait_cycles(r.range(0, 20));
+        #(r.range(0, 1999) * 0.001);
+        fab_rst_n = 0;
+        repeat (r.range(5, 8)) @(posedge fab_clk);
+        #(r.range(0, 1999) * 0.001);
+        fab_rst_n = 1;
+        repeat (r.range(3, 5)) @(posedge fab_clk);
+        idle_access(k % 4, c, 1);
+        for (int kind = 0; kind < 4; kind++) idle_access(kind, c, 0);
+      end
+      $display("BENCH idle access wait states: %0d first after a fabric reset, %0d in steady state", idle_waits[0],
+               idle_waits[1]);
+    endtask
+
     // Responses of the AHB slave to refused and unmapped accesses, and the
     // staging of a tag's low word
     task ahb_responses();
@@ -2441,6 +2517,7 @@ module pfe_tb;
         fab_reset_event(k);
       end
       fab_reset_in_access();
+      idle_access_times();
       final_checks(reset_conns);
       shift_mode_resets();
     endtask
