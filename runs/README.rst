@@ -21,6 +21,7 @@ r04   2 checkers, near 6846387    placement    -9.1      -61.6     n/a       n/a
 r06   2 checkers, c330552         placement    +15.2     0         n/a       n/a        n/a    n/a
 r07   2 checkers, before 805c48e  sign-off     met       0         met       n/a        n/a    n/a
 r08   2 checkers, 9200c76         sign-off     +19.8     0         +5.9      0          0      13,811
+r08b  2 checkers, 14849c4         sign-off     +19.8     0         +5.9      0          0      13,811
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -29,3 +30,6 @@ wires. r07 is the first whole sign-off run, on a layout older than its RTL.
 r08 is the layout rebuilt from the RTL of 805c48e; its figures are the
 flow's final reports (hold at FF in shift mode is its worst), and its DRC
 column is the router's, with sign-off's KLayout deck passing as well.
+r08b is the same layout rebuilt on a fresh machine from a clean clone and
+signed off with ``--record``: SIGNOFF PASS. runs/signoff.csv holds the
+figures that the sign-off command wrote in that run.

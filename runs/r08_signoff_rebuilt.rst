@@ -129,8 +129,8 @@ that stock blocks break.
 After the run the crossing was listed as test-only (513c479): chain 0
 holds only mac_rx_clk flops, and its end drives scan_out[0], which the
 tester reads in shift mode alone. The crossings check then passed alone on
-the same layout, 8 of 8. The record check needs a whole run with --record;
-signoff/pending lists it until one is committed.
+the same layout, 8 of 8. The record check needed a whole run with
+--record, which the next section gives.
 
 The five surviving mutants are the ones of the earlier runs: u_control.busy
 stuck at 1 in the fab-reset discard (rtl/pfe_control.sv:137; the access is
@@ -141,7 +141,44 @@ counter 4 (rtl/pfe_counters.sv:31; it needs 2^27 events), a branch of the
 aligner's tag lookup (rtl/pfe_aligner.sv:727; not reached by any stream
 that the specification allows) and '!severed' stuck at 1 in the aligner's
 chaining (rtl/pfe_aligner.sv:791; beats of a segment cut by a MAC reset
-may be framed or dropped). Each still wants a better test.
+may be framed or dropped). The first of them is now caught (next section);
+the other four still want a better test.
+
+Second whole run, with --record
+===============================
+
+The layout was rebuilt on a fresh machine from a clean clone of 14849c4
+(``make final``, 10.3 minutes on 8 threads), with signoff/pending removed
+in that clone, and ``signoff run signoff/pfe.toml --record -j 8`` ran on it
+in 138 minutes. Every figure that it wrote equals the first run's, so the
+rebuild repeats exactly. Its last lines:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 238 s
+   PASS  slack        36 of 36 items passed, 1122 s
+   PASS  ir           2 of 2 items passed, 1679 s
+   PASS  drc          3 of 3 items passed, 2269 s
+   PASS  mutants      2 of 2 items passed, 2446 s
+   PASS  sdc          25 of 25 items passed, 8270 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check had nothing to compare, since this run wrote the first
+figures of runs/signoff.csv. The file is the command's own output, committed
+as written, and signoff/pending was removed with it. Worst setup slack was
++29.0 ps and worst hold slack +9.3 ps, power 137.32 mW, static IR drop 2.01%
+on VDD and 1.61% on VSS, coverage 97.99% of lines and 97.29% of branches,
+and 26 of 30 mutants (19 of 20 in control logic) were caught.
+
+After this run the bench got a bound on the wait states of a context or tag
+access with the core idle (bbc5d25, interface document section 1). The
+resets run times the first such access after each of eight fabric resets,
+and the mutant of rtl/pfe_control.sv:137, which repeats that access, now
+fails it with 6 and 7 wait states against 4 on the RTL. The CI run of a
+clean clone of bbc5d25 (15 minutes) caught 27 of 30 mutants and 19 of 20 in
+control logic. That bench change came after the whole run, so the sign-off
+figures above are from the bench of 14849c4.
 
 The block is one flat level, and the sign-off command timed it flat in
 func and shift at the slow and the fast corner, with parasitics extracted
