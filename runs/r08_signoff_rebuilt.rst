@@ -169,7 +169,9 @@ figures of runs/signoff.csv. The file is the command's own output, committed
 as written, and signoff/pending was removed with it. Worst setup slack was
 +29.0 ps and worst hold slack +9.3 ps, power 137.32 mW, static IR drop 2.01%
 on VDD and 1.61% on VSS, coverage 97.99% of lines and 97.29% of branches,
-and 26 of 30 mutants (19 of 20 in control logic) were caught.
+and 26 of 30 mutants (19 of 20 in control logic) were caught. The
+project's own checks (``make checks``) on that layout gave the figures of
+the first table exactly, and each refused its bad input again.
 
 After this run the bench got a bound on the wait states of a context or tag
 access with the core idle (bbc5d25, interface document section 1). The
