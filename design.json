@@ -91,6 +91,7 @@
       "+test=scanner",
       "+test=latency",
       "+test=resets",
+      "+test=mac_reset_held",
       "+test=resync",
       "+test=errors"
     ]

@@ -933,18 +933,19 @@ module pfe_tb;
 
     task run_test();
       case (test)
-        "workload":   test_workload();
-        "credit_15":  test_credit_15();
-        "short_pdus": test_short_pdus();
-        "credits":    test_credits();
-        "forwarding": test_forwarding();
-        "digests":    test_digests();
-        "scanner":    test_scanner();
-        "latency":    test_latency();
-        "resets":     test_resets();
-        "resync":     test_resync();
-        "errors":     test_errors();
-        default:      bench_fail($sformatf("unknown test %s", test));
+        "workload":       test_workload();
+        "credit_15":      test_credit_15();
+        "short_pdus":     test_short_pdus();
+        "credits":        test_credits();
+        "forwarding":     test_forwarding();
+        "digests":        test_digests();
+        "scanner":        test_scanner();
+        "latency":        test_latency();
+        "resets":         test_resets();
+        "mac_reset_held": test_mac_reset_held();
+        "resync":         test_resync();
+        "errors":         test_errors();
+        default:          bench_fail($sformatf("unknown test %s", test));
       endcase
     endtask
 
@@ -2255,11 +2256,19 @@ module pfe_tb;
           while (!mac_idle()) @(posedge core_clk);
           wait_cycles(20);
         end
+        // Credits held until the FIFO is full, so that the aligner waits
+        // inside a segment with the beats behind it already read
+        3: begin
+          wait_cycles(r.range(200, 600));
+          dma_hold = 1;
+          while (mac_rx_tready === 1'b1) @(posedge core_clk);
+          wait_cycles(r.range(20, 200));
+        end
         default: stop_mac(1);
       endcase
       #(r.range(0, 2559) * 0.001);
       mac_rx_rst_n = 0;
-      if (kind == 0) mac_abort = 1;
+      if (kind == 0 || kind == 3) mac_abort = 1;
       repeat (4) @(posedge mac_rx_clk);
       if (mac_rx_tready !== 1'b0) bench_fail("mac_rx_tready high during a MAC reset");
       repeat (2) @(posedge mac_rx_clk);
@@ -2520,6 +2529,19 @@ module pfe_tb;
       idle_access_times();
       final_checks(reset_conns);
       shift_mode_resets();
+    endtask
+
+    // MAC resets with credits held until the FIFO is full, each cutting the
+    // segment that the MAC is sending
+    task test_mac_reset_held();
+      start_clocks_and_reset();
+      reset_traffic_setup();
+      for (int k = 0; k < 6; k++) begin
+        $display("BENCH MAC reset with credits held %0d at %0t", k, $time);
+        mac_reset_event(3);
+        check_counters();
+      end
+      final_checks(reset_conns);
     endtask
 
     // In scan mode the synchronized resets are inactive whatever the reset
