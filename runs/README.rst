@@ -33,3 +33,5 @@ column is the router's, with sign-off's KLayout deck passing as well.
 r08b is the same layout rebuilt on a fresh machine from a clean clone and
 signed off with ``--record``: SIGNOFF PASS. runs/signoff.csv holds the
 figures that the sign-off command wrote in that run.
+A bench run added after r08b, ``+test=mac_reset_held``, fails on a design
+fault; runs/r08 records it, and the present commit is not signed off.

@@ -182,6 +182,39 @@ clean clone of bbc5d25 (15 minutes) caught 27 of 30 mutants and 19 of 20 in
 control logic. That bench change came after the whole run, so the sign-off
 figures above are from the bench of 14849c4.
 
+A design fault found after the record run
+=========================================
+
+A probe of the surviving aligner mutants added a MAC reset with credits
+held until the FIFO is full, and it failed on the RTL. It now stands as its
+own bench run, ``+test=mac_reset_held`` (dd06976), which fails in its sixth
+reset with seed 1:
+
+.. code-block:: text
+
+   MODEL ERROR at 70900000: conn 56: ring byte 10 at 0039003700, expected 07 at 0039003700 (seq 66564)
+   BENCH CHECK FAILED at 72085000: AHB access to 270c never completed
+   BENCH CHECK FAILED at 400000000: watchdog after 400 us
+
+With credits held, the aligner stalls inside one segment while the first
+beats of the segment that the MAC is sending have already left the FIFO.
+The reset's flush marks as cut only the segment that is open in the
+aligner. The segment behind it opens after the flush, takes the pending
+loss and waits for beats that the reset removed, and while the MAC stays
+idle an AHB access to that connection's context is held for ever. The same
+run fails on the synthesized and the final netlist from every start.
+
+The run stays in as a listed miss, and signoff/pending lists it under bench
+and gatesim. The coverage and mutant checks stop at any failing run, so
+they are listed too, with their last figures. The mend needs an RTL change
+(the segments that left the FIFO before a flush must be known as cut
+wherever they are, and the loss must apply after them), a model that
+accepts it, a new layout and a whole sign-off run. None of this was done
+in this run. The other aligner survivor, the tag result at
+rtl/pfe_aligner.sv:727, was traced: the result always arrives two cycles
+after its header and before the next header run, so the mutant cannot
+change an output, and no test can catch it.
+
 The block is one flat level, and the sign-off command timed it flat in
 func and shift at the slow and the fast corner, with parasitics extracted
 from the final layout.
