@@ -170,7 +170,11 @@ segments is carried as its captured fields and the count of its bytes
 received, never as raw bytes. A segment that arrives with
 ``mac_rx_tuser`` set, or that is the first of its connection after a FIFO
 reset or a core reset, is a segment after a loss. It truncates a PDU in
-progress (section 2.6) and puts the connection out of step.
+progress (section 2.6) and puts the connection out of step. At a FIFO
+reset, the beats that have already left the FIFO are framed as before the
+reset, and a segment whose remaining beats the reset removed ends after the
+last of them. The first segment of each connection to leave the FIFO after
+the reset is the segment after a loss.
 
 A segment of a connection whose enable bit is 0 is dropped and counted. A
 connection that is enabled and in step expects a header at its first byte
@@ -524,3 +528,9 @@ on the synthesized and the final netlist, and the whole sign-off run) called
 for no change to it. A later change to rtl/ needs a reason from a report, a
 review finding or a failing test, named in its commit message, and is
 followed by a new layout and sign-off run.
+
+The one change since the freeze mends the fault that the bench run
+``+test=mac_reset_held`` found: at a FIFO reset with credits held, a
+segment whose first beats had left the FIFO waited for the rest for ever.
+The flush now marks the last beat kept, wherever it is between the FIFO and
+the aligner, and section 3.1 states which segments are after the loss.

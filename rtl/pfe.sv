@@ -196,6 +196,7 @@ module pfe
   logic         marked_valid;
   logic         marked_ready;
   marked_beat_t marked_beat;
+  logic         marked_holding;
   logic         want_valid;
   logic [7:0]   want_conn;
   logic         want_iscsi;
@@ -217,12 +218,14 @@ module pfe
     .clock              (core_clock),
     .reset              (core_reset),
     .scan_en            (scan_en),
+    .fifo_flush         (fifo_flush),
     .in_valid           (ingress_valid),
     .in_ready           (ingress_ready),
     .in_beat            (ingress_beat),
     .out_valid          (marked_valid),
     .out_ready          (marked_ready),
     .out_beat           (marked_beat),
+    .holding            (marked_holding),
     .want_valid         (want_valid),
     .want_conn          (want_conn),
     .want_iscsi         (want_iscsi),
@@ -271,6 +274,7 @@ module pfe
     .in_valid            (marked_valid),
     .in_ready            (marked_ready),
     .in_beat             (marked_beat),
+    .in_holding          (marked_holding),
     .out_valid           (run_valid),
     .out_ready           (run_ready),
     .out_run             (run),

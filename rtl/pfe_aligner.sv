@@ -12,6 +12,7 @@ module pfe_aligner
   input  logic         in_valid,
   output logic         in_ready,
   input  marked_beat_t in_beat,
+  input  logic         in_holding,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -282,9 +283,22 @@ module pfe_aligner
   logic         take;
   logic         requested;
 
+  // A FIFO reset with no beat held in the scanner marks the beat in the skid
+  // register, or else cuts the open segment at once (flush_now).
+  logic mark_skid;
+  logic flush_now;
+  logic mark_taken;
+
+  assign mark_skid    = flush && !in_holding && skid_valid;
+  assign flush_now    = flush && !in_holding && !skid_valid;
+
   assign in_ready     = !skid_valid;
   assign source_valid = skid_valid || in_valid;
-  assign source       = skid_valid ? skid : in_beat;
+
+  always_comb begin
+    source                 = skid_valid ? skid : in_beat;
+    source.beat.flush_mark = source.beat.flush_mark || mark_skid;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -299,6 +313,9 @@ module pfe_aligner
   always_ff @(posedge clock) begin
     if (!skid_valid && in_valid && !take) begin
       skid <= in_beat;
+    end
+    if (mark_skid && !take) begin
+      skid.beat.flush_mark <= 1'b1;
     end
   end
 
@@ -884,7 +901,7 @@ module pfe_aligner
       beat_lane_next     = source.resume_lane;
       lo_next            = '0;
       available_next     = source.beat.count;
-      loss    = source.beat.gap || loss_pending[conn];
+      loss    = source.beat.gap || loss_pending[conn] || mark_taken;
       started = !out_of_step_next && !(region_next == HEAD && head_offset_next == 8'd0);
       truncate_status_next = '0;
       truncate_status_next[STATUS_TRUNCATED] = 1'b1;
@@ -938,7 +955,7 @@ module pfe_aligner
         remaining_next    = state_position;
         length_known_next = 1'b0;
       end
-      loss    = source.beat.gap || loss_pending[source.beat.conn];
+      loss    = source.beat.gap || loss_pending[source.beat.conn] || mark_taken;
       started = !state_out && !(state_region == HEAD && state_position[7:0] == 8'd0);
       truncate_status_next = '0;
       truncate_status_next[STATUS_TRUNCATED] = 1'b1;
@@ -980,18 +997,20 @@ module pfe_aligner
                                                                : remaining,
                                               (region == HEAD) ? fields : {14'd0, body_looked});
 
-  // A FIFO reset cuts the open segment: the beats already taken are all it has
+  // A FIFO reset cuts the segment that holds the last beat kept, after that beat
   always_ff @(posedge clock) begin
     if (reset) begin
       step        <= STEP_IDLE;
       busy        <= 1'b0;
       tag_pending <= 1'b0;
       severed     <= 1'b0;
+      mark_taken  <= 1'b0;
     end else begin
       step        <= step_next;
       busy        <= busy_next;
       tag_pending <= tag_pending_next;
-      severed     <= busy_next && !open && (severed || flush);
+      severed     <= busy_next && (take ? source.beat.flush_mark : (severed || flush_now));
+      mark_taken  <= take && source.beat.flush_mark;
     end
   end
 
@@ -1018,9 +1037,11 @@ module pfe_aligner
     truncate_status <= truncate_status_next;
   end
 
-  // Loss pending, one bit a connection. A core reset marks every connection. The flush
-  // that closes the FIFO handshake after it can come after software has set connections
-  // up, so a flush counts only once a beat has arrived since the reset.
+  // Loss pending, one bit a connection. A core reset marks every connection. A FIFO reset
+  // marks them in the cycle after the last beat kept is taken, so that the take stays off
+  // these flops, and a segment that opens in that cycle takes the loss from mark_taken.
+  // The flush that closes the FIFO handshake after a core reset can come after software
+  // has set connections up, so a flush counts only once a beat has arrived since the reset.
   logic armed;
 
   always_ff @(posedge clock) begin
@@ -1032,9 +1053,12 @@ module pfe_aligner
   end
 
   always_ff @(posedge clock) begin
-    if (reset || (flush && armed)) begin
+    if (reset || (flush_now && armed)) begin
       loss_pending <= '1;
     end else begin
+      if (mark_taken) begin
+        loss_pending <= '1;
+      end
       if (open || chained) begin
         loss_pending[source.beat.conn] <= 1'b0;
       end

@@ -12,6 +12,7 @@ module pfe_framer
   input  logic         in_valid,
   output logic         in_ready,
   input  marked_beat_t in_beat,
+  input  logic         in_holding,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -130,6 +131,7 @@ module pfe_framer
     .in_valid             (in_valid),
     .in_ready             (in_ready),
     .in_beat              (in_beat),
+    .in_holding           (in_holding),
     .out_valid            (out_valid),
     .out_ready            (out_ready),
     .out_run              (out_run),

@@ -228,6 +228,7 @@ module pfe_ingress_read
     half.last  = entry_last & (entry_upper | ~entry_two);
     half.conn  = entry_conn;
     half.gap   = entry_gap;
+    half.flush_mark = 1'b0;
   end
 
   // --------------------------------------------------------------------------

@@ -12,6 +12,7 @@ package pfe_pkg;
     logic         last;
     logic [7:0]   conn;
     logic         gap;
+    logic         flush_mark;   // last beat kept at a FIFO reset
   } beat_t;
 
   // Beat after the scanner, with the resume mark of its connection

@@ -10,6 +10,7 @@ module pfe_resync
   input  logic         clock,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         fifo_flush,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -18,6 +19,7 @@ module pfe_resync
   output logic         out_valid,
   input  logic         out_ready,
   output marked_beat_t out_beat,
+  output logic         holding,
 
   input  logic         want_valid,
   input  logic [7:0]   want_conn,
@@ -173,18 +175,36 @@ module pfe_resync
     end
   end
 
+  // FIFO reset mark on the youngest beat held. The FIFO read side holds no
+  // beat in the flush cycle, since the reset handshake cleared it.
+  logic mark_entry;
+  logic mark_delay;
+  logic mark_skid;
+  logic mark_output;
+
+  assign mark_entry  = fifo_flush && entry_valid;
+  assign mark_delay  = fifo_flush && delay_valid && !entry_valid;
+  assign mark_skid   = fifo_flush && skid_valid && !delay_valid && !entry_valid;
+  assign mark_output = fifo_flush && output_valid && !skid_valid && !delay_valid && !entry_valid;
+  assign holding     = entry_valid || delay_valid || skid_valid || output_valid;
+
   always_ff @(posedge clock) begin
     if (advance) begin
       entry_beat <= in_beat;
       entry_base <= beat_base;
       delay_beat <= entry_beat;
+      delay_beat.flush_mark <= entry_beat.flush_mark || mark_entry;
       delay_base <= entry_base;
+    end else begin
+      entry_beat.flush_mark <= entry_beat.flush_mark || mark_entry;
+      delay_beat.flush_mark <= delay_beat.flush_mark || mark_delay;
     end
   end
 
   always_comb begin
     delay_marked             = '0;
     delay_marked.beat        = delay_beat;
+    delay_marked.beat.flush_mark = delay_beat.flush_mark || mark_delay;
     delay_marked.resume      = mark_hit;
     delay_marked.resume_lane = mark_hit ? mark_lane : 5'd0;
   end
@@ -214,11 +234,22 @@ module pfe_resync
       end
     end else if (out_ready) begin
       output_beat <= skid_beat;
+      output_beat.beat.flush_mark <= skid_beat.beat.flush_mark || mark_skid;
+    end
+    if (mark_skid && !out_ready) begin
+      skid_beat.beat.flush_mark <= 1'b1;
+    end
+    if (mark_output && !out_ready) begin
+      output_beat.beat.flush_mark <= 1'b1;
     end
   end
 
+  always_comb begin
+    out_beat                 = output_beat;
+    out_beat.beat.flush_mark = output_beat.beat.flush_mark || mark_output;
+  end
+
   assign out_valid = output_valid;
-  assign out_beat  = output_beat;
 
   // --------------------------------------------------------------------------
   // Ownership and queue
