@@ -92,10 +92,10 @@ reason = "FIFO sideband words, read only at entries that the synchronized write 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ingress_write.held_sideband"]
+from   = ["u_ingress_write.u_read_gray_sync.settled"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "chain 0 holds only mac_rx_clk flops and ends on this register, whose output also drives scan_out[0]; scan_out is read by the tester in shift mode alone, on scan_clk, and in func it is false-pathed and taken by nothing"
+reason = "chain 0 holds only mac_rx_clk flops and ends on this register (the second stage of the read pointer's synchronizer), whose output also drives scan_out[0]; scan_out is read by the tester in shift mode alone, on scan_clk, and in func it is false-pathed and taken by nothing. The stitch picks the chain's end from the placement, so this name follows the layout"
 
 [[crossing]]
 scheme = "reset"
