@@ -22,6 +22,7 @@ r06   2 checkers, c330552         placement    +15.2     0         n/a       n/a
 r07   2 checkers, before 805c48e  sign-off     met       0         met       n/a        n/a    n/a
 r08   2 checkers, 9200c76         sign-off     +19.8     0         +5.9      0          0      13,811
 r08b  2 checkers, 14849c4         sign-off     +19.8     0         +5.9      0          0      13,811
+r09   2 checkers, ed9734f         final        +27.3     0         +5.3      0          0      13,811
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -33,5 +34,6 @@ column is the router's, with sign-off's KLayout deck passing as well.
 r08b is the same layout rebuilt on a fresh machine from a clean clone and
 signed off with ``--record``: SIGNOFF PASS. runs/signoff.csv holds the
 figures that the sign-off command wrote in that run.
-A bench run added after r08b, ``+test=mac_reset_held``, fails on a design
-fault; runs/r08 records it, and the present commit is not signed off.
+A bench run added after r08b, ``+test=mac_reset_held``, failed on a design
+fault, which runs/r08 records. r09 is the layout of the mended RTL, with
+ten sign-off checks run on it and no whole run yet.
