@@ -19,15 +19,14 @@ set_case_analysis 0 [get_ports scan_en]
 # with scan_mode low, so it drives nothing that this mode times.
 set_case_analysis 0 [get_ports scan_clk]
 
-# mac_rx_clk and fab_clk share no functional path. The chains join them at
-# lock-up latches, and the scan data pins keep their setup and hold checks
-# with scan_en held low, so those joins show here as crossings that carry no
-# data in this mode. They are bounded like the mac_rx_clk and core_clk
-# crossings, as in the flow constraints, and their hold check is dropped.
+# mac_rx_clk and fab_clk share no functional path. The stitch joins a
+# mac_rx_clk segment to a fab_clk one at a lock-up latch, and the scan data
+# pin keeps its setup and hold checks with scan_en held low, so the join
+# shows here as a crossing that carries no data in this mode. It is bounded
+# like the mac_rx_clk and core_clk crossings, as in the flow constraints,
+# and its hold check is dropped. No chain passes the other way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks mac_rx_clk] -to [get_clocks fab_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks mac_rx_clk]
 set_false_path -hold -from [get_clocks mac_rx_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks mac_rx_clk]
 
 source $constraints/pfe_environment.tcl
 source $constraints/pfe_ports.tcl
