@@ -37,7 +37,11 @@ data pin of a fab_clk flop as a functional crossing of 80 ps:
 
 The two clocks share no functional path, so the func constraints now bound
 them as the flow constraints do (35592c4), and the final stages were run
-again. The following table gives the flow's final reports, in ps, at the
+again. The CI run of that commit then failed the exceptions check of its
+early run, because the bound in the other direction matched no path, and
+only the mac_rx_clk to fab_clk direction is kept (c7cb8ef). The early run
+on the same placed design then passed exceptions, constrained and sdc. The
+final stages of r09 ran with both directions, which changes no path. The following table gives the flow's final reports, in ps, at the
 slow corner for setup and the fast corner for hold.
 
 =====================  ==========  ==========  ==========  ==========
