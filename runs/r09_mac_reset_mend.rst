@@ -93,4 +93,7 @@ Not run on this layout: lock, design, bench, coverage and mutants (the CI
 runs them on the RTL), and rtl, macros, grid, routing, power, ir, drc,
 lvs, clocks, sdc, constrained, exceptions, goals and record. The whole
 sign-off run, with ``--record``, is the next step, so this layout is not
-signed off.
+signed off. The early run of the sign-off command on the placed design
+gives 16 exceptions, against 14 in runs/signoff.csv, which is beyond the
+record check's 2%. signoff/pending lists it until that run renews the file.
+doc/pfe_layout.png shows this layout (``make picture`` on its final DEF).
