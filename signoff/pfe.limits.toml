@@ -88,3 +88,10 @@ min    = 0.78
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 24
+
+# Outline at RTL freeze: 54% of the core less the keep-out, width 1.5 x height,
+# die 233.982 x 157.410 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 36832
