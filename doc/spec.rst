@@ -455,14 +455,22 @@ SRAM clock pins hang on their domain's register tree about 30 ps ahead of
 the registers that launch into them.
 
 Scan uses 16 chains, swapped and stitched by script after placement. A
-chain that crosses domains gets a lock-up latch, and no chain ends on a
-synchronizer's first stage or on a register whose output reaches another
-domain, since scan_out is guarded by neither a synchronizer nor a
-qualifier. scan_out carries data in shift mode alone; in func it is
-false-pathed, and the end of a chain of mac_rx_clk flops that drives it is
-listed to sign-off as a test-only crossing. Clock gates are ICG cells behind
-pfe_clock_gate, with the test enable on scan_en. At most 35% of the cells
-may be SLVT.
+chain that crosses domains gets a lock-up latch. scan_out carries data in
+shift mode alone, and in func it is false-pathed. The last flop of every
+chain is chosen by one rule, independent of the placement:
+
+* it is a core_clk flop, so scan_out is a core_clk output like the other
+  outputs and no crossing reaches it;
+* it is no synchronizer stage (neither the first stage, fed from another
+  domain or an asynchronous input, nor the second, fed from the first);
+* its output reaches no register or SRAM of another domain.
+
+A chain whose last flop breaks the rule swaps it with the nearest flop
+before it that keeps it. A chain without such a flop (chain 0 holds
+mac_rx_clk flops alone) exchanges its last flop with the first such flop of
+the next chain, behind a lock-up latch, so that every chain keeps its
+length. Clock gates are ICG cells behind pfe_clock_gate, with the test
+enable on scan_en. At most 35% of the cells may be SLVT.
 
 The block is one level with no hardened partition, so the sign-off command
 times it flat: every register, SRAM pin and port in one netlist with the
@@ -511,13 +519,20 @@ rotators of the framer and placement, and the 256-bit beat registers of the
 pipeline sections. The count is recorded against the specification's
 ceiling of 100,000 cells.
 
-The outline follows from the standard-cell area of the netlist. With the
-cells and macros at 54% of the core less the keep-out and a width of 1.5
-times the height, the 2-checker netlist of run r08 gives a core of 229.662
-by 153.090 um (35,159 um2) and a keep-out of 30.51 um. The die adds a margin
-of 2.16 um on each side: 233.982 by 157.410 um, 36,831 um2. These figures
-come from the floorplan stage, which derives them afresh from each netlist;
-run r06 gave 230.04 by 153.36 um.
+The outline was derived once, at the RTL freeze, from the standard-cell
+area of the netlist. With the cells and macros at 54% of the core less the
+keep-out and a width of 1.5 times the height, the 2-checker netlist of run
+r08 gave a core of 229.662 by 153.090 um (35,159 um2) and a keep-out of
+30.51 um. The die adds a margin of 2.16 um on each side: 233.982 by
+157.410 um, 36,831 um2.
+
+From the freeze on, the outline is the contract with the chip and no
+longer follows the netlist. The floorplan stage takes the die, the core and
+the keep-out from the layout settings and prints the utilization that
+results. The utilization must stay within one point of 54%, and the die
+within the specification's bound of 36,832 um2. A later change that moves
+the utilization further fails the floorplan's checks rather than the
+outline.
 
 10 RTL freeze
 =============

@@ -22,9 +22,12 @@ proc um {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline
 # ----------------------------------------------------------------------------
 
+# The outline is fixed at the RTL freeze and is the contract with the chip,
+# so it comes from the settings and never from this netlist's area. The
+# utilization that results is printed, and the utilization check holds it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,13 +44,15 @@ set site       [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-# The height H solves (cells + macros) / (W * H - (share * H)^2) = target
-# with W = aspect * H. It is rounded to whole rows and the width to whole
-# sites.
-set core_height [expr {sqrt(($cell_area + $macro_area) / ($target_utilization * ($core_aspect - $keepout_share * $keepout_share)))}]
-set core_height [snap $core_height $row_height]
-set core_width  [snap [expr {$core_aspect * $core_height}] $site_width]
-set keepout     [snap [expr {$keepout_share * $core_height}] $row_height]
+set core_width  $core_size_x
+set core_height $core_size_y
+set keepout     $keepout_size
+foreach {name value step} [list core_size_x $core_width $site_width core_size_y $core_height $row_height \
+                             keepout_size $keepout $row_height] {
+  if {abs($value - [snap $value $step]) > 1e-6} {
+    error "floorplan: $name $value um is off the $step um grid"
+  }
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -187,6 +187,42 @@ foreach inst $flops {
   }
 }
 
+# A first stage feeds only the second, so a flop whose D reaches a first
+# stage through a few gates (the second stage's reset and hold logic) is the
+# second stage of the same synchronizer.
+proc registers_within {net depth} {
+  set found {}
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[has_pin $inst CLK] && ![has_pin $inst GCLK]} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[registers_within [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+array set sync_stage [array get first_stage]
+foreach inst $flops {
+  if {[info exists first_stage([$inst getName])] || [[$inst findITerm D] getNet] eq "NULL"} {
+    continue
+  }
+  foreach source [registers_within [[$inst findITerm D] getNet] 3] {
+    if {[info exists first_stage([$source getName])]} {
+      set sync_stage([$inst getName]) 1
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
@@ -313,36 +349,56 @@ proc crosses_domain {inst} {
   return 0
 }
 
-proc bad_tail {inst} {
-  global first_stage
-  return [expr {[info exists first_stage([$inst getName])] || [crosses_domain $inst]}]
+# Every chain ends on a core_clk flop that is no synchronizer stage and
+# launches no crossing. scan_out is then a core_clk output like the others,
+# cut in func mode, and needs no crossing scheme whatever the placement.
+set chain_end_domain core_clk
+
+proc good_tail {inst} {
+  global sync_stage domain_of chain_end_domain
+  set name [$inst getName]
+  return [expr {$domain_of($name) eq $chain_end_domain && ![info exists sync_stage($name)] && ![crosses_domain $inst]}]
 }
 
-# A chain that would end on a synchronizer's first stage or on a crossing's
-# launch ends instead on the nearest flop of the same domain before it that
-# is neither.
-set reordered {}
+# A chain with a bad end swaps it with its nearest good flop before it. A
+# chain that has none (a chain of mac_rx_clk flops alone) exchanges its end
+# with the first good flop of a later chain, which takes the old end at its
+# head, so that every chain keeps its length.
 set moved_tails 0
-foreach chain $chains {
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
   set last [expr {[llength $chain] - 1}]
   set tail [lindex $chain $last]
-  if {[bad_tail $tail]} {
-    incr moved_tails
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set inst [lindex $chain $index]
-      if {$domain_of([$inst getName]) eq $domain_of([$tail getName]) && ![bad_tail $inst]} {
-        set chain [lreplace $chain $index $index $tail]
+  if {[good_tail $tail]} {
+    continue
+  }
+  incr moved_tails
+  set found 0
+  for {set position [expr {$last - 1}]} {$position >= 0 && !$found} {incr position -1} {
+    set inst [lindex $chain $position]
+    if {[good_tail $inst]} {
+      set chain [lreplace $chain $position $position $tail]
+      set chain [lreplace $chain $last $last $inst]
+      set found 1
+    }
+  }
+  for {set other [expr {$index + 1}]} {$other < [llength $chains] && !$found} {incr other} {
+    set donor [lindex $chains $other]
+    for {set position 0} {$position < [llength $donor] && !$found} {incr position} {
+      set inst [lindex $donor $position]
+      if {[good_tail $inst]} {
+        set donor [linsert [lreplace $donor $position $position] 0 $tail]
         set chain [lreplace $chain $last $last $inst]
-        break
+        lset chains $other $donor
+        set found 1
       }
     }
   }
-  if {[bad_tail [lindex $chain end]]} {
-    error "scan stitch: no flop of chain [llength $reordered] can end it"
+  if {!$found} {
+    error "scan stitch: no flop can end chain $index"
   }
-  lappend reordered $chain
+  lset chains $index $chain
 }
-set chains $reordered
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -400,7 +456,7 @@ proc port_net {name} {
 set lockup [$db findMaster $lockup_master]
 set lockup_count 0
 set report [open $report_dir/2_scan_chains.rpt w]
-puts $report [format "%-6s %7s %8s  %s" chain flops lockups domains]
+puts $report [format "%-6s %7s %8s  %-34s %s" chain flops lockups domains end]
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set chain_flops [lindex $chains $chain]
@@ -442,11 +498,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $bterm connect $net
 
   incr lockup_count $latches
-  puts $report [format "%-6d %7d %8d  %s" $chain [llength $chain_flops] $latches $domains]
+  puts $report [format "%-6d %7d %8d  %-34s %s" $chain [llength $chain_flops] $latches $domains [[lindex $chain_flops end] getName]]
 }
 close $report
-puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockup_count lock-up latches, [array size first_stage] synchronizer first stages"
-puts "scan stitch: $moved_tails chain ends moved off a synchronizer first stage or a crossing launch"
+puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockup_count lock-up latches, [array size sync_stage] synchronizer stages"
+puts "scan stitch: $moved_tails chain ends moved to a $chain_end_domain flop that is no synchronizer stage and launches no crossing"
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

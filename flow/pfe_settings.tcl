@@ -24,10 +24,13 @@ set clock_wire_layer        M5
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set target_utilization      0.54
-set core_aspect             1.5
+# Outline of the RTL freeze, derived once from 54% utilization of the core
+# less the keep-out, a width of 1.5 times the height and a keep-out of a
+# fifth of the height (specification, section 9)
+set core_size_x             229.662
+set core_size_y             153.090
+set keepout_size            30.51
 set core_margin             2.16
-set keepout_share           0.2
 set macro_halo_x            2.16
 set macro_halo_y            1.08
 

@@ -19,6 +19,7 @@ UTILIZATION_TOLERANCE = 0.01
 CORE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 KEEPOUT_SHARE = 0.2
+CHAIN_END_DOMAIN = "core_clk"
 FIFO_CHANNEL = (15.0, 25.0)
 SCAN_CHAINS = 16
 LOCKUP_DISTANCE = 20.0
@@ -317,13 +318,19 @@ def matches(name, patterns):
 # ----------------------------------------------------------------------------
 
 def check_settings(settings, limits):
-    utilization = float(setting(settings, "target_utilization"))
-    report(abs(utilization - TARGET_UTILIZATION) < 1e-6,
-           f"settings: target utilization {utilization} (target {TARGET_UTILIZATION})")
-    aspect = float(setting(settings, "core_aspect"))
-    report(abs(aspect - CORE_ASPECT) < 1e-6, f"settings: core width over height {aspect} (target {CORE_ASPECT})")
-    share = float(setting(settings, "keepout_share"))
-    report(abs(share - KEEPOUT_SHARE) < 1e-6, f"settings: keep-out side {share} of the core's height (target {KEEPOUT_SHARE})")
+    width = float(setting(settings, "core_size_x"))
+    height = float(setting(settings, "core_size_y"))
+    side = float(setting(settings, "keepout_size"))
+    margin = float(setting(settings, "core_margin"))
+    report(abs(width / height - CORE_ASPECT) <= ASPECT_TOLERANCE * CORE_ASPECT,
+           f"settings: core width over height {width / height:.3f} (target {CORE_ASPECT})")
+    report(abs(side - KEEPOUT_SHARE * height) <= 0.27,
+           f"settings: keep-out side {side} um, {side / height:.3f} of the core's height (target {KEEPOUT_SHARE})")
+    die_area = (width + 2 * margin) * (height + 2 * margin)
+    die_goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    report(bool(die_goals), "settings: the limits bound die_area_um2")
+    for goal in die_goals:
+        report(die_area <= goal["max"], f"settings: die {die_area:.0f} um2 (at most {goal['max']})")
     chains = int(setting(settings, "scan_chain_count"))
     report(chains == SCAN_CHAINS, f"settings: {chains} scan chains (target {SCAN_CHAINS})")
 
@@ -591,6 +598,33 @@ class Netlist:
             net = self.inputs(driver[0])[0]
         return None
 
+    def first_stage(self, component, asynchronous_inputs):
+        """A flop fed, through buffers, by another domain or an asynchronous input."""
+        data = self.pins_of.get(component, {}).get("D")
+        source = self.register_behind(data, asynchronous_inputs) if data else None
+        if source is None:
+            return False
+        return source[0] == "port" or self.domain(source[0]) not in (None, self.domain(component))
+
+    def registers_within(self, net, depth):
+        driver = self.driver(net)
+        if driver is None or driver[0] == "port":
+            return []
+        pins = self.pins_of.get(driver[0], {})
+        if "CLK" in pins and "GCLK" not in pins:
+            return [driver[0]]
+        if depth == 0:
+            return []
+        return [register for source in self.inputs(driver[0]) for register in self.registers_within(source, depth - 1)]
+
+    def synchronizer_stage(self, component, asynchronous_inputs):
+        """A first stage, or a flop whose D reaches a first stage through a few gates (the second stage)."""
+        if self.first_stage(component, asynchronous_inputs):
+            return True
+        data = self.pins_of.get(component, {}).get("D")
+        return bool(data) and any(self.first_stage(source, asynchronous_inputs)
+                                  for source in self.registers_within(data, 3))
+
     def successors(self, net, lockup_master):
         """Scan inputs, lock-up latches and scan outputs behind a net, through buffers."""
         found = []
@@ -718,15 +752,10 @@ def check_scan(layout, library, settings):
             latched = False
         if members:
             tail = members[-1]
-            data = netlist.pins_of[tail].get("D")
-            source = netlist.register_behind(data, asynchronous_inputs) if data else None
-            if source is not None:
-                if source[0] == "port":
-                    first = True
-                else:
-                    first = netlist.domain(source[0]) not in (None, netlist.domain(tail))
-                if first:
-                    problems.append(f"chain {index} ends on a synchronizer's first stage, {tail}")
+            if netlist.domain(tail) != CHAIN_END_DOMAIN:
+                problems.append(f"chain {index} ends on {tail}, not a {CHAIN_END_DOMAIN} flop")
+            if netlist.synchronizer_stage(tail, asynchronous_inputs):
+                problems.append(f"chain {index} ends on a synchronizer stage, {tail}")
         print(f"info  chain {index:2d}: {len(members)} flops, {latches} lock-up latches")
 
     check_enable_tree(layout, netlist, settings, flops)
@@ -735,7 +764,7 @@ def check_scan(layout, library, settings):
     report(not missing, f"scan: every scan flop in a chain" + (f", {len(missing)} left out such as {sorted(missing)[0]}" if missing else ""))
     report(len(chains) == SCAN_CHAINS and lengths and max(lengths) - min(lengths) <= 1,
            f"scan: {len(chains)} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops")
-    report(not problems, "scan: chains stitched with lock-up latches at domain changes, none ending on a first stage"
+    report(not problems, f"scan: chains stitched with lock-up latches at domain changes, each ending on a {CHAIN_END_DOMAIN} flop that is no synchronizer stage"
            + (f"; {len(problems)} faults such as {problems[0]}" if problems else ""))
 
 

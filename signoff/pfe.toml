@@ -90,12 +90,9 @@ scheme = "qualified"
 from   = ["u_ingress_write.sideband_q"]
 reason = "FIFO sideband words, read only at entries that the synchronized write pointer shows as written"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_ingress_write.u_read_gray_sync.settled"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "chain 0 holds only mac_rx_clk flops and ends on this register (the second stage of the read pointer's synchronizer), whose output also drives scan_out[0]; scan_out is read by the tester in shift mode alone, on scan_clk, and in func it is false-pathed and taken by nothing. The stitch picks the chain's end from the placement, so this name follows the layout"
+# scan_out needs no entry: every chain ends on a core_clk flop that is no
+# synchronizer stage and launches no crossing (specification, section 7.2),
+# which the stitch and the layout check enforce.
 
 [[crossing]]
 scheme = "reset"
