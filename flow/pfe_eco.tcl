@@ -5,6 +5,7 @@
 set stage_start [clock seconds]
 
 set ::clock_tree_built 1
+set ::constraints_after_extraction 1
 source [file dirname [file normalize [info script]]]/pfe_setup.tcl
 source $flow_dir/pfe_reports.tcl
 
@@ -19,6 +20,13 @@ set mode       $::env(ECO_MODE)
 set rc_rules   $platform_dir/rcx_patterns.rules
 file mkdir $report_dir
 
+# The wires are extracted before the constraints are read. Each port budget
+# counts from the register nearest the tree's mean arrival, chosen as the
+# constraints are read, and on estimated wires another register was chosen
+# whose fast-corner arrival lay 7 ps later than sign-off's (r09, shift).
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_sdc $::env(SDC_FILE)
+
 set clocks {}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
@@ -27,7 +35,6 @@ foreach clock [all_clocks] {
   }
 }
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
 write_timing_report $report_dir/${stage_name}_before_timing.rpt
 
 # ----------------------------------------------------------------------------
@@ -51,7 +58,12 @@ proc cell_states {} {
 
 set fill_cells  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set hold_margin 5
+# Hold margin by mode, from the gap between this stage's slack and
+# sign-off's on the same layout. In func it was under 1 ps (r09). In shift
+# the port budgets' reference register and the extraction of the capture
+# tree still leave up to 3 ps once the wires are extracted first, so shift
+# keeps 3 ps more.
+set hold_margin [dict get {func 5 shift 8} $mode]
 
 remove_fillers
 set before [cell_states]

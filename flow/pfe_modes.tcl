@@ -3,12 +3,18 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+set ::constraints_after_extraction 1
 source [file dirname [file normalize [info script]]]/pfe_setup.tcl
 source $flow_dir/pfe_reports.tcl
 
 set mode       $::env(MODE)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+
+# Wires first, so that the port budgets' reference registers are chosen on
+# extracted arrivals, as sign-off chooses them
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 
 set clocks {}
 foreach clock [all_clocks] {
@@ -17,8 +23,6 @@ foreach clock [all_clocks] {
     lappend clocks [get_full_name $clock]
   }
 }
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_report $report_dir/6_final_${mode}_timing.rpt \
   {setup slow max setup fast max hold slow min hold fast min}

@@ -59,7 +59,10 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $top_module
 }
 
-read_sdc $::env(SDC_FILE)
+# A stage on routed wires reads the constraints itself, after extraction
+if {![info exists ::constraints_after_extraction]} {
+  read_sdc $::env(SDC_FILE)
+}
 
 # ----------------------------------------------------------------------------
 # Wires and layers
