@@ -326,10 +326,10 @@ clean:
 # reads the databases that the layout left and never builds them. Each one
 # first shows that it fails on its bad input from tests/cases/.
 .PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
-        check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-gray-bad check-xprop-bad \
-        check-scan-bad
+        check-hold-classes check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-gray-bad \
+        check-xprop-bad check-scan-bad check-hold-classes-bad
 
-checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan
+checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes
 
 LAYOUT_DIR    ?= $(BUILD)/layout
 CHECK_DIR     := $(BUILD)/checks
@@ -434,6 +434,40 @@ check-gray-bad:
 	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow CHECK_CASE=$(CHECK_CASES)/gray_long_route.tcl)
 
 # ----------------------------------------------------------------------------
+# Hold by class
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner, never two corners in one, since
+# the fast corner then takes the slow one's clock latencies. Two threads
+# each let the four run side by side under make -j.
+HOLD_SESSIONS := func-slow func-fast shift-slow shift-fast
+HOLD_THREADS  := 2
+HOLD_DIR      := $(CHECK_DIR)/hold_classes
+HOLD_REPORTS  := $(foreach session,$(HOLD_SESSIONS),$(HOLD_DIR)/$(subst -,_,$(session)).rpt)
+
+hold_liberty = $(if $(filter fast,$(1)),$(subst _SS_,_FF_,$(LIBERTY)),$(LIBERTY))
+hold_env     = CHECK_DB=$(CHECK_FINAL_DB) CHECK_MODE=$(1) CHECK_SDC=constraints/$(TOP)_$(1).sdc CHECK_CORNER=$(2) \
+               CHECK_LIBERTY="$(call hold_liberty,$(2))" CHECK_THREADS=$(HOLD_THREADS)
+hold_session = $(call hold_env,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1))))
+
+check-hold-classes check-hold-classes-%: override THREADS := $(HOLD_THREADS)
+
+check-hold-classes: $(addprefix check-hold-classes-,$(HOLD_SESSIONS))
+	@awk '/^class / { if (!tables++) print; table = 1; next } table && NF == 0 { table = 0 } table { print } \
+	      END { exit tables != $(words $(HOLD_SESSIONS)) }' $(HOLD_REPORTS) > $(HOLD_DIR)/summary.rpt \
+	  || { echo "check-hold-classes: a session report has no table"; exit 1; }
+	@echo "hold slack by class on $(CHECK_FINAL_DB):" && cat $(HOLD_DIR)/summary.rpt
+
+$(addprefix check-hold-classes-,$(HOLD_SESSIONS)): check-hold-classes-%: check-hold-classes-bad
+	$(need_final_db)
+	$(call run_check,check_hold_classes.tcl,$(HOLD_DIR)/$(subst -,_,$*).log,$(call hold_session,$*))
+
+check-hold-classes-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_hold_classes.tcl,$(HOLD_DIR)/hold_classes_uncertainty.log,$(call hold_session,func-fast) \
+	  CHECK_CASE=$(CHECK_CASES)/hold_classes_uncertainty.tcl)
+
+# ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
 
@@ -497,12 +531,14 @@ check-scan-bad: $(CHECK_CELL_DIR)/models.txt
 # ----------------------------------------------------------------------------
 
 # The whole sign-off run on the final layout, then the project's own checks,
-# the targets named check-*. The run takes over 20 minutes and about 36 GB,
-# so never start two at once. Four cores keep a block of this size within
-# the machine's memory. Both parts always run, and either failing fails
-# the target.
-SIGNOFF_LOG  := $(BUILD)/signoff/$(TOP).log
-SIGNOFF_JOBS ?= 4
+# the targets named check-*. The run takes about two and a half hours, most
+# of it in the single-threaded timing of each mode, and up to 36 GB, so
+# never start two at once. It records its figures in runs/signoff.csv, to
+# be committed; a release adds --release (SIGNOFF_FLAGS="--record
+# --release"). Both parts always run, and either failing fails the target.
+SIGNOFF_LOG   := $(BUILD)/signoff/$(TOP).log
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 
@@ -510,7 +546,7 @@ signoff: final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff: $(SIGNOFF_CONFIG), log in $(SIGNOFF_LOG)"
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	grep -h "^FAIL\|^SIGNOFF" $(SIGNOFF_LOG) || { tail -20 $(SIGNOFF_LOG); status=1; }; \
 	checks=$$({ $(MAKE) --no-print-directory -qp 2>/dev/null || true; } \
 	          | sed -n 's/^\(check-[A-Za-z0-9_.-]*\):.*/\1/p' | sort -u); \
