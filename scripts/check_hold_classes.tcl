@@ -346,10 +346,11 @@ proc data_pin_of {name pin_name} {
 }
 
 # Into each lock-up latch and out to the new domain's first flop. The func
-# constraints drop the hold check from mac_rx_clk to fab_clk, because that
-# join carries scan data in shift mode alone, so there it has no path out.
+# constraints drop the hold check from the asynchronous mac_rx_clk to
+# core_clk and fab_clk, so a join out of mac_rx_clk, which carries scan data
+# in shift mode alone, has no hold path out in func.
 set untimed_joins {
-  func {mac_rx_clk fab_clk}
+  func {{mac_rx_clk core_clk} {mac_rx_clk fab_clk}}
 }
 
 set lockup_rows {}
@@ -365,7 +366,7 @@ foreach join $joins {
   lappend lockup_into {*}$latch_input
   lappend lockup_out {*}$flop_input
   set exempt [expr {[dict exists $untimed_joins $check_mode] &&
-                    [dict get $untimed_joins $check_mode] eq [list $from_domain $to_domain]}]
+                    [list $from_domain $to_domain] in [dict get $untimed_joins $check_mode]}]
   if {[lindex $into 0] eq ""} {
     lappend lockup_missing "$latch: no timed hold path into D"
   }
