@@ -212,44 +212,155 @@ layout_check_bad: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def
 # Views
 # ----------------------------------------------------------------------------
 
-# The abstract, a timing model and parasitics for each corner, the netlist
-# and the mode constraints, for a level above. The models are written from
-# constraints without set_driving_cell.
+# The views that the chip's top level needs to place pfe, built from the
+# final layout into build/views:
+#   pfe.gds                 merged layout, the file that sign-off's drc and
+#                           lvs checks read
+#   pfe.lef                 abstract: pins, keep-out and obstructions
+#   pfe.v                   final netlist
+#   pfe_slow.spef           parasitics of each corner
+#   pfe_fast.spef
+#   pfe_func_slow.sdc       constraints of each mode as signed off, at each
+#   pfe_func_fast.sdc       corner
+#   pfe_shift_slow.sdc
+#   pfe_shift_fast.sdc
+#   pfe_func_slow.lib       timing model of each mode and corner, every
+#   pfe_func_fast.lib       port against its clock in func, every port
+#   pfe_shift_slow.lib      against scan_clk in shift
+#   pfe_shift_fast.lib
+# Each constraint file and model comes from a session of one mode and one
+# corner. The models' delay arcs carry no derates and take the top level's,
+# while their setup and hold arcs already carry the block's. The SRAMs have
+# typical Liberty views only, used at both corners, and no layout of their
+# own: the GDS holds empty cells in their place, and every figure of the
+# models that rests on an SRAM is an estimate.
 VIEW_DIR     := $(BUILD)/views
-VIEW_SDC_DIR := $(VIEW_DIR)/constraints
+VIEW_LOGS    := $(VIEW_DIR)/logs
+STA          ?= sta
 VIEW_CORNERS := slow fast
-VIEW_FILES   := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
-                $(foreach mode,$(LAYOUT_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_PAIRS   := $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_FILES   := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEF) \
+                $(foreach pair,$(VIEW_PAIRS),$(VIEW_DIR)/$(TOP)_$(pair).sdc $(VIEW_DIR)/$(TOP)_$(pair).lib)
 
 $(VIEW_DIR)/%: override THREADS := 8
 
+.PHONY: views_sdc_check_bad views-readback
+
 views: $(VIEW_FILES)
 
-$(VIEW_SDC_DIR)/$(TOP)_func.sdc: $(wildcard constraints/*)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	for file in $(wildcard constraints/*); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-	! grep -l "set_driving_cell" $(@D)/*
+# Each step is one session of flow/pfe_views.tcl on the final layout:
+# $(call run_view,TOOL,STEP,LOG,VARIABLES)
+define run_view
+	@mkdir -p $(VIEW_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	  VIEW_STEP=$(2) $(4) $(1) flow/pfe_views.tcl > $(VIEW_LOGS)/$(3).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(3).log; exit 1; }
+	grep -h "^views:" $(VIEW_LOGS)/$(3).log
+endef
 
-STAGE_INPUTS_views = $(LAYOUT_LATE) $(LAYOUT_DIR)/6_final.odb $(VIEW_SDC_DIR)/$(TOP)_func.sdc flow/pfe_views.tcl
-STAGE_TOOLS_views  = $(PNR_TOOL) -version
+# Plain OpenSTA, in which the top level reads the constraints
+STA_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 
-$(STAMPS)/views.hash: $(LAYOUT_DIR)/6_final.odb $(VIEW_SDC_DIR)/$(TOP)_func.sdc
+view_liberty = $(if $(filter fast,$(1)),$(subst _SS_,_FF_,$(LIBERTY)),$(LIBERTY))
+view_mode    = $(word 1,$(subst _, ,$(1)))
+view_corner  = $(word 2,$(subst _, ,$(1)))
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(STAMPS)/views.hash
-	@mkdir -p $(VIEW_DIR)/logs
-	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) VIEW_CORNER=$* \
-	  VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_SDC_DIR)/$(TOP)_func.sdc) \
-	  $(PNR) flow/pfe_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
+VIEW_COMMON := flow/pfe_views.tcl flow/pfe_settings.tcl $(LAYOUT_DIR)/6_final.odb $(BUILD_FILES)
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_slow.lib
-	test -s $@
+STAGE_INPUTS_views_abstract     = $(VIEW_COMMON)
+STAGE_INPUTS_views_parasitics   = $(VIEW_COMMON) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+STAGE_TOOLS_views_abstract      = $(PNR_TOOL) -version
+STAGE_TOOLS_views_parasitics    = $(PNR_TOOL) -version
+STAGE_SETTINGS_views_parasitics = $(VIEW_CORNERS)
+
+$(STAMPS)/views_abstract.hash $(STAMPS)/views_parasitics.hash: $(LAYOUT_DIR)/6_final.odb
+
+# The constraints of a mode are read on the final netlist with its
+# parasitics and sign-off's port budget procedures, and the model reads
+# the constraints.
+define view_pair_stage
+STAGE_INPUTS_views_$(1) = $(VIEW_COMMON) $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_$(call view_corner,$(1)).spef \
+                          $(call view_liberty,$(call view_corner,$(1))) $(wildcard constraints/*) $(SIGNOFF_SDC)
+STAGE_TOOLS_views_$(1)  = $(PNR_TOOL) -version; $(STA) -version
+$(STAMPS)/views_$(1).hash: $(LAYOUT_DIR)/6_final.odb $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_$(call view_corner,$(1)).spef
+endef
+
+$(foreach pair,$(VIEW_PAIRS),$(eval $(call view_pair_stage,$(pair))))
+
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEW_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/6_final_%.sdc
-	cp $< $@
+$(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views_abstract.hash
+	$(call run_view,$(PNR),abstract,abstract)
+
+$(VIEW_SPEF) &: $(STAMPS)/views_parasitics.hash
+	$(call run_view,$(PNR),parasitics,parasitics,VIEW_CORNERS="$(VIEW_CORNERS)")
+
+# A hand-off SDC must read in a timing session without sign-off's install,
+# so it sources no file and names neither sign-off's budget file nor its
+# procedures nor any absolute path.
+view_sdc_check = ! grep -n -E '^[[:space:]]*source[[:space:]]|sdc\.tcl|mean_arrival|mean_clock_arrival|(^|[[:space:]{"])/' $(1)
+
+# The check must refuse constraints that still source the budget file
+views_sdc_check_bad:
+	@test -n "$(wildcard tests/cases/views_sdc_*.sdc)"
+	@for case in $(wildcard tests/cases/views_sdc_*.sdc); do \
+	  echo "bad input $$(basename $$case):"; \
+	  if $(call view_sdc_check,$$case); then echo "the SDC check passed $$case"; exit 1; fi; \
+	done
+
+# The constraints are resolved in OpenSTA and written out, and the model
+# session reads them without set_driving_cell.
+$(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP)_%.lib: $(STAMPS)/views_%.hash | views_sdc_check_bad
+	$(call run_view,$(STA_RUN),constraints,$*_constraints,VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  MODE_SDC=$(abspath constraints/$(TOP)_$(call view_mode,$*).sdc))
+	$(call view_sdc_check,$(VIEW_DIR)/$(TOP)_$*.sdc)
+	sed '/^set_driving_cell/d' $(VIEW_DIR)/$(TOP)_$*.sdc > $(VIEW_LOGS)/$*_model.sdc
+	$(call run_view,$(PNR),model,$*_model,VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  MODEL_SDC=$(abspath $(VIEW_LOGS)/$*_model.sdc))
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+
+# The views read as the top level reads them, in plain timing sessions with
+# nothing of sign-off's install: the abstract's size, pins and keep-out,
+# then in each mode and corner the model in a one-instance wrapper against
+# the block's netlist with its parasitics and hand-off constraints. The
+# table of port timing goes to build/views/readback/table.rst. This is a
+# record for the run's notes, not a test of CI.
+READBACK_DIR := $(VIEW_DIR)/readback
+
+# $(call run_readback,TOOL,ROLE,LOG,VARIABLES)
+run_readback = VIEW_DIR=$(abspath $(VIEW_DIR)) READBACK_DIR=$(abspath $(READBACK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+               READBACK_ROLE=$(2) CHECK_CASE= $(4) timeout $(CHECK_TIMEOUT) $(1) -no_init -no_splash -threads $(THREADS) \
+               -exit scripts/views_readback.tcl > $(READBACK_DIR)/$(3).log 2>&1
+
+# The abstract's check must refuse an abstract narrower than the die
+views-readback: $(VIEW_FILES)
+	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	@status=0; $(call run_readback,$(OPENROAD),abstract,abstract_narrow,CHECK_CASE=$(abspath tests/cases/views_abstract_narrow.tcl)) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ] || ! tail -1 $(READBACK_DIR)/abstract_narrow.log | grep -q ": [0-9]* failed$$"; then \
+	  tail -20 $(READBACK_DIR)/abstract_narrow.log; echo "the abstract check did not fail on its bad input"; exit 1; fi
+	@echo "bad input views_abstract_narrow.tcl:" && grep -h "^FAIL" $(READBACK_DIR)/abstract_narrow.log
+	@$(call run_readback,$(OPENROAD),abstract,abstract) || { tail -20 $(READBACK_DIR)/abstract.log; exit 1; }
+	@grep -h "^pass\|^FAIL" $(READBACK_DIR)/abstract.log
+	@for pair in $(VIEW_PAIRS); do \
+	  mode=$${pair%_*}; corner=$${pair#*_}; \
+	  $(call run_readback,$(STA),block,block_$$pair,READBACK_MODE=$$mode READBACK_CORNER=$$corner) \
+	    || { tail -20 $(READBACK_DIR)/block_$$pair.log; exit 1; }; \
+	  grep -h "^pass\|^FAIL" $(READBACK_DIR)/block_$$pair.log; \
+	  $(call run_readback,$(OPENROAD),model,model_$$pair,READBACK_MODE=$$mode READBACK_CORNER=$$corner) \
+	    || { tail -20 $(READBACK_DIR)/model_$$pair.log; exit 1; }; \
+	done
+	@$(call run_readback,$(STA),table,table) || { tail -20 $(READBACK_DIR)/table.log; exit 1; }
+	@grep -v "^views readback:" $(READBACK_DIR)/table.log
 
 clean: clean_views
 

@@ -36,4 +36,6 @@ signed off with ``--record``: SIGNOFF PASS. runs/signoff.csv holds the
 figures that the sign-off command wrote in that run.
 A bench run added after r08b, ``+test=mac_reset_held``, failed on a design
 fault, which runs/r08 records. r09 is the layout of the mended RTL, with
-ten sign-off checks run on it and no whole run yet.
+ten sign-off checks run on it and no whole run yet. The hand-off views of
+r09 and their read-back as the top level reads them have a record of their
+own.
