@@ -440,8 +440,12 @@ pair at the north edge, above the framing logic. The four tag SRAMs stand
 as two facing pairs at the south edge, east of centre. The placement unit
 and link registers sit along the east edge below the keep-out, a square of
 a fifth of the core's height at the north-east corner on all layers.
-Signals use M1 to M7. West and east pins are on horizontal layers, south
-pins on vertical ones. The outline is derived in section 9.
+Signals use M1 to M7. The MAC stream and mac_rx_clk are on the west edge,
+the placement link on the east edge below the keep-out, and AHB-Lite, the
+resets, core_clk, fab_clk and the scan ports on the south edge. West and
+east pins are on horizontal layers (M4 and M6), south pins on vertical ones
+(M5 and M7), and the north edge has none. The outline is derived in
+section 9.
 
 7.2 Clocks, scan and power
 --------------------------
