@@ -44,7 +44,9 @@ proc finish {} {
 }
 
 # Ports compared between the model and the block, with the clock of their
-# interface
+# interface. Chains 0 and 5 of r10 end on flops behind a clock gate, which
+# plain OpenSTA leaves unclocked in shift, so scan_out[1] stands for the
+# scan outputs.
 set probes {
   func {
     mac_rx_clk {mac_rx_tdata[0] mac_rx_tvalid mac_rx_tready}
@@ -52,7 +54,7 @@ set probes {
     fab_clk    {ahb_haddr[0] ahb_hwdata[0] ahb_hrdata[0] ahb_hreadyout}
   }
   shift {
-    scan_clk   {scan_in[0] scan_out[0]}
+    scan_clk   {scan_in[0] scan_out[1]}
   }
 }
 
