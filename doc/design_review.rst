@@ -80,3 +80,27 @@ S6    Credit ownership after a core reset undefined    serious   dma_link_up, lo
                                                                   count starts at zero and the DMA engine grants      beats in the DMA buffer
                                                                   its free places afresh
 ====  ===============================================  ========  ==================================================  ===================================
+
+3 Review of the r09 layout
+==========================
+
+A reading of the r09 layout and its records, with nothing run, gave four
+cases. Each was then shown with a report or a run. The following table
+lists them.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+L1    Sign-off's shift hold at FF (+1.5 ps) is 4 ps    serious   the ECO stage and the mode reports extract the      runs/r10, side-by-side table of
+      below the flow's (+5.3 ps), so the ECO's                    wires before reading the constraints, so the port   the worst path; r10 sign-off hold
+      margin does not cover sign-off                              budgets' reference register is chosen as sign-off   +9.8 ps
+                                                                  chooses it; hold margin 5 ps in func, 8 in shift
+L2    Chain 0 ends on a synchronizer stage picked by   serious   every chain ends on a core_clk flop that is no      layout check (refuses r09's placed
+      the placement, and the crossing entry that                  synchronizer stage and launches no crossing         DEF); r10 crossings 7 of 7 with no
+      names it fails on the next layout                           (specification, section 7.2); the entry is gone     scan_out entry
+L3    One hold figure stands for four classes of the   moderate  check-hold-classes gives the worst hold of each     make checks; r10 table in runs/r10
+      specification in two modes at two corners                   class in each mode and corner on the extracted      and README
+                                                                  final layout
+L4    IR drop, power, DRC and LVS in the README come   moderate  the whole run of r10 gives every figure of the      runs/r10, runs/signoff.csv
+      from r08b, an older RTL                                     README's table at one commit
+====  ===============================================  ========  ==================================================  ===================================
