@@ -118,3 +118,52 @@ core_clk setup at the end of the ECO fell from +22.1 to +8.3 ps, because
 the late gated branch had given the paths into it up to 40 ps, and the
 tree stage added 5,956 hold buffers against 3,023. The change was not
 kept.
+
+Whole run
+=========
+
+``make signoff`` ran from a clean checkout of b8be44b, whose flow and
+layout scripts equal those of 9114e8a: the layout was built afresh, then
+``signoff run -j 8 --record signoff/pfe.toml`` and ``make checks``. The
+sign-off part took 85 minutes (5,083 s), most of it in the constraint
+audits of each mode, and the command ended with these lines:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 779 s
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   PASS  ir           2 of 2 items passed, 1753 s
+   PASS  drc          3 of 3 items passed, 1843 s
+   PASS  exceptions   3 of 3 items passed, 5081 s
+   PASS  sdc          25 of 25 items passed, 5083 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv holds its 22 figures (54f9295). Every figure of the
+flow, of the checks and of the six sign-off checks run earlier on r10
+came out the same. The following table gives the main ones against r08b,
+the last whole run, on the RTL before the mend and the outline derived from
+that netlist.
+
+==================================  ==============  ==============
+Figure                              r08b            r10
+==================================  ==============  ==============
+Verdict                             SIGNOFF PASS    SIGNOFF PASS
+Worst setup, func SS                +29.0 ps        +29.2 ps
+Worst hold, any mode and corner     +9.3 ps         +9.8 ps
+Power on the workload (estimate)    137.32 mW       137.37 mW
+Static IR, VDD / VSS (estimate)     2.01 / 1.61%    2.01 / 1.61%
+Cells synthesized                   87,760          88,443
+Standard-cell area                  13,811 um2      13,922 um2
+Wire length                         761,123 um      797,194 um
+Exceptions                          14              16
+Lines / branches covered            97.99 / 97.29%  97.71 / 97.06%
+Mutants caught, all                 26 of 30        27 of 30
+Mutants caught, control             19 of 20        19 of 20
+==================================  ==============  ==============
+
+The deck ran on 77 of the die's 384 windows, as the command draws them,
+and found nothing. LVS traced every one of the 110,801 nets with the SRAMs
+as black boxes, since the kit has no LVS deck. The four mutants that
+survive are those argued in runs/r08 (pfe_aligner.sv's lines have moved
+to 744 and 808 with the mend).

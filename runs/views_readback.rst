@@ -1,49 +1,47 @@
 .. ===========================================================================
-.. views_readback.rst : hand-off views of r09 read back as the top reads them
+.. views_readback.rst : hand-off views read back as the top reads them
 .. ===========================================================================
 
-=========================================
-Hand-off views of r09 and their read-back
-=========================================
+==================================
+Hand-off views and their read-back
+==================================
 
-The views that the chip's top level needs to place pfe were built from the
-final layout of run r09 (built at ed9734f) with ``make views``, and read
-back with ``make views-readback``, as the top level reads them. The
-database is the one that the last run of r09's ECO stages left, whose
-stamps name the functional constraints of ed9734f, without the scan-join
-bound of 35592c4. The GDS that r09 left had been merged from an earlier
-final DEF, so the GDS stage ran again on this one (27 s). The read-back
-will be redone on the final layout.
+The views that the chip's top level needs to place pfe were built with
+``make views`` from the final layout of run r10, the layout of the whole
+sign-off run, in its clean checkout (b8be44b, whose flow equals that of
+f7a878e), and read back with ``make views-readback``, as the top level
+reads them. The rules were first written and tried on the layout of r09
+(ed9734f); what that first build found is kept in the section on the
+constraints.
 
 Views
 =====
 
-The following table gives the views in build/views and the time of each
-rule, on 4 threads (the rules pin 8). The router's sessions are those of
-the tools document (pfe tools, section 2). Each constraint file comes from
-a session of plain OpenSTA, and each model from a session of the router
-that reads that file, both of one mode at one corner.
+The following table gives the views in build/views. ``make views`` took
+5.5 minutes on 8 threads. The router's sessions are those of the tools
+document (pfe tools, section 2). Each constraint file comes from a session
+of plain OpenSTA, and each model from a session of the router that reads
+that file, both of one mode at one corner.
 
-==========  ============================  ===================  ======
-View        Files                         Made by              Time
-==========  ============================  ===================  ======
-GDS         pfe.gds                       copy of 6_final.gds  3.5 s
-Netlist     pfe.v                         copy of 6_final.v    2.0 s
-Abstract    pfe.lef                       router               5.1 s
-Parasitics  pfe_slow.spef, pfe_fast.spef  router               12.5 s
-func, SS    pfe_func_slow.sdc and .lib    OpenSTA, router      130 s
-func, FF    pfe_func_fast.sdc and .lib    OpenSTA, router      125 s
-shift, SS   pfe_shift_slow.sdc and .lib   OpenSTA, router      107 s
-shift, FF   pfe_shift_fast.sdc and .lib   OpenSTA, router      100 s
-==========  ============================  ===================  ======
+==========  ============================  ===================
+View        Files                         Made by
+==========  ============================  ===================
+GDS         pfe.gds                       copy of 6_final.gds
+Netlist     pfe.v                         copy of 6_final.v
+Abstract    pfe.lef                       router
+Parasitics  pfe_slow.spef, pfe_fast.spef  router
+func, SS    pfe_func_slow.sdc and .lib    OpenSTA, router
+func, FF    pfe_func_fast.sdc and .lib    OpenSTA, router
+shift, SS   pfe_shift_slow.sdc and .lib   OpenSTA, router
+shift, FF   pfe_shift_fast.sdc and .lib   OpenSTA, router
+==========  ============================  ===================
 
-Of each mode and corner, the OpenSTA session took 90 to 116 s and the
-model 10 to 15 s. The two SPEF files are identical, since the platform has
-one set of extraction rules. A second ``make views`` ran nothing and took
-14 s, most of it in the stamps' hashes. The SRAMs have typical Liberty
-views only, used at both corners, and no layout: the GDS holds empty cells
-in their place, and every figure of the models that rests on an SRAM is an
-estimate.
+On r09, of each mode and corner, the OpenSTA session took 90 to 116 s and
+the model 10 to 15 s, and a second ``make views`` ran nothing in 14 s. The
+two SPEF files are identical, since the platform has one set of extraction
+rules. The SRAMs have typical Liberty views only, used at both corners, and
+no layout: the GDS holds empty cells in their place, and every figure of
+the models that rests on an SRAM is an estimate.
 
 Read-back sessions
 ==================
@@ -57,7 +55,8 @@ with the block's ports wired straight to the instance, which the read-back
 script writes from the abstract's pins. The wrapper takes the clocks,
 port drivers, loads and derates of the same hand-off constraints and none
 of their port budgets, which name the block's own registers. Two runs of
-the read-back took 5.2 and 6.2 minutes and gave the same table.
+the read-back of r09 took 5.2 and 6.2 minutes and gave the same table; that
+of r10 took 6 minutes.
 
 Abstract
 ========
@@ -90,17 +89,18 @@ file, its procedures or an absolute path, which the views rule checks (the
 check refused its bad input, constraints that source that file). Every port
 budget carries its reference register, as the following table gives.
 
-===========  ==========  ============================================
-Mode         Clock       Reference register (SS / FF)
-===========  ==========  ============================================
-func         core_clk    u_resync.partial[92] / u_resync.partial[178]
-func         fab_clk     u_ahb.read_data_q[6] / u_ahb.write_data_q[19]
-func         mac_rx_clk  u_ingress_write.held_data[476] at both
-shift        scan_clk    u_framer.u_context.next_hold[188] /
-                         u_framer.u_context.entry_context[244]
-===========  ==========  ============================================
+===========  ==========  ================================================
+Mode         Clock       Reference register, r10 (SS / FF)
+===========  ==========  ================================================
+func         core_clk    u_resync.entry_beat[62] / u_resync.delay_beat[111]
+func         fab_clk     u_ahb.write_data_q[6] / u_ahb.write_q
+func         mac_rx_clk  u_ingress_write.held_sideband[5] /
+                         u_ingress_write.held_data[208]
+shift        scan_clk    u_framer.u_aligner.stage1[289] /
+                         u_resync.output_beat[142]
+===========  ==========  ================================================
 
-The first build resolved the constraints in the router's timer. In shift
+The first build, on r09, resolved the constraints in the router's timer. In shift
 at SS it chose u_resync.result_data[65], behind the clock gate
 u_resync.u_result_clock_gate.u_icg, whose test enable is held at 1 in
 shift. Plain OpenSTA passes no clock through such a gate, so a plain
@@ -116,44 +116,49 @@ Port timing
 ===========
 
 The following table compares the model with the block at a few ports of
-each interface, in ps. Setup and hold are the requirements of an input
-against its clock pin, and clock to output runs from the clock pin's
+each interface on r10, in ps. Setup and hold are the requirements of an
+input against its clock pin, and clock to output runs from the clock pin's
 rising edge to the output, the longest and the shortest. Both sessions
 time data and clock alike from the two ports, with the drivers and loads
-of the hand-off constraints on them.
+of the hand-off constraints on them. Chains 0 and 5 of r10 end on flops
+behind a clock gate, which plain OpenSTA leaves unclocked in shift, so
+scan_out[0] and scan_out[5] have no timed path in the block's session, and
+scan_out[1] stands for the scan outputs (on r09 the table gave
+scan_out[0]).
 
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
 Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
-mac_rx_tdata[0]   func   setup                    43.2      43.4    -0.2      -9.6      -9.6    -0.0
-mac_rx_tdata[0]   func   hold                     67.4      64.4    +3.0      61.0      58.9    +2.1
-mac_rx_tvalid     func   setup                   138.5     138.7    -0.2      41.9      41.9    -0.0
-mac_rx_tvalid     func   hold                     61.0      57.9    +3.0      55.3      53.2    +2.1
-mac_rx_tready     func   clock to output max     393.5     390.2    +3.3     212.4     210.2    +2.2
-mac_rx_tready     func   clock to output min     322.6     322.1    +0.4     179.5     179.5    +0.0
-dma_credit        func   setup                   -40.6     -40.2    -0.4     -53.7     -53.5    -0.2
-dma_credit        func   hold                    132.8     129.8    +3.0     107.1     105.0    +2.1
-dma_data[0]       func   clock to output max     468.8     465.6    +3.1     258.0     255.9    +2.1
-dma_data[0]       func   clock to output min     391.2     390.8    +0.4     220.1     220.1    +0.1
-dma_valid         func   clock to output max     505.7     502.2    +3.5     278.7     276.4    +2.3
-dma_valid         func   clock to output min     414.5     414.4    +0.1     232.5     232.6    -0.1
-ahb_haddr[0]      func   setup                   490.1     489.6    +0.5     202.0     201.9    +0.1
-ahb_haddr[0]      func   hold                    103.6     100.8    +2.8      88.6      86.4    +2.2
-ahb_hwdata[0]     func   setup                    17.4      17.8    -0.4     -25.0     -24.6    -0.3
-ahb_hwdata[0]     func   hold                    100.1      97.2    +2.9      86.9      84.6    +2.3
-ahb_hrdata[0]     func   clock to output max     518.5     515.3    +3.2     284.7     282.5    +2.2
-ahb_hrdata[0]     func   clock to output min     446.7     446.3    +0.4     245.5     245.3    +0.2
-ahb_hreadyout     func   clock to output max     487.1     484.2    +2.9     266.2     263.9    +2.3
-ahb_hreadyout     func   clock to output min     407.3     406.8    +0.5     228.1     228.0    +0.1
-scan_in[0]        shift  setup                  -158.4    -158.0    -0.5    -124.4    -124.0    -0.4
-scan_in[0]        shift  hold                    287.4     284.1    +3.4     194.5     192.1    +2.3
-scan_out[0]       shift  clock to output max     967.3     963.7    +3.6     510.0     507.5    +2.4
-scan_out[0]       shift  clock to output min     820.3     820.1    +0.2     439.4     439.2    +0.2
+mac_rx_tdata[0]   func   setup                    77.3      77.5    -0.2       5.1       5.1    -0.0
+mac_rx_tdata[0]   func   hold                     33.1      29.7    +3.4      45.7      43.6    +2.1
+mac_rx_tvalid     func   setup                   152.9     153.0    -0.1      49.2      49.2    +0.0
+mac_rx_tvalid     func   hold                     55.6      52.1    +3.5      57.6      55.6    +2.0
+mac_rx_tready     func   clock to output max     388.7     385.0    +3.7     211.6     209.4    +2.2
+mac_rx_tready     func   clock to output min     318.6     318.2    +0.4     178.3     178.3    +0.0
+dma_credit        func   setup                   -46.2     -45.9    -0.3     -56.5     -56.4    -0.1
+dma_credit        func   hold                    138.6     135.8    +2.8     109.3     107.3    +2.0
+dma_data[0]       func   clock to output max     465.9     462.9    +3.0     257.9     255.8    +2.1
+dma_data[0]       func   clock to output min     389.7     389.4    +0.3     220.2     220.2    +0.0
+dma_valid         func   clock to output max     506.2     502.9    +3.3     279.1     276.9    +2.3
+dma_valid         func   clock to output min     416.1     416.0    +0.1     233.2     233.4    -0.2
+ahb_haddr[0]      func   setup                   425.9     425.8    +0.1     166.6     166.7    -0.1
+ahb_haddr[0]      func   hold                    118.0     115.3    +2.7      90.5      88.5    +2.0
+ahb_hwdata[0]     func   setup                    14.6      14.9    -0.4     -26.5     -26.2    -0.3
+ahb_hwdata[0]     func   hold                    103.5     100.7    +2.8      89.4      87.1    +2.3
+ahb_hrdata[0]     func   clock to output max     501.6     498.6    +3.1     276.2     274.0    +2.2
+ahb_hrdata[0]     func   clock to output min     428.9     428.5    +0.4     238.3     238.1    +0.2
+ahb_hreadyout     func   clock to output max     487.5     484.7    +2.8     267.7     265.5    +2.3
+ahb_hreadyout     func   clock to output min     407.5     407.1    +0.5     229.0     228.8    +0.1
+scan_in[0]        shift  setup                  -120.6    -120.3    -0.3    -107.6    -107.3    -0.2
+scan_in[0]        shift  hold                    250.2     246.7    +3.5     175.5     173.2    +2.3
+scan_out[1]       shift  clock to output max     822.7     819.5    +3.2     440.1     437.5    +2.6
+scan_out[1]       shift  clock to output min     699.0     699.0    +0.0     382.0     381.8    +0.2
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
 
 Setup and the shortest clock to output agree within 0.5 ps. The hold
-requirement and the longest clock to output are 2.8 to 3.6 ps higher in
-the model at SS and 2.1 to 2.4 ps at FF, at every port alike. Both rest on
+requirement and the longest clock to output are 2.7 to 3.7 ps higher in
+the model at SS and 2.0 to 2.6 ps at FF, at every port alike (on r09, 2.8
+to 3.6 and 2.1 to 2.4 ps). Both rest on
 the late clock arrival at the block's registers, which the model gives
 that much later than the block's own timing, while the early arrival
 agrees, so the model errs on the safe side. No cause beyond that was
@@ -174,6 +179,5 @@ Not run
 The views were not read into a real top level, so no router has reached
 the abstract's pins, which lie within the obstructions of their own
 layers, as the abstract writer gives them. The GDS was not checked here.
-It is the file that sign-off's drc and lvs checks read. The rules did not
-run from a clean build after ``make final``, since the layout was copied in
-and its files were marked up to date with ``make -o``.
+It is the file that sign-off's drc and lvs checks read, and the whole run
+of r10 passed both on it.
