@@ -531,11 +531,14 @@ check-scan-bad: $(CHECK_CELL_DIR)/models.txt
 # ----------------------------------------------------------------------------
 
 # The whole sign-off run on the final layout, then the project's own checks,
-# the targets named check-*. The run takes about two and a half hours, most
-# of it in the single-threaded timing of each mode, and up to 36 GB, so
-# never start two at once. It records its figures in runs/signoff.csv, to
-# be committed; a release adds --release (SIGNOFF_FLAGS="--record
-# --release"). Both parts always run, and either failing fails the target.
+# the targets named check-*. The run takes about an hour and a half, most
+# of it in the single-threaded audits of each mode's constraints, and up to
+# 36 GB, so never start two at once. It records its figures in
+# runs/signoff.csv, to be committed. A release is a run of its own with
+# SIGNOFF_FLAGS=--release, from a commit that holds the record of the same
+# layout, since the command compares a release with the record and refuses
+# both flags in one run. Both parts always run, and either failing fails
+# the target.
 SIGNOFF_LOG   := $(BUILD)/signoff/$(TOP).log
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --record
