@@ -2,8 +2,8 @@
 .. integration.rst : integration notes of pfe for the chip
 .. ===========================================================================
 
-.. |run| replace:: r10
-.. |commit| replace:: b8be44b
+.. |run| replace:: r11
+.. |commit| replace:: 54f9295
 
 ==================================
 putrajaya-pfe integration notes
@@ -17,9 +17,10 @@ ASAP7 with 14 SRAM macros, and its signal wires lie on M1 to M7. Its
 function, ports and registers are given in the specification and the
 interface document.
 
-The figures of this document come from the layout of run |run|, the whole
-sign-off run of commit |commit| from a clean checkout, and from the views
-that ``make views`` built from it. Each figure of a run stands once, and
+The figures of this document come from the layout of run |run|, the
+release run of version 1.0 from a clean checkout of commit |commit|, and
+from the views that ``make views`` built from it. They equal those of
+r10, the run that wrote the record. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
