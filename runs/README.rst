@@ -24,6 +24,7 @@ r08   2 checkers, 9200c76         sign-off     +19.8     0         +5.9      0  
 r08b  2 checkers, 14849c4         sign-off     +19.8     0         +5.9      0          0      13,811
 r09   2 checkers, ed9734f         final        +27.3     0         +5.3      0          0      13,811
 r10   2 checkers, b8be44b         sign-off     +22.1     0         +10.3     0          0      13,922
+r11   2 checkers, 54f9295         release      +22.1     0         +10.3     0          0      13,922
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -40,6 +41,8 @@ fault, which runs/r08 records. r09 is the layout of the mended RTL, with
 ten sign-off checks run on it and no whole run yet. r10 is the layout of
 the same RTL with the outline fixed in the settings, every scan chain
 ended by one rule, and the ECO's constraints read after extraction; its
-whole sign-off run from a clean checkout renewed runs/signoff.csv. The
-hand-off views and their read-back as the top level reads them have a
-record of their own (runs/views_readback).
+whole sign-off run from a clean checkout renewed runs/signoff.csv. r11 is
+the release run of 1.0 from a clean checkout of the record's commit, with
+``--release``: SIGNOFF PASS, every figure equal to r10's. The hand-off
+views and their read-back as the top level reads them have a record of
+their own (runs/views_readback).

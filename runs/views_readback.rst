@@ -10,7 +10,8 @@ The views that the chip's top level needs to place pfe were built with
 ``make views`` from the final layout of run r10, the layout of the whole
 sign-off run, in its clean checkout (b8be44b, whose flow equals that of
 f7a878e), and read back with ``make views-readback``, as the top level
-reads them. The rules were first written and tried on the layout of r09
+reads them. The release run r11 built them again from its own layout, and
+its read-back gave the same table line for line. The rules were first written and tried on the layout of r09
 (ed9734f); what that first build found is kept in the section on the
 constraints.
 
