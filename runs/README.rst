@@ -24,6 +24,7 @@ r08   2 checkers, 9200c76         sign-off     +19.8     0         +5.9      0  
 r08b  2 checkers, 14849c4         sign-off     +19.8     0         +5.9      0          0      13,811
 r09   2 checkers, ed9734f         final        +27.3     0         +5.3      0          0      13,811
 r10   2 checkers, b8be44b         sign-off     +22.1     0         +10.3     0          0      13,922
+r11a  2 checkers, f7a878e         refused      n/a       n/a       n/a       n/a        n/a    n/a
 r11   2 checkers, 54f9295         release      +22.1     0         +10.3     0          0      13,922
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
@@ -43,6 +44,8 @@ the same RTL with the outline fixed in the settings, every scan chain
 ended by one rule, and the ECO's constraints read after extraction; its
 whole sign-off run from a clean checkout renewed runs/signoff.csv. r11 is
 the release run of 1.0 from a clean checkout of the record's commit, with
-``--release``: SIGNOFF PASS, every figure equal to r10's. The hand-off
+``--release``: SIGNOFF PASS, every figure equal to r10's. r11a, the first
+try with ``--record`` and ``--release`` in one run, was refused by the
+command before any check (runs/r11, first attempt). The hand-off
 views and their read-back as the top level reads them have a record of
 their own (runs/views_readback).

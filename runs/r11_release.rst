@@ -44,6 +44,60 @@ utilization 54.06%, Gray pointers 305.4 ps at most, every hold class
 positive (least +10.3 ps), no unknown control output after reset, and 16
 of 16 chains shifting.
 
+The following excerpts of the project's reports on the same build back
+the hold classes and the clock figures of the README (hold by class,
+columns up to the endpoint count; clock check at the slow corner, no
+derates).
+
+.. code-block:: text
+
+   class        mode   corner  slack_ps endpoints
+   core_to_fab  func   slow       +98.3        37
+   fab_to_core  func   slow      +104.1       139
+   sram_inputs  func   slow       +80.7      1196
+   scan_lockup  func   slow       +45.2         4
+   all          func   slow       +29.5     30459
+   core_to_fab  func   fast       +42.2        37
+   fab_to_core  func   fast       +33.1       139
+   sram_inputs  func   fast       +18.4      1196
+   scan_lockup  func   fast       +20.4         4
+   all          func   fast       +10.3     30459
+   core_to_fab  shift  slow       +86.0        35
+   fab_to_core  shift  slow       +80.1       138
+   sram_inputs  shift  slow       +80.7      1196
+   scan_lockup  shift  slow       +45.2         6
+   all          shift  slow       +29.5     30514
+   core_to_fab  shift  fast       +27.2        35
+   fab_to_core  shift  fast       +26.9       138
+   sram_inputs  shift  fast       +18.4      1196
+   scan_lockup  shift  fast       +20.4         6
+   all          shift  fast       +10.3     30514
+
+   domain         flops    min_ps   mean_ps    max_ps   skew_ps
+   core_clk       12700     284.7     303.0     348.4      63.7
+   fab_clk           88     307.8     308.7     309.9       2.2
+   mac_rx_clk      1659     208.6     214.4     225.7      17.2
+
+   pass  hold buffers 5.04% of the standard-cell area (limit under 10%)
+   pass  SLVT 9.0% of the cells (limit 35%)
+   pass  floorplan utilization 54.06% (target 54%, within 1 point)
+   worst Gray pointer delay 305.4 ps
+
+First attempt
+=============
+
+The release was first tried with both flags in one run, ``make signoff
+SIGNOFF_FLAGS="--record --release"``, from a clean checkout of f7a878e.
+The layout was built, and the command stopped before any check:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+That decided the order: r10 wrote the record with ``--record`` alone, the
+record was committed (54f9295), and r11 ran ``--release`` from that
+commit. The Makefile's comment and the README now say so.
+
 Views
 =====
 
