@@ -6,6 +6,7 @@ module pfe_ahb (
   input  logic        clock,
   input  logic        reset,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,

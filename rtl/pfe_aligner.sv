@@ -8,6 +8,7 @@ module pfe_aligner
   input  logic         clock,
   input  logic         reset,
   input  logic         flush,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,

@@ -5,6 +5,7 @@
 module pfe_context (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_en,
 
   // Read-ahead of the next segment's context
   input  logic         read_request,

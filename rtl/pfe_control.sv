@@ -6,6 +6,7 @@ module pfe_control (
   input  logic              clock,
   input  logic              reset,
   input  logic              fab_reset,
+  input  logic              scan_en,
 
   input  logic              request_toggle,
   input  logic              request_write,

@@ -6,6 +6,7 @@ module pfe_data_digest
   import pfe_crc_pkg::*;
 (
   input  logic         clock,
+  input  logic         scan_en,
 
   input  logic         prep_load,
   input  logic [255:0] prep_aligned,

@@ -8,6 +8,7 @@ module pfe_framer
   input  logic         clock,
   input  logic         reset,
   input  logic         flush,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -128,6 +129,7 @@ module pfe_framer
     .clock                (clock),
     .reset                (reset),
     .flush                (flush),
+    .scan_en              (scan_en),
     .in_valid             (in_valid),
     .in_ready             (in_ready),
     .in_beat              (in_beat),
@@ -217,6 +219,7 @@ module pfe_framer
   pfe_context u_context (
     .clock               (clock),
     .reset               (reset),
+    .scan_en             (scan_en),
     .read_request        (read_request),
     .read_conn           (read_conn),
     .read_grant          (read_grant),
@@ -255,6 +258,7 @@ module pfe_framer
   pfe_header u_header (
     .clock                (clock),
     .reset                (reset),
+    .scan_en              (scan_en),
     .iscsi                (header_iscsi),
     .header_digest        (header_digest),
     .data_digest          (data_digest),
@@ -297,6 +301,7 @@ module pfe_framer
   pfe_tags u_tags (
     .clock           (clock),
     .reset           (reset),
+    .scan_en         (scan_en),
     .lookup_valid    (lookup_valid),
     .lookup_tag      (lookup_tag),
     .lookup_data     (lookup_data),
@@ -310,6 +315,7 @@ module pfe_framer
 
   pfe_data_digest u_data_digest (
     .clock          (clock),
+    .scan_en        (scan_en),
     .prep_load      (prep_load),
     .prep_aligned   (prep_aligned),
     .prep_count     (prep_count),

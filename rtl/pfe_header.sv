@@ -5,6 +5,7 @@
 module pfe_header (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_en,
 
   // Connection at the aligner stage
   input  logic         iscsi,

@@ -7,6 +7,7 @@ module pfe_ingress_read
 (
   input  logic             clock,
   input  logic             reset,
+  input  logic             scan_en,
 
   output logic             sram_read_enable,
   output logic [5:0]       sram_read_address,

@@ -7,6 +7,7 @@ module pfe_place
 (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,

@@ -5,6 +5,7 @@
 module pfe_tags (
   input  logic        clock,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        lookup_valid,
   input  logic [9:0]  lookup_tag,
