@@ -60,6 +60,18 @@ reason = "scan flops are swapped and the chains stitched after placement"
 [power]
 workload = "test=workload"
 
+# Release 1.1 goals: the workload's power with the standard cells and clock
+# network cut by 15% from release 1.0 (29.4 of 137.37 mW), and the standard
+# cell area below release 1.0's 13,921.5 um2
+
+[[goal]]
+figure = "power_mw"
+max    = 133.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 13500
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
