@@ -294,9 +294,22 @@ module pfe_context (
     end
   end
 
+  // Register bank clock gates
+  logic port_context_clock;
+
+  pfe_clock_gate u_port_context_clock_gate (
+    .clock       (clock),
+    .enable      (port_state == PORT_READ),
+    .test_enable (scan_en),
+    .gated_clock (port_context_clock)
+  );
+
+  always_ff @(posedge port_context_clock) begin
+    port_context <= sram_read_data;
+  end
+
   always_ff @(posedge clock) begin
     if (port_state == PORT_READ) begin
-      port_context <= sram_read_data;
       reply        <= sram_read_data[32*word +: 32];
     end else if (port_entry) begin
       reply        <= entry_context[port_hit[1:0]][32*word +: 32];

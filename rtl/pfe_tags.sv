@@ -88,9 +88,20 @@ module pfe_tags (
     if (port_start && tag_write && !port_high) begin
       staging <= tag_write_data;
     end
-    if (reading) begin
-      read_word <= reading_high ? bank_read_data[read_bank][63:32] : bank_read_data[read_bank][31:0];
-    end
+  end
+
+  // Register bank clock gates
+  logic read_word_clock;
+
+  pfe_clock_gate u_read_word_clock_gate (
+    .clock       (clock),
+    .enable      (reading),
+    .test_enable (scan_en),
+    .gated_clock (read_word_clock)
+  );
+
+  always_ff @(posedge read_word_clock) begin
+    read_word <= reading_high ? bank_read_data[read_bank][63:32] : bank_read_data[read_bank][31:0];
   end
 
   always_ff @(posedge clock) begin
