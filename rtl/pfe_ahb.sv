@@ -45,6 +45,7 @@ module pfe_ahb (
   logic        write_q;
   logic [15:0] address_q;
   logic [31:0] write_data_q;
+  logic        write_data_clock;
 
   // --------------------------------------------------------------------------
   // Address phase
@@ -129,9 +130,18 @@ module pfe_ahb (
       write_q   <= ahb_hwrite;
       address_q <= ahb_haddr;
     end
-    if (state == SEND) begin
-      write_data_q <= ahb_hwdata;
-    end
+  end
+
+  // Register bank clock gate
+  pfe_clock_gate u_write_data_clock_gate (
+    .clock       (clock),
+    .enable      (state == SEND),
+    .test_enable (scan_en),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data_q <= ahb_hwdata;
   end
 
   assign request_toggle     = toggle_q;
