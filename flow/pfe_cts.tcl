@@ -101,6 +101,96 @@ foreach clock $functional_clocks {
 detailed_placement -max_displacement $max_displacement
 
 # ----------------------------------------------------------------------------
+# Clock gates as leaf drivers
+# ----------------------------------------------------------------------------
+
+# Each clock gate becomes the last stage above its flops, in place of a
+# leaf buffer. A gate with more flops than a leaf cluster is cloned, one
+# copy a region of at most gate_cluster_size flops, each copy at the centre
+# of its flops and sized to drive them with no buffer below it. The copies
+# share the gate's enable and test enable, so they open together.
+set gate_cluster_size 16
+set gate_master_name  ICGx5_ASAP7_75t_L
+set gate_master       [[ord::get_db] findMaster $gate_master_name]
+
+proc split_region {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set cut [expr {[llength $sinks] * ($groups / 2) / $groups}]
+  return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [split_region [lrange $sorted $cut end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set gate_copies 0
+set gated_flops 0
+foreach gate $gates {
+  set output [[output_iterm $gate] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isBlock] && [$sink isPlaced]} {
+      set box [$sink getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      error "cts: clock gate [$gate getName] drives [$sink getName], which is no placed standard cell"
+    }
+  }
+  incr gated_flops [llength $sinks]
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+
+  set regions [split_region $sinks $gate_cluster_size]
+  for {set index 0} {$index < [llength $regions]} {incr index} {
+    set region [lindex $regions $index]
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster $gate_master
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+      foreach {pin input} $inputs {
+        [$copy findITerm $pin] connect $input
+      }
+      set net [odb::dbNet_create $block [$output getName]_copy$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $region {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $region {lindex $sink 1}]] / double([llength $region]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $region {lindex $sink 2}]] / double([llength $region]))}]
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+  }
+}
+detailed_placement -max_displacement $max_displacement
+puts "cts: [llength $gates] clock gates with $gated_flops flops, $gate_copies copies added, at most $gate_cluster_size flops a gate"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -146,6 +236,46 @@ set tree_max_skew  50
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
+
+# The builder balances each gate's branch against the rest of the tree,
+# which leaves the gate at the level of a leaf buffer, but it may still put
+# a buffer below a gate. Such buffers are taken out, so that every gate
+# drives its flops itself.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_buffers 0
+foreach gate $gates {
+  set output [[output_iterm $gate] getNet]
+  set pending [list $output]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[output_iterm $inst] getNet]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr gate_buffers
+      lappend pending $output
+      break
+    }
+  }
+}
+puts "cts: $gate_buffers tree buffers below clock gates taken out"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -349,15 +349,38 @@ proc crosses_domain {inst} {
   return 0
 }
 
-# Every chain ends on a core_clk flop that is no synchronizer stage and
-# launches no crossing. scan_out is then a core_clk output like the others,
-# cut in func mode, and needs no crossing scheme whatever the placement.
+# A flop behind a clock gate, reached from its clock pin through buffers
+# and inverters alone
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match *dbITerm* $driver]} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return 1
+    }
+    if {![string match BUF* $cell] && ![string match INV* $cell] && ![string match CKINV* $cell]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Every chain ends on an ungated core_clk flop that is no synchronizer
+# stage and launches no crossing. scan_out is then a core_clk output like
+# the others, cut in func mode, and needs no crossing scheme whatever the
+# placement. Chain ends and heads are ungated, so that a timer that stops
+# at a held clock gate still reaches every scan port.
 set chain_end_domain core_clk
 
 proc good_tail {inst} {
   global sync_stage domain_of chain_end_domain
   set name [$inst getName]
-  return [expr {$domain_of($name) eq $chain_end_domain && ![info exists sync_stage($name)] && ![crosses_domain $inst]}]
+  return [expr {$domain_of($name) eq $chain_end_domain && ![info exists sync_stage($name)] && ![crosses_domain $inst] && ![behind_gate $inst]}]
 }
 
 # A chain with a bad end swaps it with its nearest good flop before it. A
@@ -398,6 +421,40 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     error "scan stitch: no flop can end chain $index"
   }
   lset chains $index $chain
+}
+
+# A chain whose first flop is gated swaps it with its nearest ungated flop
+# of the same domain. Where the chain has none (a stretch of the scanner's
+# gated registers), the flop comes from the middle of the nearest chain
+# that has one, and the gated head takes its place there.
+set moved_heads 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set head [lindex $chains $index 0]
+  if {![behind_gate $head]} {
+    continue
+  }
+  incr moved_heads
+  set domain $domain_of([$head getName])
+  set found 0
+  for {set distance 0} {$distance < [llength $chains] && !$found} {incr distance} {
+    foreach other [lsort -unique [list [expr {$index - $distance}] [expr {$index + $distance}]]] {
+      if {$other < 0 || $other >= [llength $chains] || $found} {
+        continue
+      }
+      set donor [lindex $chains $other]
+      for {set position 1} {$position < [llength $donor] - 1 && !$found} {incr position} {
+        set inst [lindex $donor $position]
+        if {$domain_of([$inst getName]) eq $domain && ![behind_gate $inst]} {
+          lset chains $other $position $head
+          lset chains $index 0 $inst
+          set found 1
+        }
+      }
+    }
+  }
+  if {!$found} {
+    error "scan stitch: no ungated $domain flop can begin chain $index"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -502,7 +559,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockup_count lock-up latches, [array size sync_stage] synchronizer stages"
-puts "scan stitch: $moved_tails chain ends moved to a $chain_end_domain flop that is no synchronizer stage and launches no crossing"
+puts "scan stitch: $moved_tails chain ends moved to an ungated $chain_end_domain flop that is no synchronizer stage and launches no crossing"
+puts "scan stitch: $moved_heads chain heads moved to an ungated flop"
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

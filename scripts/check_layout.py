@@ -583,6 +583,20 @@ class Netlist:
         signal = [pin for pin, direction in self.library.directions[master].items() if direction != "SUPPLY"]
         return len(signal) == 2 and "CLK" not in pins and not master.startswith("TIE")
 
+    def gated(self, component):
+        """A flop whose clock pin a clock gate drives, through buffers and inverters."""
+        net = self.pins_of.get(component, {}).get("CLK")
+        for _ in range(16):
+            driver = self.driver(net) if net else None
+            if driver is None or driver[0] == "port":
+                return False
+            if "GCLK" in self.pins_of.get(driver[0], {}):
+                return True
+            if not self.passes(driver[0]):
+                return False
+            net = self.inputs(driver[0])[0]
+        return False
+
     def register_behind(self, net, asynchronous_inputs):
         for _ in range(8):
             driver = self.driver(net)
@@ -756,6 +770,10 @@ def check_scan(layout, library, settings):
                 problems.append(f"chain {index} ends on {tail}, not a {CHAIN_END_DOMAIN} flop")
             if netlist.synchronizer_stage(tail, asynchronous_inputs):
                 problems.append(f"chain {index} ends on a synchronizer stage, {tail}")
+            if netlist.gated(tail):
+                problems.append(f"chain {index} ends on {tail}, behind a clock gate")
+            if netlist.gated(members[0]):
+                problems.append(f"chain {index} begins on {members[0]}, behind a clock gate")
         print(f"info  chain {index:2d}: {len(members)} flops, {latches} lock-up latches")
 
     check_enable_tree(layout, netlist, settings, flops)
@@ -764,7 +782,7 @@ def check_scan(layout, library, settings):
     report(not missing, f"scan: every scan flop in a chain" + (f", {len(missing)} left out such as {sorted(missing)[0]}" if missing else ""))
     report(len(chains) == SCAN_CHAINS and lengths and max(lengths) - min(lengths) <= 1,
            f"scan: {len(chains)} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops")
-    report(not problems, f"scan: chains stitched with lock-up latches at domain changes, each ending on a {CHAIN_END_DOMAIN} flop that is no synchronizer stage"
+    report(not problems, f"scan: chains stitched with lock-up latches at domain changes, each beginning on an ungated flop and ending on an ungated {CHAIN_END_DOMAIN} flop that is no synchronizer stage"
            + (f"; {len(problems)} faults such as {problems[0]}" if problems else ""))
 
 
