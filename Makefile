@@ -326,10 +326,11 @@ clean:
 # reads the databases that the layout left and never builds them. Each one
 # first shows that it fails on its bad input from tests/cases/.
 .PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
-        check-hold-classes check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-gray-bad \
-        check-xprop-bad check-scan-bad check-hold-classes-bad
+        check-hold-classes check-gate-liberty check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad \
+        check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad check-gate-liberty-bad
 
-checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes
+checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes \
+        check-gate-liberty
 
 LAYOUT_DIR    ?= $(BUILD)/layout
 CHECK_DIR     := $(BUILD)/checks
@@ -349,17 +350,18 @@ need_final_db = $(if $(CHECK_FINAL_DB),,$(error no routed or clock-tree database
 # bad input must make it fail on its verdict (exit 1 and a count of failed
 # items), never on a crash: $(call run_check_bad,SCRIPT,LOG,VARIABLES).
 check_env = CHECK_REPORT=$(abspath $(basename $(2)).rpt) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CASE= $(3)
+CHECK_TOOL = $(PNR)
 
 define run_check
 	@mkdir -p $(dir $(2))
-	@$(check_env) timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@$(check_env) timeout $(CHECK_TIMEOUT) $(CHECK_TOOL) scripts/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 	@tail -1 $(2) | grep -q ": passed$$" || { tail -30 $(2); exit 1; }
 	@cat $(basename $(2)).rpt
 endef
 
 define run_check_bad
 	@mkdir -p $(dir $(2))
-	@status=0; $(check_env) timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1) > $(2) 2>&1 || status=$$?; \
+	@status=0; $(check_env) timeout $(CHECK_TIMEOUT) $(CHECK_TOOL) scripts/$(1) > $(2) 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! tail -1 $(2) | grep -q ": [0-9]* failed$$"; then \
 	  tail -30 $(2); echo "$(1) did not fail on its bad input (exit $$status, see $(2))"; exit 1; fi
 	@echo "bad input $(notdir $(basename $(2))):" && grep -h "^FAIL" $(basename $(2)).rpt
@@ -466,6 +468,23 @@ check-hold-classes-bad:
 	$(need_final_db)
 	$(call run_check_bad,check_hold_classes.tcl,$(HOLD_DIR)/hold_classes_uncertainty.log,$(call hold_session,func-fast) \
 	  CHECK_CASE=$(CHECK_CASES)/hold_classes_uncertainty.tcl)
+	$(call run_check_bad,check_hold_classes.tcl,$(HOLD_DIR)/clock_gate_arc_disabled.log,$(call hold_session,shift-slow) \
+	  CHECK_CASE=$(CHECK_CASES)/clock_gate_arc_disabled.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock gate in plain OpenSTA
+# ----------------------------------------------------------------------------
+
+# A clock gate with its test enable held at 1 and one flop behind it, in
+# plain OpenSTA, where the top level times the block. The kit's own Liberty
+# is the bad input, and the sessions' copy of it must clock the flop.
+check-gate-liberty check-gate-liberty-bad: CHECK_TOOL = $(STA) -no_init -no_splash -threads 1 -exit
+
+check-gate-liberty: check-gate-liberty-bad
+	$(call run_check,check_gate_liberty.tcl,$(CHECK_DIR)/gate_liberty/copy.log)
+
+check-gate-liberty-bad:
+	$(call run_check_bad,check_gate_liberty.tcl,$(CHECK_DIR)/gate_liberty/kit.log,CHECK_KIT_LIBERTY=1)
 
 # ----------------------------------------------------------------------------
 # Simulations

@@ -265,7 +265,8 @@ view_liberty = $(if $(filter fast,$(1)),$(subst _SS_,_FF_,$(LIBERTY)),$(LIBERTY)
 view_mode    = $(word 1,$(subst _, ,$(1)))
 view_corner  = $(word 2,$(subst _, ,$(1)))
 
-VIEW_COMMON := flow/pfe_views.tcl flow/pfe_settings.tcl $(LAYOUT_DIR)/6_final.odb $(BUILD_FILES)
+VIEW_COMMON := flow/pfe_views.tcl flow/pfe_settings.tcl flow/pfe_gate_liberty.tcl scripts/check_common.tcl \
+               $(LAYOUT_DIR)/6_final.odb $(BUILD_FILES)
 
 STAGE_INPUTS_views_abstract     = $(VIEW_COMMON)
 STAGE_INPUTS_views_parasitics   = $(VIEW_COMMON) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
@@ -318,7 +319,7 @@ views_sdc_check_bad:
 # session reads them without set_driving_cell.
 $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP)_%.lib: $(STAMPS)/views_%.hash | views_sdc_check_bad
 	$(call run_view,$(STA_RUN),constraints,$*_constraints,VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	  MODE_SDC=$(abspath constraints/$(TOP)_$(call view_mode,$*).sdc))
+	  MODE_SDC=$(abspath constraints/$(TOP)_$(call view_mode,$*).sdc) CHECK_REPORT=$(abspath $(VIEW_LOGS))/$*_constraints.rpt)
 	$(call view_sdc_check,$(VIEW_DIR)/$(TOP)_$*.sdc)
 	sed '/^set_driving_cell/d' $(VIEW_DIR)/$(TOP)_$*.sdc > $(VIEW_LOGS)/$*_model.sdc
 	$(call run_view,$(PNR),model,$*_model,VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
@@ -338,10 +339,12 @@ READBACK_DIR := $(VIEW_DIR)/readback
 
 # $(call run_readback,TOOL,ROLE,LOG,VARIABLES)
 run_readback = VIEW_DIR=$(abspath $(VIEW_DIR)) READBACK_DIR=$(abspath $(READBACK_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
-               READBACK_ROLE=$(2) CHECK_CASE= $(4) timeout $(CHECK_TIMEOUT) $(1) -no_init -no_splash -threads $(THREADS) \
+               READBACK_ROLE=$(2) CHECK_REPORT=$(abspath $(READBACK_DIR))/$(3).rpt CHECK_THREADS=$(THREADS) CHECK_CASE= $(4) \
+               timeout $(CHECK_TIMEOUT) $(1) -no_init -no_splash -threads $(THREADS) \
                -exit scripts/views_readback.tcl > $(READBACK_DIR)/$(3).log 2>&1
 
-# The abstract's check must refuse an abstract narrower than the die
+# The abstract's check must refuse an abstract narrower than the die, and
+# the block's a shift session whose clock gates pass no edge
 views-readback: $(VIEW_FILES)
 	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
 	@status=0; $(call run_readback,$(OPENROAD),abstract,abstract_narrow,CHECK_CASE=$(abspath tests/cases/views_abstract_narrow.tcl)) \
@@ -349,6 +352,11 @@ views-readback: $(VIEW_FILES)
 	if [ $$status -ne 1 ] || ! tail -1 $(READBACK_DIR)/abstract_narrow.log | grep -q ": [0-9]* failed$$"; then \
 	  tail -20 $(READBACK_DIR)/abstract_narrow.log; echo "the abstract check did not fail on its bad input"; exit 1; fi
 	@echo "bad input views_abstract_narrow.tcl:" && grep -h "^FAIL" $(READBACK_DIR)/abstract_narrow.log
+	@status=0; $(call run_readback,$(STA),block,block_gate_arc_disabled,READBACK_MODE=shift READBACK_CORNER=slow \
+	  CHECK_CASE=$(abspath tests/cases/clock_gate_arc_disabled.tcl)) || status=$$?; \
+	if [ $$status -ne 1 ] || ! tail -1 $(READBACK_DIR)/block_gate_arc_disabled.log | grep -q ": [0-9]* failed$$"; then \
+	  tail -20 $(READBACK_DIR)/block_gate_arc_disabled.log; echo "the block's register count did not fail on its bad input"; exit 1; fi
+	@echo "bad input clock_gate_arc_disabled.tcl:" && grep -h "^FAIL" $(READBACK_DIR)/block_gate_arc_disabled.log
 	@$(call run_readback,$(OPENROAD),abstract,abstract) || { tail -20 $(READBACK_DIR)/abstract.log; exit 1; }
 	@grep -h "^pass\|^FAIL" $(READBACK_DIR)/abstract.log
 	@for pair in $(VIEW_PAIRS); do \

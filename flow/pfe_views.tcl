@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/pfe_settings.tcl
+source $flow_dir/pfe_gate_liberty.tcl
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
@@ -14,7 +15,7 @@ file mkdir $view_dir
 # The SRAMs have a typical view only, used at both corners, so every arc
 # of a model that passes through one is an estimate.
 proc read_corner_liberty {corner} {
-  global lib_dir fifo_master context_master tag_master
+  global lib_dir view_dir fifo_master context_master tag_master
   set process [dict get {slow SS fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
@@ -22,7 +23,7 @@ proc read_corner_liberty {corner} {
       if {![file exists $name]} {
         set name $name.gz
       }
-      read_liberty $name
+      read_liberty [gate_liberty $name $view_dir/logs/liberty]
     }
   }
   foreach master [list $fifo_master $context_master $tag_master] {
@@ -139,10 +140,9 @@ if {$view_step eq "parasitics"} {
 # in which the top level reads them, on the final netlist with its
 # parasitics and one corner, as sign-off reads them. Each port budget then
 # counts from the register nearest that corner's mean clock arrival among
-# those that OpenSTA clocks. The router's timer also clocks the registers
-# behind a clock gate whose test enable is held, which OpenSTA does not,
-# and shift budgets that it resolved against such a register were dropped
-# in a plain session.
+# those that OpenSTA clocks, which with the clock gates' Liberty copy are
+# all of them, as in the router's timer. The session stops when a register
+# has no clock.
 if {$view_step eq "constraints"} {
   set mode   $::env(VIEW_MODE)
   set corner $::env(VIEW_CORNER)
@@ -160,6 +160,11 @@ if {$view_step eq "constraints"} {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock
     }
+  }
+  source $flow_dir/../scripts/check_common.tcl
+  verdict_register_clocks $mode
+  if {$check_failures > 0} {
+    error "views: registers without a clock in $mode mode"
   }
   write_sdc -no_timestamp $view_dir/pfe_${mode}_$corner.sdc
   puts "views: constraints pfe_${mode}_$corner.sdc"

@@ -19,7 +19,7 @@ set_thread_count [required_env CHECK_THREADS]
 
 # Liberty of one corner
 foreach file $liberty_files {
-  read_liberty [required_file $file]
+  read_kit_liberty $file
 }
 
 read_db $check_db
@@ -435,6 +435,8 @@ line ""
 # ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
+
+verdict_register_clocks $check_mode
 
 verdict [expr {[llength $unclocked] == 0}] "every register and SRAM clock pin has one functional clock ([llength $unclocked] without)"
 foreach name [lrange $unclocked 0 9] {

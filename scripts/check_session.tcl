@@ -23,7 +23,7 @@ foreach vt {RVT LVT SLVT} {
     if {![file exists $name]} {
       set name $name.gz
     }
-    read_liberty [required_file $name]
+    read_kit_liberty $name
   }
 }
 

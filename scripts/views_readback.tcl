@@ -2,46 +2,13 @@
 # views_readback.tcl : hand-off views of pfe read back as the top reads them
 # ============================================================================
 
-source [file dirname [file normalize [info script]]]/../flow/pfe_settings.tcl
-
-proc required_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc required_file {path} {
-  if {![file readable $path]} {
-    error "$path is missing"
-  }
-  return $path
-}
+source [file dirname [file normalize [info script]]]/check_common.tcl
 
 set role         [required_env READBACK_ROLE]
 set view_dir     [required_env VIEW_DIR]
 set readback_dir [required_env READBACK_DIR]
 set platform_dir [required_env PLATFORM_DIR]
 file mkdir $readback_dir
-
-set failures 0
-
-proc verdict {ok text} {
-  if {!$ok} {
-    incr ::failures
-  }
-  puts "[expr {$ok ? {pass} : {FAIL}}]  $text"
-}
-
-# The last line tells the Makefile that the session ran to its end
-proc finish {} {
-  if {$::failures > 0} {
-    puts "views readback: $::failures failed"
-    exit 1
-  }
-  puts "views readback: passed"
-  exit 0
-}
 
 # Ports compared between the model and the block, with the clock of their
 # interface. Chains 0 and 5 of r10 end on flops behind a clock gate, which
@@ -82,7 +49,7 @@ proc read_corner_liberty {corner} {
       if {![file exists $name]} {
         set name $name.gz
       }
-      read_liberty [required_file $name]
+      read_kit_liberty $name
     }
   }
   foreach master [list $fifo_master $context_master $tag_master] {
@@ -271,7 +238,7 @@ proc check_abstract {} {
 if {$role eq "abstract"} {
   read_abstract
   check_abstract
-  finish
+  finish "views readback"
 }
 
 # ----------------------------------------------------------------------------
@@ -361,15 +328,24 @@ if {$role eq "block"} {
   puts -nonewline $sdc_messages
   if {$status} {
     verdict 0 "[file tail $sdc] stopped: $error_text"
-    finish
+    finish "views readback"
   }
   set messages [regexp -all -line {^(Warning|Error)} $sdc_messages]
   set clocks [llength [all_clocks]]
   verdict [expr {$messages == 0 && $clocks > 0}] "[file tail $sdc] read, $clocks clocks, $messages warnings or errors"
 
+  source_case
+
+  # A port whose registers have no clock has no path to time, so a
+  # shortfall ends the session before the ports are timed
   read_spef [required_file $view_dir/pfe_$corner.spef]
+  set failures $::check_failures
+  verdict_register_clocks $mode
+  if {$::check_failures > $failures} {
+    finish "views readback"
+  }
   write_times $readback_dir/block_${mode}_$corner.tsv $mode $corner
-  finish
+  finish "views readback"
 }
 
 # ----------------------------------------------------------------------------
@@ -456,7 +432,7 @@ if {$role eq "model"} {
     }
   }
   write_times $readback_dir/model_${mode}_$corner.tsv $mode $corner
-  finish
+  finish "views readback"
 }
 
 # ----------------------------------------------------------------------------
@@ -515,7 +491,7 @@ if {$role eq "table"} {
   close $file
   puts [join $lines \n]
   puts [format "largest difference %.1f ps" $largest]
-  finish
+  finish "views readback"
 }
 
 error "READBACK_ROLE $role is none of abstract, block, model and table"
