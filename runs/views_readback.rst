@@ -174,6 +174,92 @@ they agree as the table shows. The setup and hold arcs already carry the
 block's derates, and no derate of the top level reaches them. A top level
 whose derates are not 5% moves the models' clock to output with them.
 
+Every scan port
+===============
+
+The read-back was run again on the views of the release run r11, with
+the script that times every scan port in shift and reads the clock gates'
+Liberty copy, in which no arc from CLK to GCLK carries a condition. The
+block's sessions then clocked 14,464 of 14,464 registers in each mode and
+corner, against 11,900 in shift with the kit's own Liberty, and chains 0
+and 5 had timed paths to scan_out[0] and scan_out[5]. The func rows
+came out as in the table above, line for line. The shift rows are the
+following, in ps. The largest difference of the whole table was 3.7 ps,
+and the run took 9 minutes on 4 threads.
+
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+scan_in[0]        shift  setup                  -120.6    -120.3    -0.3    -107.6    -107.3    -0.2
+scan_in[0]        shift  hold                    250.2     246.7    +3.5     175.5     173.2    +2.3
+scan_in[1]        shift  setup                  -166.1    -167.7    +1.7    -120.0    -121.4    +1.4
+scan_in[1]        shift  hold                    284.7     282.8    +1.9     186.4     185.8    +0.6
+scan_in[2]        shift  setup                  -182.1    -181.8    -0.3    -128.2    -127.8    -0.3
+scan_in[2]        shift  hold                    291.9     289.0    +2.9     190.9     188.6    +2.3
+scan_in[3]        shift  setup                  -171.2    -171.0    -0.2    -121.2    -121.0    -0.3
+scan_in[3]        shift  hold                    281.7     278.8    +2.9     185.2     182.9    +2.2
+scan_in[4]        shift  setup                  -141.4    -142.5    +1.0    -113.4    -114.2    +0.8
+scan_in[4]        shift  hold                    260.5     258.6    +1.8     182.8     181.5    +1.3
+scan_in[5]        shift  setup                  -143.5    -144.5    +1.0    -118.6    -119.4    +0.8
+scan_in[5]        shift  hold                    264.9     263.0    +1.8     188.9     187.5    +1.4
+scan_in[6]        shift  setup                  -116.4    -116.2    -0.2     -99.6     -99.3    -0.3
+scan_in[6]        shift  hold                    251.6     248.8    +2.8     169.1     166.8    +2.3
+scan_in[7]        shift  setup                  -122.7    -122.5    -0.2    -102.5    -102.2    -0.3
+scan_in[7]        shift  hold                    252.4     249.5    +2.9     175.2     172.9    +2.3
+scan_in[8]        shift  setup                   -88.8     -92.4    +3.6     -90.5     -93.5    +3.0
+scan_in[8]        shift  hold                    221.4     221.7    -0.2     161.5     162.1    -0.6
+scan_in[9]        shift  setup                    52.0      52.4    -0.4     -20.3     -19.9    -0.4
+scan_in[9]        shift  hold                    102.0      98.9    +3.1     101.2      98.8    +2.3
+scan_in[10]       shift  setup                   -51.9     -51.5    -0.3     -63.5     -63.2    -0.2
+scan_in[10]       shift  hold                    192.8     189.8    +2.9     137.8     135.5    +2.2
+scan_in[11]       shift  setup                     2.1       2.5    -0.4     -48.9     -48.6    -0.3
+scan_in[11]       shift  hold                    159.3     156.3    +3.0     126.2     124.0    +2.2
+scan_in[12]       shift  setup                   -81.7     -81.3    -0.4     -80.8     -80.5    -0.3
+scan_in[12]       shift  hold                    214.4     211.4    +3.0     153.6     151.3    +2.3
+scan_in[13]       shift  setup                  -166.6    -166.4    -0.2    -111.1    -110.8    -0.3
+scan_in[13]       shift  hold                    299.7     296.7    +3.0     182.6     180.3    +2.3
+scan_in[14]       shift  setup                  -151.7    -151.4    -0.3    -110.1    -109.8    -0.2
+scan_in[14]       shift  hold                    275.3     272.3    +3.0     179.2     177.1    +2.2
+scan_in[15]       shift  setup                  -164.8    -164.5    -0.2    -115.1    -114.9    -0.2
+scan_in[15]       shift  hold                    287.8     284.8    +3.0     182.6     180.4    +2.2
+scan_out[0]       shift  clock to output max     881.9     878.2    +3.6     467.6     464.9    +2.6
+scan_out[0]       shift  clock to output min     759.9     760.3    -0.4     404.0     403.8    +0.2
+scan_out[1]       shift  clock to output max     822.7     819.5    +3.2     440.1     437.5    +2.6
+scan_out[1]       shift  clock to output min     699.0     699.0    +0.0     382.0     381.8    +0.2
+scan_out[2]       shift  clock to output max     687.0     684.0    +3.0     377.8     375.2    +2.5
+scan_out[2]       shift  clock to output min     581.0     580.9    +0.0     324.5     324.3    +0.2
+scan_out[3]       shift  clock to output max     907.6     904.0    +3.6     480.0     477.5    +2.5
+scan_out[3]       shift  clock to output min     767.7     767.6    +0.2     413.2     413.1    +0.1
+scan_out[4]       shift  clock to output max     824.4     820.9    +3.4     444.1     441.5    +2.5
+scan_out[4]       shift  clock to output min     710.0     710.1    -0.1     383.8     383.7    +0.1
+scan_out[5]       shift  clock to output max     824.5     821.4    +3.0     437.1     434.4    +2.6
+scan_out[5]       shift  clock to output min     688.7     688.7    +0.1     376.3     376.0    +0.2
+scan_out[6]       shift  clock to output max     844.1     840.9    +3.1     472.4     469.6    +2.7
+scan_out[6]       shift  clock to output min     712.5     712.4    +0.1     403.9     403.6    +0.3
+scan_out[7]       shift  clock to output max     718.4     714.9    +3.4     407.4     404.6    +2.7
+scan_out[7]       shift  clock to output min     612.7     612.5    +0.2     350.0     349.7    +0.3
+scan_out[8]       shift  clock to output max     735.3     731.9    +3.4     409.0     406.2    +2.8
+scan_out[8]       shift  clock to output min     629.0     628.9    +0.1     352.0     351.8    +0.2
+scan_out[9]       shift  clock to output max     797.5     794.0    +3.5     428.2     425.6    +2.6
+scan_out[9]       shift  clock to output min     688.1     687.9    +0.3     370.8     370.7    +0.2
+scan_out[10]      shift  clock to output max     843.3     840.1    +3.2     448.8     446.4    +2.4
+scan_out[10]      shift  clock to output min     707.8     707.6    +0.1     381.5     381.5    +0.1
+scan_out[11]      shift  clock to output max     661.5     658.1    +3.4     375.5     372.9    +2.6
+scan_out[11]      shift  clock to output min     563.1     562.9    +0.2     322.1     321.9    +0.2
+scan_out[12]      shift  clock to output max     827.0     823.5    +3.6     441.4     438.7    +2.7
+scan_out[12]      shift  clock to output min     715.5     715.3    +0.2     382.4     382.2    +0.2
+scan_out[13]      shift  clock to output max     698.8     695.5    +3.3     383.8     381.3    +2.5
+scan_out[13]      shift  clock to output min     589.2     589.0    +0.2     330.0     329.8    +0.2
+scan_out[14]      shift  clock to output max     675.8     672.6    +3.1     374.7     372.2    +2.5
+scan_out[14]      shift  clock to output min     571.6     571.4    +0.2     322.4     322.3    +0.1
+scan_out[15]      shift  clock to output max     661.5     658.3    +3.2     368.2     365.8    +2.4
+scan_out[15]      shift  clock to output min     560.4     560.3    +0.0     316.1     315.9    +0.1
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+
+The read-back's bad input, a block session in shift at SS with every
+gate's arc from CLK to GCLK cut, failed on its register count, with
+11,900 of 14,464 registers clocked.
+
 Not run
 =======
 

@@ -11,19 +11,22 @@ set platform_dir [required_env PLATFORM_DIR]
 file mkdir $readback_dir
 
 # Ports compared between the model and the block, with the clock of their
-# interface. Chains 0 and 5 of r10 end on flops behind a clock gate, which
-# plain OpenSTA leaves unclocked in shift, so scan_out[1] stands for the
-# scan outputs.
-set probes {
+# interface. Shift takes every scan port, since chains 0 and 5 end on
+# registers behind a clock gate.
+set scan_ports {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]"
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_ports "scan_out\[$chain\]"
+}
+set probes [dict create \
   func {
     mac_rx_clk {mac_rx_tdata[0] mac_rx_tvalid mac_rx_tready}
     core_clk   {dma_credit dma_data[0] dma_valid}
     fab_clk    {ahb_haddr[0] ahb_hwdata[0] ahb_hrdata[0] ahb_hreadyout}
-  }
-  shift {
-    scan_clk   {scan_in[0] scan_out[1]}
-  }
-}
+  } \
+  shift [dict create scan_clk $scan_ports]]
 
 # ----------------------------------------------------------------------------
 # Libraries
