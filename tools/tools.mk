@@ -57,3 +57,11 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # kit's cell models without their specify blocks.
 check_sim      = $(SIM) sim --timescale 1ns/1ps --seed 1 --top $(1)
 CHECK_SIM_GATE = -nospecify
+
+# ----------------------------------------------------------------------------
+# Register census
+# ----------------------------------------------------------------------------
+
+# The RTL as generic gates and flops, before mapping, into CENSUS_NETLIST
+CENSUS_SCRIPT = tools/census_netlist.tcl
+CENSUS_RUN    = $(SYNTH) $(CENSUS_SCRIPT)
