@@ -642,10 +642,12 @@ census-bad:
 POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 POWER_DIR    := $(BUILD)/power
 
-# The three clock muxes of release 1.0 are OA222 cells that the layout left
-# unnamed. They are the only readers of the clock port buffers in its final
-# netlist, and the report fails if one is missing.
-POWER_CLOCK_MUXES ?= _107447_ _107435_ _107450_
+# The clock muxes are OA222 cells that the layout leaves unnamed, the only
+# readers of the clock port buffers in its final netlist. Named here, they
+# count with the clock tree and the report fails if one is missing; left
+# out, they count as other logic. Release 1.0's record (runs/r12_census)
+# named _107447_, _107435_ and _107450_.
+POWER_CLOCK_MUXES ?=
 
 power-classes: power-classes-bad
 	@mkdir -p $(POWER_DIR)
