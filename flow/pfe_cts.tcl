@@ -420,6 +420,32 @@ proc pad_clock {pins clock target name where} {
   return [list $count $mean]
 }
 
+# A gate whose copy the builder hung one level higher than its neighbours
+# (a few scanner counters) clocks its flops a buffer's delay early, which
+# sets the skew. Such a copy gets delay buffers at its clock input until
+# its flops come within gate_tolerance of their domain's mean.
+set gate_tolerance 15.0
+set gate_padded 0
+foreach clock $functional_clocks {
+  set clock_mean [lindex [arrival_spread [register_clock_pins $clock] $clock slow] 2]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+    }]
+    set sink_mean [lindex [arrival_spread $sinks $clock slow] 2]
+    if {$sink_mean == 0 || $sink_mean >= $clock_mean - $gate_tolerance} {
+      continue
+    }
+    lassign [pad_clock $sinks $clock [expr {$clock_mean - $gate_tolerance / 2.0}] gate_clock_delay \
+               [list -load_pins [get_pins [$inst getName]/CLK]]] count mean
+    incr gate_padded $count
+  }
+}
+puts "cts: $gate_padded delay buffers at the clock inputs of early clock gates"
+
 # The fab_clk tree is far smaller than the core_clk tree, so it gets delay
 # buffers at its root until both reach their flops at the same mean time
 # at the slow corner. The paths between the two clocks then see only the
