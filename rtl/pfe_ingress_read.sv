@@ -242,8 +242,6 @@ module pfe_ingress_read
   logic  out_valid_q;
   beat_t out_q;
   beat_t skid_q;
-  logic  output_clock;
-  logic  skid_clock;
 
   always_ff @(posedge clock) begin
     if (reset || hold) begin
@@ -257,27 +255,13 @@ module pfe_ingress_read
     end
   end
 
-  // Register bank clock gates
-  pfe_clock_gate u_output_clock_gate (
-    .clock       (clock),
-    .enable      (~out_valid_q | out_ready),
-    .test_enable (scan_en),
-    .gated_clock (output_clock)
-  );
-
-  pfe_clock_gate u_skid_clock_gate (
-    .clock       (clock),
-    .enable      (~skid_valid),
-    .test_enable (scan_en),
-    .gated_clock (skid_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    out_q <= skid_valid ? skid_q : half;
-  end
-
-  always_ff @(posedge skid_clock) begin
-    skid_q <= half;
+  always_ff @(posedge clock) begin
+    if (!out_valid_q || out_ready) begin
+      out_q <= skid_valid ? skid_q : half;
+    end
+    if (!skid_valid) begin
+      skid_q <= half;
+    end
   end
 
   assign out_valid = out_valid_q;

@@ -146,7 +146,6 @@ module pfe_resync
   logic                skid_valid;
   marked_beat_t        skid_beat;
   marked_beat_t        delay_marked;
-  logic                base_clock;
 
   // Two stages give the candidates time to mark a beat that follows the
   // header they judge. The skid register keeps out_ready away from in_ready.
@@ -192,25 +191,14 @@ module pfe_resync
   always_ff @(posedge clock) begin
     if (advance) begin
       entry_beat <= in_beat;
+      entry_base <= beat_base;
       delay_beat <= entry_beat;
       delay_beat.flush_mark <= entry_beat.flush_mark || mark_entry;
+      delay_base <= entry_base;
     end else begin
       entry_beat.flush_mark <= entry_beat.flush_mark || mark_entry;
       delay_beat.flush_mark <= delay_beat.flush_mark || mark_delay;
     end
-  end
-
-  // Register bank clock gate
-  pfe_clock_gate u_base_clock_gate (
-    .clock       (clock),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gated_clock (base_clock)
-  );
-
-  always_ff @(posedge base_clock) begin
-    entry_base <= beat_base;
-    delay_base <= entry_base;
   end
 
   always_comb begin
