@@ -84,14 +84,20 @@ module pfe_tags (
 
   assign lookup_data = bank_read_data[read_bank];
 
-  always_ff @(posedge clock) begin
-    if (port_start && tag_write && !port_high) begin
-      staging <= tag_write_data;
-    end
-  end
-
   // Register bank clock gates
+  logic staging_clock;
   logic read_word_clock;
+
+  pfe_clock_gate u_staging_clock_gate (
+    .clock       (clock),
+    .enable      (port_start && tag_write && !port_high),
+    .test_enable (scan_en),
+    .gated_clock (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    staging <= tag_write_data;
+  end
 
   pfe_clock_gate u_read_word_clock_gate (
     .clock       (clock),
