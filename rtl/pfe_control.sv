@@ -144,13 +144,21 @@ module pfe_control (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (start) begin
-      job_toggle     <= request_toggle;
-      job_write      <= request_write;
-      job_address    <= request_address[12:2];
-      job_write_data <= request_write_data;
-    end
+  // Register bank clock gate
+  logic job_clock;
+
+  pfe_clock_gate u_job_clock_gate (
+    .clock       (clock),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clock (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    job_toggle     <= request_toggle;
+    job_write      <= request_write;
+    job_address    <= request_address[12:2];
+    job_write_data <= request_write_data;
   end
 
   always_ff @(posedge clock) begin
