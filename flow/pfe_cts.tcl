@@ -108,9 +108,12 @@ detailed_placement -max_displacement $max_displacement
 # leaf buffer. A gate with more flops than a leaf cluster is cloned, one
 # copy a region of at most gate_cluster_size flops, each copy at the centre
 # of its flops and sized to drive them with no buffer below it. The copies
-# share the gate's enable and test enable, so they open together.
-set gate_cluster_size 16
-set gate_master_name  ICGx5_ASAP7_75t_L
+# share the gate's enable and test enable, so they open together. Every
+# copy's clock pin toggles in every cycle, so copies of 32 flops (ICGx8DC)
+# drew 0.1 mW less than copies of 16 (ICGx5) in trial layouts, with the
+# tree's insertion 302 against 312 ps.
+set gate_cluster_size 32
+set gate_master_name  ICGx8DC_ASAP7_75t_L
 set gate_master       [[ord::get_db] findMaster $gate_master_name]
 
 proc split_region {sinks limit} {
