@@ -104,3 +104,32 @@ L3    One hold figure stands for four classes of the   moderate  check-hold-clas
 L4    IR drop, power, DRC and LVS in the README come   moderate  the whole run of r10 gives every figure of the      runs/r10, runs/signoff.csv
       from r08b, an older RTL                                     README's table at one commit
 ====  ===============================================  ========  ==================================================  ===================================
+
+4 Review of the clock-gating plan
+=================================
+
+The plan for release 1.1 (clock gates on the register banks, section 7.3 of
+the specification) was reviewed as the first plan was. The following table
+lists the findings.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+R12   Release 1.0 reached 348.4 ps of core_clk         serious   each gate is cloned by region, one ICGx5 copy for   trial trees r13 (insertion and
+      insertion against 350. A gate at the centre of              at most 16 flops, and drives them with no buffer    skew per domain before the RTL was
+      its bank with its own subtree adds a cell stage             below it in place of a leaf buffer; early copies    kept); make check-clocks on the
+      to every gated flop, and the ungated sinks are              get delay buffers at their clock input; gates go    final layout of the whole run
+      padded to the same target                                   only on banks that hold in most cycles
+R13   Mid-PDU, late credits stall the section that     serious   every gate's enable is exactly the hold mux's       test=credits and test=digests on
+      holds the digest stage for two cycles with the              select of release 1.0, stall and reset terms        RTL and both netlists (sign-off
+      beat's valid high; a gate opened by valid alone             included; the digest stage's enables are deeper     bench and gatesim); the
+      loads the same update three times and reports a             than two levels, so it keeps its hold muxes         equivalence proof (equiv, rtl)
+      bad data digest
+R14   A plain OpenSTA session in shift leaves the      medium    cause: with SE held at 1 a conditional fall arc of  make checks (check-gate-liberty,
+      flops behind a gate unclocked, so project                   the ICG's Liberty is true, and OpenSTA turns off    check-hold-classes count clocked
+      figures in shift cover only the ungated flops               the unconditional CLK to GCLK arc as its default;   registers); make views-readback
+      and gated chain ends have no timed path                     the project's sessions read a Liberty copy without  with all 32 scan ports timed;
+                                                                  the GCLK conditions, count clocked registers        layout check (chain ends ungated)
+                                                                  against the netlist, and every chain begins and
+                                                                  ends on an ungated flop
+====  ===============================================  ========  ==================================================  ===================================

@@ -91,14 +91,18 @@ exceptions given with ``-to``. scan_out carries data in shift mode alone,
 and the chip's func constraints cut it as the block's do.
 
 In shift mode the block's clock gates have their test enable held at 1.
-OpenSTA passes no clock through such a gate, so a plain OpenSTA session
-leaves the registers behind the gates unclocked, in the block as at the
-chip. The sign-off command and the place-and-route timer clock them. The
-hand-off constraints name reference registers that OpenSTA clocks, so the
-port budgets read the same in either timer. Chains 0 and 5 end on such
-registers, so in a plain OpenSTA session of the block scan_out[0] and
-scan_out[5] have no timed path in shift. The models, written by the
-place-and-route timer, hold their arcs.
+The ICG cells' Liberty gives CLK to GCLK one arc with both edges and two
+falling arcs under ``when`` conditions. With the test enable held, one of
+the conditions is true, and OpenSTA then turns off the unconditional arc as
+its default, so no rising edge passes the gate and the registers behind it
+are unclocked. The sign-off command and the place-and-route timer keep the
+arc. A chip that times the block's netlist in OpenSTA should read the kit's
+SEQ Liberty with the ``when`` and ``sdf_cond`` lines of the GCLK timing
+groups removed, as the block's own sessions do (flow/pfe_gate_liberty.tcl).
+The timing models are not affected. Every chain begins and ends on a
+register behind no gate, so every scan port has a timed path in shift in
+either case, and the block's read-back times all 32 of them
+(runs/views_readback.rst).
 
 2 Outline and pins
 ==================
@@ -647,7 +651,7 @@ Monitor in the keep-out            the monitor lies inside the block's outline a
 Pin access of the abstract         no router has reached the abstract's pins, which lie
                                    within the obstructions of their own layers, as the
                                    abstract writer gives them
-Scan outputs in plain OpenSTA      chains 0 and 5 end on flops behind a clock gate, so a
-                                   plain OpenSTA session of the block times no path to
-                                   scan_out[0] or scan_out[5] in shift (section 1.3)
+Gated registers in plain OpenSTA   with the kit's own Liberty, OpenSTA leaves the registers
+                                   behind the clock gates unclocked in shift; the fix is a
+                                   Liberty copy (section 1.3), which the chip must apply
 =================================  ==========================================================

@@ -454,27 +454,32 @@ core_clk and fab_clk enter side by side at the centre of the south edge and
 are built to one insertion-delay target of at most 350 ps, with skew under
 80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
 Each clock port drives a buffer at its pin and then its scan clock mux,
-from which the tree starts.
+from which the tree starts. Clock gates are leaf drivers of the tree
+(section 7.3).
 SRAM clock pins hang on their domain's register tree about 30 ps ahead of
-the registers that launch into them.
+the registers that launch into them, tapped above any clock gate.
 
 Scan uses 16 chains, swapped and stitched by script after placement. A
 chain that crosses domains gets a lock-up latch. scan_out carries data in
-shift mode alone, and in func it is false-pathed. The last flop of every
-chain is chosen by one rule, independent of the placement:
+shift mode alone, and in func it is false-pathed. The first and the last
+flop of every chain are chosen by rule, independent of the placement. The
+first flop is behind no clock gate. The last flop
 
-* it is a core_clk flop, so scan_out is a core_clk output like the other
+* is a core_clk flop, so scan_out is a core_clk output like the other
   outputs and no crossing reaches it;
-* it is no synchronizer stage (neither the first stage, fed from another
+* is behind no clock gate;
+* is no synchronizer stage (neither the first stage, fed from another
   domain or an asynchronous input, nor the second, fed from the first);
-* its output reaches no register or SRAM of another domain.
+* has an output that reaches no register or SRAM of another domain.
 
 A chain whose last flop breaks the rule swaps it with the nearest flop
 before it that keeps it. A chain without such a flop (chain 0 holds
 mac_rx_clk flops alone) exchanges its last flop with the first such flop of
 the next chain, behind a lock-up latch, so that every chain keeps its
-length. Clock gates are ICG cells behind pfe_clock_gate, with the test
-enable on scan_en. At most 35% of the cells may be SLVT.
+length. A chain whose first flop is gated swaps it with the nearest
+ungated flop of the same domain, in the chain or, where it has none, in
+the nearest chain. Ungated ends keep every scan port timed in a timer that
+stops at a held gate (section 7.3). At most 35% of the cells may be SLVT.
 
 The block is one level with no hardened partition, so the sign-off command
 times it flat: every register, SRAM pin and port in one netlist with the
@@ -485,6 +490,109 @@ The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps that
 carry the supply pins. For IR analysis each 64x64 two-clock SRAM draws
 3 mW, each 256x64 SRAM 5 mW and each 256x128 SRAM 8 mW, and the static drop
 must stay under 3% on each rail.
+
+7.3 Clock gating
+----------------
+
+A register bank is a group of flops in one clock domain that load on the
+same condition. A bank is clocked through a clock gate, in place of a hold
+mux, when it meets every rule below.
+
+* Its gate's enable is exactly the select of the bank's hold mux, stall and
+  synchronous reset terms included, and never a looser signal such as a
+  beat's valid alone, which stays high while a section waits.
+* The enable comes from registers through at most two levels of logic,
+  counted as cells of the mapped netlist. An inverter at a register output
+  is free, and one cell of up to four inputs (an AND4, AOI21, OA211 or
+  XOR2, say) is one level. A comparison or decode of more than four bits,
+  an adder and a top-level input port are more than two levels. scan_mode
+  counts as a constant, since it is held in both modes.
+* The bank holds 8 or more flops, and it holds its value in at least half
+  of the workload's cycles (section 7.4).
+* It is no synchronizer stage, Gray pointer register, reset synchronizer
+  or lock-up latch, and no SRAM clock pin is gated.
+
+Each bank has its own gate, pfe_clock_gate, with the test enable on
+scan_en, so that in shift every gate is open and every flop shifts on
+scan_clk. The following table lists the gates. The loads give the share of
+the workload's cycles in which the bank loads (runs/census_1.0.txt, the
+same enables in release 1.0).
+
+=====================  ================================  =======  =====  ================================  =====
+Unit                   Gate                              Domain   Flops  Enable                            Loads
+=====================  ================================  =======  =====  ================================  =====
+resync                 u_result_clock_gate               core     1,235  window_valid                      0%
+resync                 u_window_clock_gate               core     579    judge                             0%
+resync                 u_pending_clock_gate              core     275    accept_owner and complete         0%
+resync                 u_partial_clock_gate              core     248    accept_owner                      0%
+resync                 u_scan_clock_gate                 core     83     owner_valid or take               0%
+resync candidate (2)   u_step_clock_gate                 core     67     start or step                     0%
+resync candidate (2)   u_control_clock_gate              core     5      reset, start, active or check     0.06%
+context                u_port_context_clock_gate         core     256    port_state is PORT_READ           1.25%
+tags                   u_read_word_clock_gate            core     32     reading                           0%
+tags                   u_staging_clock_gate              core     32     port_start, tag_write, low word   0.22%
+control                u_job_clock_gate                  core     45     start                             1.75%
+ahb                    u_write_data_clock_gate           fab      32     state is SEND                     3.5%
+=====================  ================================  =======  =====  ================================  =====
+
+The design has 14 gates with 2,961 of its 14,447 flops behind them. The
+scanner's gates and the candidates' gates came with the scanner. The other
+five came with this section's rules. Most large banks stay ungated. The
+beat stages of the aligner, the ingress read side and the scanner load in
+59 to 99% of the cycles, and a gate there saves no clock edge. The banks
+that load rarely (the placement queue, the context entries, the ingress
+sideband, the aligner's skid) have enables of 6 to 60 levels. These keep
+their hold muxes.
+
+A gate is the last stage of the clock tree above its flops, in place of a
+leaf buffer. Before the tree is built, each gate is cloned by region, one
+copy for at most 32 of its flops at their centre, sized ICGx8DC. The tree
+builder balances each copy's branch against the rest of the tree. A buffer
+that it still puts below a copy is taken out, and a copy whose flops come
+15 ps or more before the domain's mean gets delay buffers at its clock
+input. The enable is timed at the copy's clock pin with the clock-gating
+setup and hold checks of the cell's Liberty, in func at SS and FF.
+
+7.4 Power
+---------
+
+The workload run of release 1.0 drew 137.37 mW at the typical corner, of
+which the SRAMs take 108.0 mW (their Liberty models and the specification's
+figures of 3, 5 and 8 mW each) and the standard cells and clock network
+29.4 mW (runs/r12_census.rst). The following table splits the 29.4 mW.
+
+==============  =======  =====
+Class           Cells    mW
+==============  =======  =====
+Registers       14,450   15.77
+Clock tree      588      5.92
+Clock gates     9        0.00
+Other logic     92,854   7.69
+==============  =======  =====
+
+A flop draws 1.02 uW of internal power, almost all on its clock pin, and
+the leaf buffers add 0.33 uW a flop. A gated flop saves these 1.35 uW in
+each cycle in which it holds, and its hold mux (0.087 um2) goes. A gate
+copy costs its own clock pin and the tree's branch to it in every cycle.
+In the first trial layout 211 copies added 1.2 mW to the clock network,
+5.7 uW a copy. A copy of n flops that hold in a share h of the cycles
+therefore gains when 1.35 n h exceeds 5.7 uW, which for 32 flops means a
+hold share of 13% and for 16 flops 26%. Section 7.3 asks for half, which
+leaves room for the estimate. By area a copy (0.70 um2 for ICGx8DC) pays
+for itself from 8 flops on.
+
+The census of release 1.0 (runs/census_1.0.txt) finds 10,119 ungated flops
+in banks of 8 or more. The 5,644 of them that load in under 10% of the
+cycles would save 7.5 mW, and all of them together 9.1 mW. Under the rules
+of section 7.3 only five banks of 397 flops are added, which hold in about
+99% of the cycles and save about 0.5 mW less 0.1 mW for their copies. The
+scanner's nine gates, which drove idle subtrees in release 1.0, become
+copies at the leaves, about 0.5 mW more. The expected change is therefore
+close to zero, and the specification's power goal of 133.0 mW (29.4 mW cut
+by 15%) and area goal of 13,500 um2 cannot be met by gating under these
+rules. The banks that would meet them (the placement queue, the context
+entries, the ingress sideband and the aligner's skid, about 4,300 flops
+that load in 0.3 to 2% of the cycles) have enables of 6 to 60 levels.
 
 8 Verification
 ==============
@@ -541,15 +649,14 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 805c48e, its last change. The runs
-after it (r08: synthesis, layout to GDS, the gate-level runs of the bench
-on the synthesized and the final netlist, and the whole sign-off run) called
-for no change to it. A later change to rtl/ needs a reason from a report, a
-review finding or a failing test, named in its commit message, and is
-followed by a new layout and sign-off run.
-
-The one change since the freeze mends the fault that the bench run
-``+test=mac_reset_held`` found: at a FIFO reset with credits held, a
-segment whose first beats had left the FIFO waited for the rest for ever.
-The flush now marks the last beat kept, wherever it is between the FIFO and
+The RTL in rtl/ is frozen at commit 6cbf416, the last change of release
+1.1, whose reason is the clock gating of section 7.3. Release 1.0 was
+frozen at commit 805c48e, with one later change from the bench run
+``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
+whose first beats had left the FIFO waited for the rest for ever. The
+flush now marks the last beat kept, wherever it is between the FIFO and
 the aligner, and section 3.1 states which segments are after the loss.
+
+A later change to rtl/ needs a reason from a report, a review finding or a
+failing test, named in its commit message, and is followed by a new layout
+and sign-off run.
