@@ -58,8 +58,11 @@ set_layout_estimate -figures {latency 0}
 # ----------------------------------------------------------------------------
 
 # High effort meets 1 GHz by the layout estimate, where the default effort
-# missed it by 65 ps, for three times the run time.
-synthesize -effort high -stages $out_dir/stages
+# missed it by 65 ps, for three times the run time. Of five draws of the
+# gated RTL (seeds 0 to 4), seed 1 came out 265 um2 smaller than seed 0
+# (18,288 against 18,553 um2 with macros) and 280 um2 smaller after
+# layout, with its final setup slack positive.
+synthesize -effort high -seed 1 -stages $out_dir/stages
 
 write_netlist $out_dir/pfe.v
 
