@@ -26,6 +26,11 @@ r09   2 checkers, ed9734f         final        +27.3     0         +5.3      0  
 r10   2 checkers, b8be44b         sign-off     +22.1     0         +10.3     0          0      13,922
 r11a  2 checkers, f7a878e         refused      n/a       n/a       n/a       n/a        n/a    n/a
 r11   2 checkers, 54f9295         release      +22.1     0         +10.3     0          0      13,922
+r12   release 1.0, bbc7f3e        census       n/a       n/a       n/a       n/a        n/a    n/a
+r13a  15 gates, a662da4           final        +28.7     0         +13.7     0          0      13,819
+r13b  14 gates, 6cbf416           final        +32.1     0         +13.2     0          0      14,168
+r13c  14 gates, 32 a copy         final        +23.7     0         +13.4     0          0      14,215
+r13d  14 gates, seed 1            final        +10.1     0         +13.3     0          0      13,935
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -49,3 +54,10 @@ try with ``--record`` and ``--release`` in one run, was refused by the
 command before any check (runs/r11, first attempt). The hand-off
 views and their read-back as the top level reads them have a record of
 their own (runs/views_readback).
+
+r12 is the register census and the power by class of release 1.0, before
+any clock gate was added (runs/r12_census). r13a to r13d are the trial
+layouts of the clock-gated RTL, each built with ``make final`` and judged by
+the clock check and sign-off's power check alone (runs/r13_gating); r13d
+is the configuration of release 1.1. Their hold column is the flow's final
+report at FF in func mode.
