@@ -105,6 +105,39 @@ constraints and extracted wires gave the worst setup at a gate's enable of
 hold of +67.3 ps at FF (``u_resync.g_candidate[0].u_candidate.
 u_control_clock_gate.u_icg``), over all 99 gate cells.
 
+Shift-mode gap
+==============
+
+A plain OpenSTA session of release 1.0 in shift left the 2,564 flops behind
+its gates unclocked (11,900 of 14,464 registers clocked), while sign-off's
+timer and the place-and-route timer clock them. The cause was shown on a
+case of one gate and one flop (tests/cases/icg_held_enable.v and .sdc) in
+plain ``sta`` with SE held at 1:
+
+.. code-block:: text
+
+   sta_cond_default_arcs_enabled = 1
+   report_edges:           CLK -> GCLK combinational / Disabled by constant
+                           ^ -> ^ 14.50:15.35 / v -> v 14.65:15.34
+                           Condition: ENA+(!ENA*SE) / v -> v 14.40:15.08
+   report_disabled_edges:  u_icg CLK GCLK constant SE=1
+   u_flop/CLK:             arrival_max_rise -INF, arrival_max_fall 515.08
+
+The ICG cells' Liberty gives CLK to GCLK one arc with both edges and two
+falling arcs under ``when`` conditions. With SE held at 1 the condition
+``ENA+(!ENA*SE)`` is true, and OpenSTA 3.1.0 turns off the unconditional
+arc as that condition's default, so only a falling edge passes the gate.
+Setting ``sta_cond_default_arcs_enabled`` to 0 turns off more arcs, not
+fewer. The fault is in how OpenSTA reads these arcs, not in the
+constraints, so the project's own sessions read a run-time copy of the
+kit's SEQ Liberty without the ``when`` and ``sdf_cond`` lines of the GCLK
+timing groups (flow/pfe_gate_liberty.tcl). With it, 14,464 of 14,464
+registers are clocked in both modes. Every project script that times shift
+now counts its clocked registers against the netlist and fails on a
+shortfall, ``make check-gate-liberty`` fails on the kit's own Liberty, and
+the read-back times all 32 scan ports (runs/views_readback). The chip's
+note is in doc/integration.rst, section 1.3.
+
 Goals
 =====
 
