@@ -228,7 +228,7 @@ foreach inst $flops {
 # ----------------------------------------------------------------------------
 
 # Flops are ordered along a Hilbert curve over the core, one domain after
-# the other, west to east by the domain's mean position, and the list is cut
+# the other in a fixed order, and the list is cut
 # into equal chains. Any stretch of the curve is compact, so each chain keeps
 # to one area, and only chains that span a domain boundary need a latch.
 set hilbert_order 8
@@ -255,23 +255,27 @@ proc hilbert_index {x y} {
 }
 
 array set members {}
-array set mean_x {}
 foreach inst $flops {
   lassign [centre $inst] x y
   set grid_x [expr {min((1 << $hilbert_order) - 1, int(double($x - [$core xMin]) / $span * (1 << $hilbert_order)))}]
   set grid_y [expr {min((1 << $hilbert_order) - 1, int(double($y - [$core yMin]) / $span * (1 << $hilbert_order)))}]
   set domain $domain_of([$inst getName])
   lappend members($domain) [list [hilbert_index $grid_x $grid_y] $inst]
-  set mean_x($domain) [expr {[info exists mean_x($domain)] ? $mean_x($domain) + $x : $x}]
 }
 
-set domain_order {}
-foreach domain [array names members] {
-  lappend domain_order [list [expr {$mean_x($domain) / [llength $members($domain)]}] $domain]
+# The domains follow one fixed order, west to east by where their logic
+# sits: the MAC side at the west edge, the AHB port at the south centre and
+# the core over the rest. Ordered by their flops' mean position instead,
+# fab_clk fell east of core_clk once the gates moved the placement, and the
+# mac_rx_clk to fab_clk join that the func constraints bound went away. The
+# order keeps that join in chain 1 whatever the placement.
+set domain_order {mac_rx_clk fab_clk core_clk}
+if {[lsort [array names members]] ne [lsort $domain_order]} {
+  error "scan stitch: flops of {[lsort [array names members]]}, expected {$domain_order}"
 }
 set ordered {}
-foreach entry [lsort -real -index 0 $domain_order] {
-  foreach member [lsort -integer -index 0 $members([lindex $entry 1])] {
+foreach domain $domain_order {
+  foreach member [lsort -integer -index 0 $members($domain)] {
     lappend ordered [lindex $member 1]
   }
 }
