@@ -459,8 +459,12 @@ from which the tree starts. Clock gates are leaf drivers of the tree
 SRAM clock pins hang on their domain's register tree about 30 ps ahead of
 the registers that launch into them, tapped above any clock gate.
 
-Scan uses 16 chains, swapped and stitched by script after placement. A
-chain that crosses domains gets a lock-up latch. scan_out carries data in
+Scan uses 16 chains, swapped and stitched by script after placement. The
+flops are ordered along a space-filling curve over the core, one domain
+after the other in a fixed order (mac_rx_clk, fab_clk, core_clk), and cut
+into equal chains, so that chain 1 always holds the mac_rx_clk to fab_clk
+join that the func constraints bound. A chain that crosses domains gets a
+lock-up latch. scan_out carries data in
 shift mode alone, and in func it is false-pathed. The first and the last
 flop of every chain are chosen by rule, independent of the placement. The
 first flop is behind no clock gate. The last flop
