@@ -31,6 +31,7 @@ r13a  15 gates, a662da4           final        +28.7     0         +13.7     0  
 r13b  14 gates, 6cbf416           final        +32.1     0         +13.2     0          0      14,168
 r13c  14 gates, 32 a copy         final        +23.7     0         +13.4     0          0      14,215
 r13d  14 gates, seed 1            final        +10.1     0         +13.3     0          0      13,935
+r14   14 gates, bd34987           sign-off     +33.5     0         +10.2     0          0      14,080
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -60,4 +61,6 @@ any clock gate was added (runs/r12_census). r13a to r13d are the trial
 layouts of the clock-gated RTL, each built with ``make final`` and judged by
 the clock check and sign-off's power check alone (runs/r13_gating); r13d
 is the configuration of release 1.1. Their hold column is the flow's final
-report at FF in func mode.
+report at FF in func mode. r14 is the whole run of release 1.1 from a clean
+checkout with ``--record``: SIGNOFF OPEN, 27 checks passed and the two
+goals of the release open (runs/r14_release); its figures are sign-off's.
