@@ -4,6 +4,7 @@
 
 .. |run| replace:: r11
 .. |commit| replace:: 54f9295
+.. |run11| replace:: r14
 
 ==================================
 putrajaya-pfe integration notes
@@ -20,7 +21,11 @@ interface document.
 The figures of this document come from the layout of run |run|, the
 release run of version 1.0 from a clean checkout of commit |commit|, and
 from the views that ``make views`` built from it. They equal those of
-r10, the run that wrote the record. Each figure of a run stands once, and
+r10, the run that wrote the record. Release 1.1 adds clock gates and keeps
+the outline, the pins, the modes and the port budgets; its figures that
+differ (insertion delay, power and the views' read-back) come from run
+|run11|, its whole run from a clean checkout of bd34987, and from the
+views of its release run r15, and their tables name those runs. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -241,14 +246,14 @@ reference of the port budgets (section 4).
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,700  284.7     303.0     348.4     63.7      |run|    the project's clock check
-core_clk     fast    12,700  170.6     185.8     217.4     46.8      |run|    the project's clock check
-fab_clk      slow    88      307.8     308.7     309.9     2.2       |run|    the project's clock check
-fab_clk      fast    88      182.3     183.4     184.1     1.8       |run|    the project's clock check
-mac_rx_clk   slow    1,659   208.6     214.4     225.7     17.2      |run|    the project's clock check
-mac_rx_clk   fast    1,659   124.6     130.2     142.4     17.8      |run|    the project's clock check
-scan_clk     slow    14,447  409.1     425.7     469.0     59.9      |run|    the flow's final report
-scan_clk     fast    14,447  240.1     255.3     286.0     45.9      |run|    the flow's final report
+core_clk     slow    12,700  264.6     293.7     313.2     48.7      |run11|  the project's clock check
+core_clk     fast    12,700  160.9     179.3     193.5     32.6      |run11|  the project's clock check
+fab_clk      slow    88      280.0     292.0     299.0     18.9      |run11|  the project's clock check
+fab_clk      fast    88      163.5     171.2     175.5     12.0      |run11|  the project's clock check
+mac_rx_clk   slow    1,659   210.9     214.4     222.8     11.9      |run11|  the project's clock check
+mac_rx_clk   fast    1,659   128.8     132.6     139.8     11.0      |run11|  the project's clock check
+scan_clk     slow    14,447  339.2     365.5     385.3     46.1      |run11|  the flow's final report
+scan_clk     fast    14,447  203.0     220.4     234.4     31.4      |run11|  the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
 
 3.3 Clock tree of the chip
@@ -529,8 +534,11 @@ and 1 GHz.
 ================================  ==========  ===========  ===========
 Figure                            Value       Run          Status
 ================================  ==========  ===========  ===========
-Total                             137.37 mW   |run|        estimate
-SRAMs                             108.0 mW    |run|        estimate
+Total                             137.43 mW   |run11|      estimate
+SRAMs                             108.0 mW    |run11|      estimate
+Registers                         15.24 mW    |run11|
+Clock tree and gates              6.53 mW     |run11|
+Other logic                       7.67 mW     |run11|
 ================================  ==========  ===========  ===========
 
 Both figures rest on the SRAMs' typical models. The SRAMs' share is
