@@ -260,6 +260,116 @@ The read-back's bad input, a block session in shift at SS with every
 gate's arc from CLK to GCLK cut, failed on its register count, with
 11,900 of 14,464 registers clocked.
 
+Release 1.1
+===========
+
+The release run r15 of release 1.1 (a clean checkout of a54a040) built
+the views with ``make views`` in 10 minutes on 4 threads, beside its
+sign-off run, and read them back with ``make views-readback`` in 8
+minutes. The abstract and the constraints read as for release 1.0: the
+same outline and 1,092 pins, each hand-off file read with no warning, and
+14,464 of 14,464 registers clocked in each mode and corner. Every scan
+port has a timed path, since every chain now begins and ends on an
+ungated flop. The following table gives every port of the read-back, in
+ps (model against block, as above). The largest difference was 5.0 ps,
+the setup of scan_in[8], where the model asks more than the block. The
+model's hold at nine scan inputs came out up to 2.3 ps below the block's
+(scan_in[8] at FF), so a top level that reads the shift models should
+keep that much hold margin at the scan inputs.
+
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+mac_rx_tdata[0]   func   setup                    87.4      87.6    -0.2       9.5       9.5    -0.0
+mac_rx_tdata[0]   func   hold                     21.2      18.9    +2.4      41.6      39.7    +1.9
+mac_rx_tvalid     func   setup                   185.7     186.0    -0.3      60.0      60.0    -0.1
+mac_rx_tvalid     func   hold                     46.2      43.7    +2.5      54.0      52.0    +2.0
+mac_rx_tready     func   clock to output max     379.1     376.4    +2.8     209.3     207.2    +2.1
+mac_rx_tready     func   clock to output min     312.6     312.1    +0.4     176.8     176.7    +0.1
+dma_credit        func   setup                   -20.1     -19.9    -0.2     -36.7     -36.6    -0.1
+dma_credit        func   hold                    122.6     119.5    +3.1      98.7      96.6    +2.1
+dma_data[0]       func   clock to output max     422.8     419.4    +3.4     237.8     235.4    +2.4
+dma_data[0]       func   clock to output min     354.6     354.2    +0.3     200.7     200.8    -0.1
+dma_valid         func   clock to output max     479.9     476.3    +3.6     269.5     267.1    +2.4
+dma_valid         func   clock to output min     391.6     391.3    +0.3     221.5     221.5    +0.0
+ahb_haddr[0]      func   setup                   454.1     454.5    -0.4     182.2     182.4    -0.2
+ahb_haddr[0]      func   hold                    131.1     128.3    +2.8     100.3      98.3    +2.0
+ahb_hwdata[0]     func   setup                   -42.2     -42.3    +0.0     -46.5     -46.4    -0.1
+ahb_hwdata[0]     func   hold                    128.0     125.3    +2.6      95.8      93.9    +1.9
+ahb_hrdata[0]     func   clock to output max     486.5     483.3    +3.2     268.1     265.7    +2.3
+ahb_hrdata[0]     func   clock to output min     414.6     414.3    +0.3     230.9     230.8    +0.1
+ahb_hreadyout     func   clock to output max     443.6     440.3    +3.2     248.4     246.1    +2.3
+ahb_hreadyout     func   clock to output min     378.6     378.3    +0.3     213.5     213.3    +0.2
+scan_in[0]        shift  setup                   -51.5     -51.1    -0.4     -69.7     -69.4    -0.3
+scan_in[0]        shift  hold                    178.5     175.9    +2.6     133.2     131.0    +2.2
+scan_in[1]        shift  setup                  -112.6    -115.7    +3.0     -91.2     -94.3    +3.0
+scan_in[1]        shift  hold                    235.7     236.5    -0.8     153.2     154.1    -0.9
+scan_in[2]        shift  setup                  -103.4    -103.0    -0.4     -88.3     -88.0    -0.3
+scan_in[2]        shift  hold                    215.9     212.6    +3.3     150.5     148.2    +2.4
+scan_in[3]        shift  setup                  -107.4    -107.1    -0.3     -88.0     -87.7    -0.2
+scan_in[3]        shift  hold                    215.7     212.4    +3.2     149.6     147.3    +2.3
+scan_in[4]        shift  setup                   -85.5     -85.0    -0.4     -83.1     -82.8    -0.3
+scan_in[4]        shift  hold                    200.4     197.1    +3.3     147.2     144.9    +2.4
+scan_in[5]        shift  setup                   -58.3     -60.4    +2.1     -67.6     -70.3    +2.7
+scan_in[5]        shift  hold                    191.9     191.1    +0.8     132.2     132.5    -0.3
+scan_in[6]        shift  setup                  -105.0    -104.8    -0.2     -87.2     -86.9    -0.3
+scan_in[6]        shift  hold                    227.4     224.3    +3.1     152.6     150.3    +2.3
+scan_in[7]        shift  setup                   -61.0     -61.1    +0.0     -73.1     -73.0    -0.2
+scan_in[7]        shift  hold                    174.8     171.8    +3.1     136.4     134.2    +2.2
+scan_in[8]        shift  setup                  -110.8    -115.8    +5.0     -83.5     -88.4    +4.9
+scan_in[8]        shift  hold                    231.3     233.0    -1.8     146.0     148.3    -2.3
+scan_in[9]        shift  setup                  -150.0    -152.1    +2.0     -88.5     -91.2    +2.8
+scan_in[9]        shift  hold                    259.4     258.5    +0.9     152.0     152.3    -0.3
+scan_in[10]       shift  setup                  -101.4    -103.7    +2.4     -79.5     -82.6    +3.1
+scan_in[10]       shift  hold                    226.3     226.0    +0.3     143.7     144.4    -0.7
+scan_in[11]       shift  setup                   -63.5     -67.2    +3.6     -54.4     -58.7    +4.3
+scan_in[11]       shift  hold                    193.5     193.8    -0.3     119.0     120.7    -1.7
+scan_in[12]       shift  setup                  -124.8    -128.7    +3.9     -88.6     -91.9    +3.2
+scan_in[12]       shift  hold                    238.9     239.3    -0.4     150.0     150.8    -0.8
+scan_in[13]       shift  setup                  -115.7    -119.1    +3.3     -82.7     -86.8    +4.2
+scan_in[13]       shift  hold                    236.4     236.5    -0.1     142.3     143.8    -1.6
+scan_in[14]       shift  setup                     6.6       3.7    +2.9     -36.1     -39.4    +3.3
+scan_in[14]       shift  hold                    125.8     125.2    +0.6     103.8     104.7    -0.8
+scan_in[15]       shift  setup                   -79.5     -79.8    +0.3     -75.4     -75.7    +0.2
+scan_in[15]       shift  hold                    199.2     196.6    +2.6     139.7     137.8    +1.9
+scan_out[0]       shift  clock to output max     757.8     754.4    +3.5     410.6     407.9    +2.6
+scan_out[0]       shift  clock to output min     649.6     649.3    +0.4     354.2     354.3    -0.1
+scan_out[1]       shift  clock to output max     767.4     763.4    +4.0     414.1     411.3    +2.8
+scan_out[1]       shift  clock to output min     645.8     646.0    -0.2     354.9     355.0    -0.1
+scan_out[2]       shift  clock to output max     588.9     585.4    +3.5     332.6     330.0    +2.7
+scan_out[2]       shift  clock to output min     498.7     498.3    +0.4     283.7     283.5    +0.2
+scan_out[3]       shift  clock to output max     724.6     720.8    +3.8     391.9     389.2    +2.7
+scan_out[3]       shift  clock to output min     607.5     607.5    -0.1     332.1     332.2    -0.1
+scan_out[4]       shift  clock to output max     850.3     846.3    +4.0     449.1     446.6    +2.5
+scan_out[4]       shift  clock to output min     717.5     717.5    -0.0     384.8     384.9    -0.1
+scan_out[5]       shift  clock to output max     877.9     874.4    +3.4     463.1     460.6    +2.5
+scan_out[5]       shift  clock to output min     754.1     753.6    +0.4     398.5     398.5    +0.0
+scan_out[6]       shift  clock to output max     887.9     883.9    +4.0     463.5     461.2    +2.4
+scan_out[6]       shift  clock to output min     760.8     760.5    +0.2     399.5     399.7    -0.2
+scan_out[7]       shift  clock to output max     827.0     823.1    +3.9     438.8     436.1    +2.7
+scan_out[7]       shift  clock to output min     696.1     696.2    -0.1     374.4     374.4    -0.1
+scan_out[8]       shift  clock to output max     603.4     600.0    +3.4     339.6     336.9    +2.7
+scan_out[8]       shift  clock to output min     510.6     510.2    +0.4     288.9     288.7    +0.2
+scan_out[9]       shift  clock to output max     674.1     670.1    +4.0     367.2     364.6    +2.6
+scan_out[9]       shift  clock to output min     564.4     564.5    -0.1     312.5     312.6    -0.1
+scan_out[10]      shift  clock to output max     636.2     632.5    +3.8     345.4     342.8    +2.6
+scan_out[10]      shift  clock to output min     538.5     538.6    -0.0     295.2     295.3    -0.1
+scan_out[11]      shift  clock to output max     564.7     561.3    +3.4     322.0     319.3    +2.7
+scan_out[11]      shift  clock to output min     478.5     478.2    +0.3     274.4     274.2    +0.2
+scan_out[12]      shift  clock to output max     615.0     611.6    +3.4     339.6     336.9    +2.7
+scan_out[12]      shift  clock to output min     520.4     520.1    +0.3     290.1     290.2    -0.1
+scan_out[13]      shift  clock to output max     620.4     616.6    +3.8     338.8     336.1    +2.7
+scan_out[13]      shift  clock to output min     523.1     523.1    -0.0     289.2     289.0    +0.2
+scan_out[14]      shift  clock to output max     570.6     566.6    +3.9     315.3     312.9    +2.4
+scan_out[14]      shift  clock to output min     476.2     476.2    +0.0     267.6     267.4    +0.2
+scan_out[15]      shift  clock to output max     736.5     732.5    +4.0     394.9     392.3    +2.6
+scan_out[15]      shift  clock to output min     603.5     603.6    -0.0     331.5     331.6    -0.1
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+
+The bad inputs failed as they must: the narrowed abstract on its size and
+its east pins, and the block session with every gate's arc from CLK to
+GCLK cut on its register count, 11,503 of 14,464 registers clocked.
+
 Not run
 =======
 
