@@ -107,7 +107,10 @@ groups removed, as the block's own sessions do (flow/pfe_gate_liberty.tcl).
 The timing models are not affected. Every chain begins and ends on a
 register behind no gate, so every scan port has a timed path in shift in
 either case, and the block's read-back times all 32 of them
-(runs/views_readback.rst).
+(runs/views_readback.rst). In the read-back of release 1.1's views (r15)
+the models came within 5.0 ps of the block. At nine scan inputs the shift
+models' hold came out up to 2.3 ps below the block's, so the chip keeps
+that much hold margin at scan_in in shift.
 
 2 Outline and pins
 ==================
