@@ -32,6 +32,7 @@ r13b  14 gates, 6cbf416           final        +32.1     0         +13.2     0  
 r13c  14 gates, 32 a copy         final        +23.7     0         +13.4     0          0      14,215
 r13d  14 gates, seed 1            final        +10.1     0         +13.3     0          0      13,935
 r14   14 gates, bd34987           sign-off     +33.5     0         +10.2     0          0      14,080
+r15   14 gates, a54a040           release      +33.5     0         +10.2     0          0      14,080
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -64,3 +65,6 @@ is the configuration of release 1.1. Their hold column is the flow's final
 report at FF in func mode. r14 is the whole run of release 1.1 from a clean
 checkout with ``--record``: SIGNOFF OPEN, 27 checks passed and the two
 goals of the release open (runs/r14_release); its figures are sign-off's.
+r15 is the release run from a clean checkout of a54a040, the commit of
+r14's record: SIGNOFF FAIL on the two open goals alone, which a release
+run does not accept, with the record's 24 figures equal to r14's.

@@ -131,5 +131,27 @@ Mutants caught                         27 of 30,    27 of 30,
 Release run r15
 ===============
 
-r15 is run from a clean checkout of a54a040. Its record follows once it
-has ended.
+r15 ran from a clean checkout of a54a040: ``make final`` (8.5 minutes,
+the same final DEF as r14), then ``make signoff SIGNOFF_FLAGS=--release``
+(sign-off part 1 h 55 min), with ``make views`` (10 minutes) and ``make
+views-readback`` (8 minutes) run beside the sign-off on the same build.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1235 s
+   PASS  mutants      2 of 2 items passed, 2236 s
+   PASS  clocks       16 of 16 items passed, 6877 s
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail power_mw: 137.43 (at most 133) [open: ...]
+           fail cell_area_um2: 14080 (at most 13500) [open: ...]
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL pfe (not signed off): 28 passed; failed: goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+With ``--release`` the command accepts no open item, so the two goals
+listed in signoff/pending fail the release run, where r14 reported them
+as open. Every other check passed, the record check found all 24 figures
+equal to r14's, and every project check passed again on the release build
+(make exit 2 from the sign-off verdict alone). The views were built and
+read back with every port timed (runs/views_readback). Release 1.1 is
+therefore handed off as built and measured, and is not signed off.
