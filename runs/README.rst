@@ -29,8 +29,9 @@ r11   2 checkers, 54f9295         release      +22.1     0         +10.3     0  
 r12   release 1.0, bbc7f3e        census       n/a       n/a       n/a       n/a        n/a    n/a
 r13a  15 gates, a662da4           final        +28.7     0         +13.7     0          0      13,819
 r13b  14 gates, 6cbf416           final        +32.1     0         +13.2     0          0      14,168
-r13c  14 gates, 32 a copy         final        +23.7     0         +13.4     0          0      14,215
-r13d  14 gates, seed 1            final        +10.1     0         +13.3     0          0      13,935
+r13c  14 gates, as 3466c53        final        +23.7     0         +13.4     0          0      14,215
+r13d  14 gates, as 84ed348        final        +10.1     0         +13.3     0          0      13,935
+r14a  14 gates, f907e2e           stopped      n/a       n/a       n/a       n/a        n/a    13,935
 r14   14 gates, bd34987           sign-off     +33.5     0         +10.2     0          0      14,080
 r15   14 gates, a54a040           release      +33.5     0         +10.2     0          0      14,080
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
@@ -62,7 +63,13 @@ any clock gate was added (runs/r12_census). r13a to r13d are the trial
 layouts of the clock-gated RTL, each built with ``make final`` and judged by
 the clock check and sign-off's power check alone (runs/r13_gating); r13d
 is the configuration of release 1.1. Their hold column is the flow's final
-report at FF in func mode. r14 is the whole run of release 1.1 from a clean
+report at FF in func mode. r13a was built from the content of a662da4 and
+r13b from 6cbf416; r13c and r13d were built from 6cbf416 with the layout
+and synthesis settings that 3466c53 and 84ed348 then committed, so their
+content equals those commits. r14a, the first whole run from f907e2e, was
+stopped in its sign-off part when CI's early run on the same commit failed
+the exceptions check on a scan join that the stitch no longer made; its
+layout's area is the flow's figure (runs/r14_release). r14 is the whole run of release 1.1 from a clean
 checkout with ``--record``: SIGNOFF OPEN, 27 checks passed and the two
 goals of the release open (runs/r14_release); its figures are sign-off's.
 r15 is the release run from a clean checkout of a54a040, the commit of
