@@ -225,19 +225,53 @@ module pfe_resync
     end
   end
 
+  // The skid register loads only when the output register is full and the
+  // aligner holds, so all of it but the FIFO reset mark is clocked through
+  // a gate with that condition as its enable.
+  // The beat's FIFO reset mark sits just above the resume lane and resume
+  // bit, at bit 6 of the packed marked beat.
+  localparam int MARK_BIT  = 6;
+  localparam int SKID_BITS = $bits(marked_beat_t);
+
+  logic                           skid_load;
+  logic                           skid_clock;
+  logic [SKID_BITS-1:MARK_BIT+1]  skid_upper;
+  logic [MARK_BIT-1:0]            skid_lower;
+  logic                           skid_mark;
+
+  assign skid_load = advance && output_valid && !out_ready;
+
+  pfe_clock_gate u_skid_clock_gate (
+    .clock       (clock),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_upper <= delay_marked[SKID_BITS-1:MARK_BIT+1];
+    skid_lower <= delay_marked[MARK_BIT-1:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (skid_load) begin
+      skid_mark <= delay_marked.beat.flush_mark;
+    end
+    if (mark_skid && !out_ready) begin
+      skid_mark <= 1'b1;
+    end
+  end
+
+  assign skid_beat = {skid_upper, skid_mark, skid_lower};
+
   always_ff @(posedge clock) begin
     if (advance) begin
       if (!output_valid || out_ready) begin
         output_beat <= delay_marked;
-      end else begin
-        skid_beat <= delay_marked;
       end
     end else if (out_ready) begin
       output_beat <= skid_beat;
       output_beat.beat.flush_mark <= skid_beat.beat.flush_mark || mark_skid;
-    end
-    if (mark_skid && !out_ready) begin
-      skid_beat.beat.flush_mark <= 1'b1;
     end
     if (mark_output && !out_ready) begin
       output_beat.beat.flush_mark <= 1'b1;
