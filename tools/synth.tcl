@@ -58,11 +58,13 @@ set_layout_estimate -figures {latency 0}
 # ----------------------------------------------------------------------------
 
 # High effort meets 1 GHz by the layout estimate, where the default effort
-# missed it by 65 ps, for three times the run time. Of five draws of the
-# gated RTL (seeds 0 to 4), seed 1 came out 265 um2 smaller than seed 0
-# (18,288 against 18,553 um2 with macros) and 280 um2 smaller after
-# layout, with its final setup slack positive.
-synthesize -effort high -seed 1 -stages $out_dir/stages
+# missed it by 65 ps, for three times the run time. The draws fall into two
+# groups about 250 um2 apart, and which seed lands in the smaller one moves
+# with the RTL. On the RTL of 6cbf416, seed 1 came out 265 um2 smaller than
+# seed 0 (18,288 against 18,553 um2 with macros). On the RTL with the
+# scanner's skid gate, seeds 0, 1 and 2 gave 18,256, 18,311 and 18,248 um2,
+# all in the smaller group, and seed 2 is kept as the smallest.
+synthesize -effort high -seed 2 -stages $out_dir/stages
 
 write_netlist $out_dir/pfe.v
 

@@ -45,7 +45,10 @@ EQUIV_REMOVE_PORTS = python3 tools/equivalence/remove_ports.py
 # Place and route
 # ----------------------------------------------------------------------------
 
-# Flow scripts run as `$(PNR) script.tcl`, with OpenROAD's commands.
+# Flow scripts run as `$(PNR) script.tcl`, with OpenROAD's commands. The
+# router's own options come from a hook file that flow/pfe_setup.tcl reads
+# from the environment.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
