@@ -34,7 +34,7 @@ final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final
 # sign-off modes' constraints are read only from the ECO stages on.
 LAYOUT_LIBERTY := $(LIBERTY) $(filter-out $(LIBERTY),$(subst _SS_,_FF_,$(LIBERTY)))
 LAYOUT_MODE_SDC := $(foreach mode,$(LAYOUT_MODES),constraints/$(TOP)_$(mode).sdc)
-LAYOUT_COMMON  := flow/layout.mk flow/pfe_setup.tcl flow/pfe_settings.tcl \
+LAYOUT_COMMON  := flow/layout.mk flow/pfe_setup.tcl flow/pfe_settings.tcl $(LAYOUT_HOOKS) \
                   $(filter-out $(LAYOUT_MODE_SDC),$(wildcard constraints/*)) \
                   $(LAYOUT_LIBERTY) $(LEF) $(PLATFORM_DIR)/setRC.tcl $(BUILD_FILES)
 

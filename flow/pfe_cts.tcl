@@ -531,14 +531,19 @@ set_propagated_clock [all_clocks]
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
+# Hold is repaired to 4 ps beyond the 8 ps of the constraints' hold
+# uncertainty on placement wires. The routed stages repair what routing
+# moves, so no larger margin is carried from here: 10 ps gave release 1.1
+# 11,348 hold buffers (879 um2, 6.2% of the cell area) and a sign-off hold
+# of +10.2 ps at the least.
+set hold_margin 4
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 set hold_start [llength [$block getInsts]]
 write_sram_hold_report $report_dir/4_cts_sram_hold.rpt
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $hold_start}] cells"
 
 detailed_placement -max_displacement $max_displacement

@@ -62,15 +62,16 @@ set fill_cells  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FIL
 # sign-off's on the same layout. In func it was under 1 ps (r09). In shift
 # the port budgets' reference register and the extraction of the capture
 # tree still leave up to 3 ps once the wires are extracted first, so shift
-# keeps 3 ps more.
-set hold_margin [dict get {func 5 shift 8} $mode]
+# keeps 2 ps more. With 3 and 5 ps and no padding of the ends that meet
+# them, sign-off's hold came to +3.7 ps in both modes (r16).
+set hold_margin [dict get {func 3 shift 5} $mode]
 
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Only new and resized cells move in legalization
 set changed {}

@@ -54,12 +54,13 @@ write_timing_report $report_dir/5_route_global_timing.rpt
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 
-set hold_margin 5
+# 3 ps on global routes, before the ECO stages repair on extracted wires
+set hold_margin 3
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement -max_displacement $max_displacement
 if {[catch {global_route -end_incremental} message]} {
   error "route: global route after repair failed ($message), see $congestion_report"

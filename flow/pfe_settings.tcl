@@ -13,6 +13,9 @@ set signal_layers           M2-M7
 set clock_layers            M4-M7
 set top_signal_layer        M7
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DLL* DHL*}
+# The kit's delay cells, barred with the other xp cells but let in for hold
+# repair alone: HB4xp67 gives about twice the delay of BUFx2 per um2.
+set hold_delay_cells        {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set tech_lef                asap7_tech_1x_201209.lef
 set cell_lefs               {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
 

@@ -72,6 +72,20 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
+# Hold repair, with the kit's delay cells allowed for it alone. A router may
+# add options of its own from the hook file that the make include names in
+# LAYOUT_HOOKS (hold_repair_options); plain OpenROAD runs without one.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $::hold_delay_cells
+}
+
 # Layer limits need tracks, so the floorplan applies them again once it has
 # made its own.
 proc apply_layer_settings {} {
