@@ -458,6 +458,11 @@ from which the tree starts. Clock gates are leaf drivers of the tree
 (section 7.3).
 SRAM clock pins hang on their domain's register tree about 30 ps ahead of
 the registers that launch into them, tapped above any clock gate.
+Hold is repaired on top of the constraints' 8 ps of hold uncertainty, to
+4 ps more on placement wires after the tree, 3 ps on global routes, and 3
+ps in func and 5 ps in shift on the extracted wires of the ECO stages.
+Ends that meet the margin are not padded further, and the kit's delay cells
+(HB1xp67 to HB4xp67) are allowed for hold repair alone.
 
 Scan uses 16 chains, swapped and stitched by script after placement. The
 flops are ordered along a space-filling curve over the core, one domain
@@ -537,11 +542,14 @@ tags                   u_read_word_clock_gate            core     32     reading
 tags                   u_staging_clock_gate              core     32     port_start, tag_write, low word   0.22%
 control                u_job_clock_gate                  core     45     start                             1.75%
 ahb                    u_write_data_clock_gate           fab      32     state is SEND                     3.5%
+resync                 u_skid_clock_gate                 core     279    output full and aligner holding   1.81%
 =====================  ================================  =======  =====  ================================  =====
 
-The design has 14 gates with 2,961 of its 14,447 flops behind them. The
+The design has 15 gates with 3,240 of its 14,447 flops behind them. The
 scanner's gates and the candidates' gates came with the scanner. The other
-five came with this section's rules. Most large banks stay ungated. The
+six came with this section's rules; the scanner's skid register, whose
+enable is two cells after registers, was added after the first whole run
+of release 1.1 (runs/r16). Most large banks stay ungated. The
 beat stages of the aligner, the ingress read side and the scanner load in
 59 to 99% of the cycles, and a gate there saves no clock edge. The banks
 that load rarely (the placement queue, the context entries, the ingress
@@ -653,8 +661,10 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 6cbf416, the last change of release
-1.1, whose reason is the clock gating of section 7.3. Release 1.0 was
+The RTL in rtl/ is frozen at commit 585f2c9, the last change of release
+1.1, whose reason is the clock gating of section 7.3: it adds the gate of
+the scanner's skid register to the RTL of 6cbf416, which the first whole
+run of release 1.1 (r14) signed. Release 1.0 was
 frozen at commit 805c48e, with one later change from the bench run
 ``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
 whose first beats had left the FIFO waited for the rest for ever. The
