@@ -126,10 +126,30 @@ R13   Mid-PDU, late credits stall the section that     serious   every gate's en
       loads the same update three times and reports a             than two levels, so it keeps its hold muxes         equivalence proof (equiv, rtl)
       bad data digest
 R14   A plain OpenSTA session in shift leaves the      medium    cause: with SE held at 1 a conditional fall arc of  make checks (check-gate-liberty,
-      flops behind a gate unclocked, so project                   the ICG's Liberty is true, and OpenSTA turns off    check-hold-classes count clocked
-      figures in shift cover only the ungated flops               the unconditional CLK to GCLK arc as its default;   registers); make views-readback
-      and gated chain ends have no timed path                     the project's sessions read a Liberty copy without  with all 32 scan ports timed;
-                                                                  the GCLK conditions, count clocked registers        layout check (chain ends ungated)
-                                                                  against the netlist, and every chain begins and
-                                                                  ends on an ungated flop
+      flops behind a gate unclocked, so project                  the ICG's Liberty is true, and OpenSTA turns off    check-hold-classes count clocked
+      figures in shift cover only the ungated flops              the unconditional CLK to GCLK arc as its default;   registers); make views-readback
+      and gated chain ends have no timed path                    the project's sessions read a Liberty copy without  with all 32 scan ports timed;
+                                                                 the GCLK conditions, count clocked registers        layout check (chain ends ungated)
+                                                                 against the netlist, and every chain begins and
+                                                                 ends on an ungated flop
+====  ===============================================  ========  ==================================================  ===================================
+
+5 Reading of release 1.1's layout
+=================================
+
+A reading of the census and of r14's layout logs, after the whole run of
+release 1.1, gave two cases. Each was shown with a run (runs/r16).
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+C1    The scanner's skid register, 279 flops that      moderate  u_skid_clock_gate, whose enable is the 1.0 hold     make bench (12 of 12); the
+      load in 1.81% of the cycles with an enable of              mux's select, two cells after registers as          equivalence proof; census of the
+      two cells, meets every rule of section 7.3 but             mapped; the FIFO reset mark keeps its hold mux      new RTL; whole run r17
+      has no gate
+C2    Hold repair pads ends that already meet its      moderate  hold repaired to its margin alone (4, 3, 3 and 5    trial layouts t1 to t3 of r16;
+      margin: 4,430 of r14's 11,348 hold buffers were            ps by stage) with the kit's delay cells allowed     sign-off slack of t1 (+3.7 ps in
+      added with no end missing, and the 10 ps margin            for hold repair alone; cell area 14,080.1 to        both modes); whole run r17;
+      of the tree stage carried to sign-off (+10.2               13,350.1 um2 on the release configuration           make check-hold-classes
+      ps), 879 um2 of the cell area
 ====  ===============================================  ========  ==================================================  ===================================

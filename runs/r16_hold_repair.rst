@@ -21,14 +21,14 @@ um2, 109,109 cells) holds 11,348 hold buffers of 878.8 um2, 6.24% of the
 standard-cell area, against 701 um2 in release 1.0. Its stage logs give
 where they came from:
 
-=====================  =====================  ============  ===============================
-Stage                  Hold margin            Buffers added  Ends that missed the margin
-=====================  =====================  ============  ===============================
-Clock tree             10 ps, placement wires 6,573         7,042
-Global routes          5 ps                   1,719         9
-ECO, func              5 ps, extracted wires  1,766         0
-ECO, shift             8 ps, extracted wires  945           3
-=====================  =====================  ============  ===============================
+======================  ======================  =============  ===========================
+Stage                   Hold margin             Buffers added  Ends that missed the margin
+======================  ======================  =============  ===========================
+Clock tree              10 ps, placement wires  6,573          7,042
+Global routes           5 ps                    1,719          9
+ECO, func               5 ps, extracted wires   1,766          0
+ECO, shift              8 ps, extracted wires   945            3
+======================  ======================  =============  ===========================
 
 In the three later stages the router padded ends that already met the
 margin, for coupling and variation that the sign-off timer does not model
@@ -56,7 +56,7 @@ r14    release 1.1 as signed off                   14,080.1   11,348    878.8   
 t1     margins 4, 3, 3 and 5 ps, no padding of     13,695.9   5,817     489.2     +32.5      +3.7      137.15
        ends that meet them (netlist of r14)
 t2     t1 and the delay cells for hold repair      13,496.1   3,288     263.6     n/a        +5.1      n/a
-t3     t2, the skid gate, synthesis seed 2         13,350.1   3,545     294.9     +36.8  +3.6  r17
+t3     t2, the skid gate, synthesis seed 2         13,350.1   3,545     294.9     +36.8      +3.6      r17
 =====  ==========================================  =========  ========  ========  =========  ========  ========
 
 t1 keeps r14's synthesized netlist and placement and changes the clock
