@@ -606,6 +606,20 @@ rules. The banks that would meet them (the placement queue, the context
 entries, the ingress sideband and the aligner's skid, about 4,300 flops
 that load in 0.3 to 2% of the cycles) have enables of 6 to 60 levels.
 
+The whole run of the RTL frozen in section 10 (r17, runs/r17_release.rst)
+gated the scanner's skid register as well (279 flops loading in 1.81% of
+the cycles) and repaired hold to its margin alone (section 7.2). Its
+workload drew 136.57 mW: registers 15.06, clock tree 6.25, clock gates
+0.09 and other logic 7.20 mW, against 15.77, 5.92, 0.00 and 7.69 mW in
+release 1.0, so the standard cells and the clock network take 28.6 mW,
+2.7% below release 1.0's 29.4 mW. Its standard-cell area came to 13,350.1
+um2, 571 um2 below release 1.0, of which the hold buffers take 294.9 um2
+against 701 um2. The area goal is met and the power goal is not. The
+ingress sideband (1,088 flops on mac_rx_clk loading in 1.16% of the
+cycles) was tried with its entry select kept predecoded, but synthesis
+mapped the enable as five cell levels, so it keeps its hold muxes
+(runs/r16_hold_repair.rst).
+
 8 Verification
 ==============
 

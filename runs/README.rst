@@ -34,6 +34,11 @@ r13d  14 gates, as 84ed348        final        +10.1     0         +13.3     0  
 r14a  14 gates, f907e2e           stopped      n/a       n/a       n/a       n/a        n/a    13,935
 r14   14 gates, bd34987           sign-off     +33.5     0         +10.2     0          0      14,080
 r15   14 gates, a54a040           release      +33.5     0         +10.2     0          0      14,080
+r16a  14 gates, hold margins      final        +32.5     0         +3.7      0          0      13,696
+r16b  14 gates, delay cells       final        n/a       n/a       +5.1      0          0      13,496
+r16c  15 gates, as a71fb96        final        +36.8     0         +3.6      0          0      13,350
+r17a  15 gates, 8e311b5           stopped      +36.8     0         +3.6      0          0      13,350
+r17   15 gates, 85407a6           sign-off     +36.8     0         +3.6      0          0      13,350
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -75,3 +80,16 @@ goals of the release open (runs/r14_release); its figures are sign-off's.
 r15 is the release run from a clean checkout of a54a040, the commit of
 r14's record: SIGNOFF FAIL on the two open goals alone, which a release
 run does not accept, with the record's 24 figures equal to r14's.
+
+r16a to r16c are the trial layouts of the hold repair and the skid gate
+(runs/r16_hold_repair): r16a keeps r14's netlist with the hold margins cut
+and no padding of met ends, r16b adds the kit's delay cells for hold
+repair, and r16c is the release configuration of the RTL frozen at
+585f2c9, built from the content of a71fb96. r16a's setup and hold are
+sign-off's (``--only slack,power``), r16b's hold is the project's hold
+class check, and r16c's are sign-off's func timing of a run stopped before
+shift timing. r17a, the whole run of that configuration from a clean
+checkout of 8e311b5 with ``--record``, built the same layout as r16c and
+was stopped by a shutdown of its machine before the sign-off command had
+ended. r17 is the same run again from a clean checkout of 85407a6, whose
+RTL, constraints and flow equal 8e311b5's (runs/r17_release).
