@@ -4,7 +4,7 @@
 
 .. |run| replace:: r11
 .. |commit| replace:: 54f9295
-.. |run11| replace:: r14
+.. |run11| replace:: r17
 
 ==================================
 putrajaya-pfe integration notes
@@ -23,9 +23,10 @@ release run of version 1.0 from a clean checkout of commit |commit|, and
 from the views that ``make views`` built from it. They equal those of
 r10, the run that wrote the record. Release 1.1 adds clock gates and keeps
 the outline, the pins, the modes and the port budgets; its figures that
-differ (insertion delay, power and the views' read-back) come from run
-|run11|, its whole run from a clean checkout of bd34987, and from the
-views of its release run r15, and their tables name those runs. Each figure of a run stands once, and
+differ (insertion delay and power) come from run |run11|, its whole run
+from a clean checkout of 85407a6, and the views' read-back from the
+release run r15 of its earlier layout r14 (a54a040); their tables name
+those runs. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -249,14 +250,14 @@ reference of the port budgets (section 4).
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,700  264.6     293.7     313.2     48.7      |run11|  the project's clock check
-core_clk     fast    12,700  160.9     179.3     193.5     32.6      |run11|  the project's clock check
-fab_clk      slow    88      280.0     292.0     299.0     18.9      |run11|  the project's clock check
-fab_clk      fast    88      163.5     171.2     175.5     12.0      |run11|  the project's clock check
-mac_rx_clk   slow    1,659   210.9     214.4     222.8     11.9      |run11|  the project's clock check
-mac_rx_clk   fast    1,659   128.8     132.6     139.8     11.0      |run11|  the project's clock check
-scan_clk     slow    14,447  339.2     365.5     385.3     46.1      |run11|  the flow's final report
-scan_clk     fast    14,447  203.0     220.4     234.4     31.4      |run11|  the flow's final report
+core_clk     slow    12,700  261.2     290.8     323.6     62.5      |run11|  the project's clock check
+core_clk     fast    12,700  159.8     177.7     201.9     42.1      |run11|  the project's clock check
+fab_clk      slow    88      301.3     301.9     302.3     1.1       |run11|  the project's clock check
+fab_clk      fast    88      178.1     179.2     180.1     2.1       |run11|  the project's clock check
+mac_rx_clk   slow    1,659   206.2     212.2     228.0     21.8      |run11|  the project's clock check
+mac_rx_clk   fast    1,659   119.8     126.3     142.6     22.8      |run11|  the project's clock check
+scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
+scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
 
 3.3 Clock tree of the chip
@@ -350,9 +351,18 @@ Check          Slack     Mode   Corner  Worst path                              
 Setup          +29.2 ps  func   SS      core_clk to core_clk, inside the aligner     |run|
 Hold           +9.8 ps   shift  FF      mac_rx_tdata[280] to its register            |run|
 Output hold    +48.5 ps  func   FF      dma_data[244] from its register              |run|
+Setup          +36.8 ps  func   SS      core_clk to core_clk, aligner to header      |run11|
+Hold           +3.6 ps   both   FF      ingress read register to the resync entry    |run11|
+Output hold    +46.0 ps  func   FF      dma_data[161] from its register              |run11|
 =============  ========  =====  ======  ===========================================  =======
 
-The least hold margin in shift mode lies on paths from the MAC and AHB
+The rows of |run|, release 1.0, and |run11|, release 1.1, stand side by
+side. Release 1.1 repairs hold to a margin of 3 ps above the constraints'
+8 ps hold uncertainty, so its least hold slack inside the block, +3.6 ps,
+is narrower than release 1.0's. A chip whose flat timing is more
+pessimistic at these ends than the block's own must repair them itself.
+
+The least hold margin in shift mode of release 1.0 lies on paths from the MAC and AHB
 inputs to their registers, against the input minimum of 0. With scan_en at 1 these
 inputs reach only data pins that the scan flops do not select. The chip
 holds them still while it shifts, as the project's scan check does.
@@ -537,11 +547,11 @@ and 1 GHz.
 ================================  ==========  ===========  ===========
 Figure                            Value       Run          Status
 ================================  ==========  ===========  ===========
-Total                             137.43 mW   |run11|      estimate
+Total                             136.57 mW   |run11|      estimate
 SRAMs                             108.0 mW    |run11|      estimate
-Registers                         15.24 mW    |run11|
-Clock tree and gates              6.53 mW     |run11|
-Other logic                       7.67 mW     |run11|
+Registers                         15.06 mW    |run11|
+Clock tree and gates              6.34 mW     |run11|
+Other logic                       7.20 mW     |run11|
 ================================  ==========  ===========  ===========
 
 Both figures rest on the SRAMs' typical models. The SRAMs' share is
