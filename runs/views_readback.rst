@@ -378,3 +378,110 @@ the abstract's pins, which lie within the obstructions of their own
 layers, as the abstract writer gives them. The GDS was not checked here.
 It is the file that sign-off's drc and lvs checks read, and the whole run
 of r10 passed both on it.
+
+Release 1.1, layout of r17
+==========================
+
+The release run r18 (a clean checkout of e3632f0, the commit of r17's
+record) built the views of r17's layout with ``make views`` in 6 minutes
+on 8 threads, beside its sign-off run, and read them back with ``make
+views-readback`` in 6 minutes; both exited 0. The abstract step reported
+an outline of 233.982 x 157.410 um with 1,094 pins (the 1,092 signal
+pins and the two supply pins), each hand-off file
+read with no warning, and 14,464 of 14,464 registers were clocked in each
+mode and corner. The following table gives every port of the read-back,
+in ps (model against block, as above), as the read-back printed it. The
+largest difference was 4.9 ps, the clock to output of scan_out[1] at SS,
+where the model is later than the block. The model's hold came out below
+the block's at three scan inputs, by up to 1.1 ps (scan_in[10] at FF), so
+a top level that reads the shift models should keep that much hold margin
+at the scan inputs; the block's own hold at them is over 190 ps.
+
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+mac_rx_tdata[0]   func   setup                   -10.7     -10.5    -0.1     -25.0     -25.0    +0.0
+mac_rx_tdata[0]   func   hold                     90.9      87.7    +3.2      67.5      65.4    +2.1
+mac_rx_tvalid     func   setup                    87.4      87.5    -0.1      22.1      22.0    +0.1
+mac_rx_tvalid     func   hold                     86.6      83.4    +3.2      66.0      64.0    +2.0
+mac_rx_tready     func   clock to output max     383.3     379.7    +3.6     202.9     200.7    +2.2
+mac_rx_tready     func   clock to output min     316.1     315.9    +0.2     171.5     171.5    +0.1
+dma_credit        func   setup                   -60.7     -60.5    -0.2     -61.3     -61.2    -0.1
+dma_credit        func   hold                    152.8     149.9    +2.9     114.6     112.6    +2.1
+dma_data[0]       func   clock to output max     430.8     427.6    +3.2     243.6     241.4    +2.2
+dma_data[0]       func   clock to output min     358.8     358.5    +0.3     205.9     206.1    -0.1
+dma_valid         func   clock to output max     495.3     491.8    +3.5     275.5     273.3    +2.2
+dma_valid         func   clock to output min     404.8     404.6    +0.3     227.4     227.5    -0.2
+ahb_haddr[0]      func   setup                   204.0     204.4    -0.3      62.0      62.3    -0.3
+ahb_haddr[0]      func   hold                    184.9     182.1    +2.8     125.2     123.2    +2.0
+ahb_hwdata[0]     func   setup                   -95.6     -95.3    -0.3     -78.3     -78.1    -0.2
+ahb_hwdata[0]     func   hold                    189.6     186.9    +2.8     126.6     124.6    +2.0
+ahb_hrdata[0]     func   clock to output max     484.7     481.7    +3.0     264.4     262.2    +2.1
+ahb_hrdata[0]     func   clock to output min     408.1     407.8    +0.3     226.8     226.8    +0.0
+ahb_hreadyout     func   clock to output max     480.7     477.7    +3.0     263.4     261.3    +2.1
+ahb_hreadyout     func   clock to output min     406.1     405.7    +0.3     226.8     226.8    -0.0
+scan_in[0]        shift  setup                  -196.2    -195.7    -0.5    -137.3    -136.9    -0.4
+scan_in[0]        shift  hold                    319.6     315.9    +3.7     202.2     199.6    +2.6
+scan_in[1]        shift  setup                  -177.8    -177.3    -0.5    -127.4    -126.9    -0.5
+scan_in[1]        shift  hold                    300.1     296.4    +3.7     192.1     189.5    +2.6
+scan_in[2]        shift  setup                  -213.2    -212.7    -0.6    -146.6    -146.1    -0.5
+scan_in[2]        shift  hold                    327.8     324.3    +3.4     211.5     208.9    +2.6
+scan_in[3]        shift  setup                  -207.5    -206.9    -0.5    -140.7    -140.3    -0.5
+scan_in[3]        shift  hold                    319.3     315.8    +3.5     204.9     202.4    +2.5
+scan_in[4]        shift  setup                  -223.2    -222.6    -0.6    -152.0    -151.5    -0.5
+scan_in[4]        shift  hold                    352.5     349.1    +3.4     221.1     218.5    +2.6
+scan_in[5]        shift  setup                  -206.2    -205.5    -0.7    -145.8    -145.4    -0.5
+scan_in[5]        shift  hold                    336.4     332.9    +3.5     216.7     214.2    +2.5
+scan_in[6]        shift  setup                  -202.7    -203.7    +1.0    -131.4    -132.7    +1.2
+scan_in[6]        shift  hold                    323.7     321.6    +2.1     200.8     199.7    +1.1
+scan_in[7]        shift  setup                  -242.4    -241.9    -0.5    -154.6    -154.2    -0.4
+scan_in[7]        shift  hold                    353.9     350.5    +3.4     219.2     216.8    +2.4
+scan_in[8]        shift  setup                  -223.4    -222.9    -0.5    -148.2    -147.7    -0.5
+scan_in[8]        shift  hold                    335.6     332.2    +3.4     212.8     210.3    +2.5
+scan_in[9]        shift  setup                  -225.1    -228.1    +3.0    -144.4    -147.7    +3.3
+scan_in[9]        shift  hold                    346.6     346.6    -0.0     212.1     212.8    -0.8
+scan_in[10]       shift  setup                  -187.8    -191.0    +3.2    -122.0    -125.6    +3.6
+scan_in[10]       shift  hold                    311.9     312.2    -0.3     191.4     192.5    -1.1
+scan_in[11]       shift  setup                  -232.5    -234.8    +2.3    -143.1    -146.1    +2.9
+scan_in[11]       shift  hold                    353.8     353.0    +0.8     211.2     211.6    -0.4
+scan_in[12]       shift  setup                  -150.4    -149.9    -0.6    -120.4    -120.0    -0.4
+scan_in[12]       shift  hold                    303.5     300.1    +3.4     195.7     193.1    +2.5
+scan_in[13]       shift  setup                  -186.9    -186.3    -0.5    -134.5    -134.0    -0.5
+scan_in[13]       shift  hold                    326.2     322.6    +3.6     206.5     204.1    +2.4
+scan_in[14]       shift  setup                  -213.9    -213.4    -0.5    -145.2    -144.7    -0.5
+scan_in[14]       shift  hold                    348.1     344.6    +3.5     217.7     215.2    +2.5
+scan_in[15]       shift  setup                  -203.7    -203.1    -0.7    -138.3    -137.9    -0.4
+scan_in[15]       shift  hold                    330.0     326.4    +3.5     210.2     207.7    +2.5
+scan_out[0]       shift  clock to output max     818.9     814.8    +4.1     447.5     444.2    +3.2
+scan_out[0]       shift  clock to output min     702.9     702.3    +0.6     386.6     386.4    +0.3
+scan_out[1]       shift  clock to output max     876.0     871.2    +4.9     463.2     460.0    +3.2
+scan_out[1]       shift  clock to output min     749.7     749.5    +0.1     401.9     401.7    +0.2
+scan_out[2]       shift  clock to output max     715.7     711.5    +4.2     390.5     387.6    +2.9
+scan_out[2]       shift  clock to output min     614.5     614.2    +0.2     336.4     336.3    +0.1
+scan_out[3]       shift  clock to output max     740.3     736.4    +3.9     402.3     399.1    +3.1
+scan_out[3]       shift  clock to output min     624.4     624.1    +0.3     341.0     340.8    +0.2
+scan_out[4]       shift  clock to output max     769.0     764.7    +4.3     422.0     418.8    +3.2
+scan_out[4]       shift  clock to output min     655.8     655.6    +0.2     361.6     361.4    +0.2
+scan_out[5]       shift  clock to output max     770.4     766.0    +4.4     413.0     409.8    +3.2
+scan_out[5]       shift  clock to output min     654.4     654.2    +0.1     354.1     353.9    +0.1
+scan_out[6]       shift  clock to output max     720.0     716.2    +3.8     398.0     395.1    +2.9
+scan_out[6]       shift  clock to output min     612.5     612.0    +0.5     340.0     339.9    +0.1
+scan_out[7]       shift  clock to output max     788.0     783.9    +4.1     431.7     428.5    +3.2
+scan_out[7]       shift  clock to output min     670.3     670.2    +0.1     373.9     373.6    +0.3
+scan_out[8]       shift  clock to output max     775.4     771.3    +4.1     422.9     419.7    +3.2
+scan_out[8]       shift  clock to output min     661.3     661.1    +0.2     361.8     361.5    +0.3
+scan_out[9]       shift  clock to output max     912.9     908.5    +4.4     486.8     483.6    +3.2
+scan_out[9]       shift  clock to output min     777.0     776.4    +0.5     418.0     417.6    +0.4
+scan_out[10]      shift  clock to output max     859.4     854.6    +4.8     463.6     460.6    +3.1
+scan_out[10]      shift  clock to output min     731.4     731.2    +0.2     400.4     400.0    +0.4
+scan_out[11]      shift  clock to output max     818.0     814.0    +4.1     437.5     434.5    +3.0
+scan_out[11]      shift  clock to output min     693.8     693.3    +0.5     377.0     376.6    +0.3
+scan_out[12]      shift  clock to output max     758.1     754.0    +4.1     419.4     416.1    +3.2
+scan_out[12]      shift  clock to output min     650.3     650.1    +0.2     362.8     362.5    +0.3
+scan_out[13]      shift  clock to output max     798.4     794.1    +4.3     435.4     432.2    +3.2
+scan_out[13]      shift  clock to output min     670.6     670.5    +0.1     374.9     374.8    +0.1
+scan_out[14]      shift  clock to output max     814.7     810.9    +3.8     451.9     448.8    +3.2
+scan_out[14]      shift  clock to output min     701.4     701.0    +0.4     389.8     389.6    +0.2
+scan_out[15]      shift  clock to output max     802.0     797.9    +4.1     437.5     434.3    +3.3
+scan_out[15]      shift  clock to output min     688.2     687.6    +0.5     375.4     375.1    +0.3
+================  =====  ===================  ========  ========  ======  ========  ========  ======
