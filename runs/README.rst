@@ -39,6 +39,7 @@ r16b  14 gates, delay cells       final        n/a       n/a       +5.1      0  
 r16c  15 gates, as a71fb96        final        +36.8     0         +3.6      0          0      13,350
 r17a  15 gates, 8e311b5           stopped      +36.8     0         +3.6      0          0      13,350
 r17   15 gates, 85407a6           sign-off     +36.8     0         +3.6      0          0      13,350
+r18   15 gates, e3632f0           release      n/a       n/a       n/a       n/a        n/a    13,350
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -92,4 +93,8 @@ shift timing. r17a, the whole run of that configuration from a clean
 checkout of 8e311b5 with ``--record``, built the same layout as r16c and
 was stopped by a shutdown of its machine before the sign-off command had
 ended. r17 is the same run again from a clean checkout of 85407a6, whose
-RTL, constraints and flow equal 8e311b5's (runs/r17_release).
+RTL, constraints and flow equal 8e311b5's (runs/r17_release). r18 is
+the release run from a clean checkout of e3632f0, the commit of r17's
+record: its views and read-back passed (runs/views_readback), and its
+sign-off part had not ended when this table was written, so it has no
+verdict and no figures here.
