@@ -25,7 +25,8 @@ r10, the run that wrote the record. Release 1.1 adds clock gates and keeps
 the outline, the pins, the modes and the port budgets; its figures that
 differ (insertion delay and power) come from run |run11|, its whole run
 from a clean checkout of 85407a6, and the views' read-back from the views
-of the same layout that the release run r18 built; their tables name
+of the same layout that the release runs r18 to r20 built, which gave
+the same tables; their tables name
 those runs. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
@@ -109,7 +110,7 @@ The timing models are not affected. Every chain begins and ends on a
 register behind no gate, so every scan port has a timed path in shift in
 either case, and the block's read-back times all 32 of them
 (runs/views_readback.rst). In the read-back of release 1.1's views of
-|run11|'s layout (built in the release run r18) the models came within
+|run11|'s layout (built in the release runs r18 to r20) the models came within
 4.9 ps of the block. At three scan inputs the shift models' hold came out
 up to 1.1 ps below the block's, so the chip keeps that much hold margin at
 scan_in in shift.

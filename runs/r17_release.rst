@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. r17_release.rst : whole run of release 1.1 with the skid gate and the
-..                   hold repair to its margin
+..                   hold repair to its margin, and its release runs
 .. ===========================================================================
 
-===================================================
-r17 Whole run of release 1.1, and release run r18
-===================================================
+==========================================================
+r17 Whole run of release 1.1, and release runs r18 to r20
+==========================================================
 
 r17 is the whole run of release 1.1 as frozen at 585f2c9 (15 gates, hold
 repaired to its margin alone with the kit's delay cells): ``make signoff``
@@ -48,9 +48,10 @@ u_framer.u_header.held[1]); worst hold is +3.6 ps at FF in both modes
 +10.2 ps: hold is now repaired to a margin of 3 ps above the constraints'
 8 ps hold uncertainty, not padded (runs/r16_hold_repair). The equivalence
 check proved 14,447 registers and 1,730 macro inputs; the gate-level bench
-passed all 24 runs on both netlists. The lock check was not applicable to
-this record run in this version of the command; the release run applies
-it. The sign-off part took 83 minutes, most of it in the audits of the
+passed all 24 runs on both netlists. The lock check was not applicable:
+r17 ran from a clone outside the project's working folder, where the
+command finds no lock to compare (r19's log gives that reason for the
+same case), and the release run r20 compared it. The sign-off part took 83 minutes, most of it in the audits of the
 constraints (clocks, exceptions, sdc), which ended together at 4,981 s.
 
 Project checks
@@ -135,12 +136,62 @@ is a listed weakness: a chip whose flat timing adds more than 3.6 ps of
 hold pessimism at these ends needs its own repair (doc/integration.rst,
 section 4.3).
 
-Release run r18
-===============
+Release runs r18 to r20
+=======================
 
-r18 is the release run from a clean checkout of e3632f0, the commit of
-r17's record: ``make signoff SIGNOFF_FLAGS=--release``, with ``make
-views`` and ``make views-readback`` on the same build. It started at the
-end of r17, and its verdict is not in this record: with the power goal
-open, the command accepts no open item in a release run, so the expected
-verdict is SIGNOFF FAIL on the goals alone, as r15 was for r14.
+Each is the release run of e3632f0, the commit of r17's record: ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout, then ``make
+views`` and ``make views-readback`` on the same build. The three built
+the same final layout as r17 (100,418 cells, 13,350.1 um2).
+
+r18 ran on r17's machine, from a clone outside the project's working
+folder. Its views and read-back passed (runs/views_readback). Its
+sign-off command ended in ``SIGNOFF FAIL pfe (not signed off): 27 passed;
+failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults``, the goals failing on power_mw alone. That machine was replaced
+before its logs were kept, so this line is all that is recorded of it,
+and the end of its project checks was not seen.
+
+r19 repeated it on the new machine, from a clone in the same kind of
+place: ``make signoff`` took 77 minutes (the sign-off part 4,233 s),
+``make views`` 4 minutes and ``make views-readback`` 4 minutes. Its
+verdict was r18's, and every project check passed (make exit 2 from the
+sign-off verdict alone). Its lock check was not applicable: the command
+compares the checkout with the locked limits and bench that it finds
+beside the project's own working folder, and a clone elsewhere has none.
+
+r20 is the release run of record: the same again from a clean clone
+beside the working folder, where the lock is found and compared.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 483 s
+   PASS  slack        36 of 36 items passed, 600 s
+   PASS  power        6 of 6 items passed, 769 s
+   PASS  gatesim      24 of 24 items passed, 968 s
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  mutants      2 of 2 items passed, 1282 s
+   PASS  clocks       16 of 16 items passed, 4513 s
+   PASS  sdc          25 of 25 items passed, 4514 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail power_mw: 136.56 (at most 133) [open: ...]
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL pfe (not signed off): 28 passed; failed: goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+r20 ran from 20:07 to 21:40 UTC on 2026-12-22: ``make signoff`` took 82
+minutes (the sign-off part 4,514 s), ``make views`` 5 minutes and ``make
+views-readback`` 5 minutes, on 8 threads. The lock check compared the
+locked limits and bench with the checkout and passed. With ``--release``
+the command accepts no open item, so the power goal listed in
+signoff/pending fails the release run, where r17 reported it as open;
+every other check passed. The record check found all 24 figures equal to
+r17's (setup +36.8 ps, hold +3.6 ps, power 136.56 mW, cell area 13,350
+um2, wire 755,320 um, bench 0.7812 beats per cycle at latency 20). Every
+project check passed again on the release build (make exit 2 from the
+sign-off verdict alone), and the views were built and read back with
+every port timed, the models within 4.9 ps of the block, as in r18
+(runs/views_readback). Release 1.1 is therefore handed off as built and
+measured at e3632f0, and is not signed off: its one failing item is the
+power goal, missed by three attempts and listed with its cause.

@@ -397,6 +397,14 @@ the block's at three scan inputs, by up to 1.1 ps (scan_in[10] at FF), so
 a top level that reads the shift models should keep that much hold margin
 at the scan inputs; the block's own hold at them is over 190 ps.
 
+The release runs r19 and r20 (clean checkouts of e3632f0 on a new
+machine, runs/r17_release) built and read back the same views again:
+``make views`` took 4 and 5 minutes and ``make views-readback`` 4 and 5
+minutes, all four exited 0, and each read-back printed the same passes
+(1,092 signal pins and 2 supply pins, every hand-off file read with no
+warning, 14,464 of 14,464 registers clocked in each mode and corner) and
+the same largest difference of 4.9 ps.
+
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
 Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
