@@ -507,19 +507,34 @@ A register bank is a group of flops in one clock domain that load on the
 same condition. A bank is clocked through a clock gate, in place of a hold
 mux, when it meets every rule below.
 
-* Its gate's enable is exactly the select of the bank's hold mux, stall and
-  synchronous reset terms included, and never a looser signal such as a
-  beat's valid alone, which stays high while a section waits.
-* The enable comes from registers through at most two levels of logic,
-  counted as cells of the mapped netlist. An inverter at a register output
-  is free, and one cell of up to four inputs (an AND4, AOI21, OA211 or
-  XOR2, say) is one level. A comparison or decode of more than four bits,
-  an adder and a top-level input port are more than two levels. scan_mode
-  counts as a constant, since it is held in both modes.
-* The bank holds 8 or more flops, and it holds its value in at least half
-  of the workload's cycles (section 7.4).
+* Its gate's enable is exactly the select of the bank's hold mux as the
+  RTL writes it, stall, hold and synchronous reset terms included, and
+  never a looser signal such as a beat's valid alone, which stays high
+  while a section waits. No enable is registered a cycle ahead of its
+  bank, because a stall or a credit of the same cycle would make it wrong.
+* The enable's timing decides, not its depth. The gate copy's clock
+  arrives one cell ahead of its flops and the gate asks its own setup
+  time, so the enable has less time than the same signal at a D pin. A
+  bank is gated on its exact select where the clock-gating setup check
+  keeps at least 20 ps at the clock pin of every copy at the trial tree,
+  in func at SS with OCV and the constraints' uncertainty.
+* Where the exact select is later than that, the bank is split. Its select
+  is the AND of a coarse term, which drives the gate, and a fine term,
+  which stays on the hold mux below the gate. The coarse term is built by
+  dropping the late terms from every branch of the RTL that loads the
+  bank, so that it is high in every cycle in which any branch loads it. A
+  queue entry, for example, loads as the next write position and as the
+  one after it when a partial line and a new line go in together, and a
+  write-back entry loads when it is valid and when it is the tail being
+  written. Each split bank carries an RTL assertion, named with the suffix
+  ``_coarse``, that the select implies the coarse term. Every bench run
+  checks it, and ``make check-coarse`` proves each implication with every
+  register and input free, since it is combinational over registers.
+* The bank holds 8 or more flops, and the costing of section 7.4 pays for
+  its copies.
 * It is no synchronizer stage, Gray pointer register, reset synchronizer
-  or lock-up latch, and no SRAM clock pin is gated.
+  or lock-up latch, and no SRAM clock pin is gated. The first and last
+  register of every scan chain are ungated flops (section 7.2).
 
 Each bank has its own gate, pfe_clock_gate, with the test enable on
 scan_en, so that in shift every gate is open and every flop shifts on
@@ -619,6 +634,61 @@ ingress sideband (1,088 flops on mac_rx_clk loading in 1.16% of the
 cycles) was tried with its entry select kept predecoded, but synthesis
 mapped the enable as five cell levels, so it keeps its hold muxes
 (runs/r16_hold_repair.rst).
+
+Release 1.2 gates by the costing of the following table, which is made
+before its RTL change. Each bank of 8 or more flops that release 1.1 left
+ungated (runs/census_1.1.txt) is costed at its own clock rate and at the
+share of cycles in which its gate will be open. The model of the previous
+paragraphs is scaled by what the layouts of release 1.1 measured: the
+trial with the sideband and skid gates saved 0.49 mW where the model gave
+0.74 mW, so a flop that holds behind a closed gate saves 0.89 uW a cycle
+at 1 GHz (1.35 uW times 0.66) and a copy costs 3.8 uW (5.7 uW times 0.66).
+A bank is gated where its saving clears its copies' cost twice, which for
+copies of 32 flops means a closed share of 26%, whatever its load share.
+Where the exact select is too late for the gate (section 7.3), the bank is
+split and its open share is that of the coarse term. Those shares are
+estimates until the census of the new RTL measures them.
+
+=============  ===================================  ======  =====  ======  ======  ======  ======  =====
+Unit           Registers                            Clock   Flops  Loads   Open    Copies  Gross   Net
+                                                    (MHz)          (%)     (%)             (mW)    (mW)
+=============  ===================================  ======  =====  ======  ======  ======  ======  =====
+placement      queue entries 0 to 3                 1,000   1,480  0.60    25      48      0.99    0.81
+placement      partial line                         1,000   375    59.0    59      12      0.14    0.09
+placement      link register                        1,000   372    59.0    59      12      0.14    0.09
+ingress write  sideband entries 0 to 63             390.6   1,088  1.16    1.2     64      0.38    0.28
+context        write-back entries 0 to 3            1,000   1,056  0.33    10      36      0.85    0.71
+context        next context                         1,000   265    1.34    5       9       0.23    0.19
+context        port reply and setup connection      1,000   40     1.25    5       2       0.03    0.03
+aligner        skid                                 1,000   280    1.94    10      9       0.23    0.19
+aligner        connection image                     1,000   160    1.34    10      5       0.13    0.11
+aligner        ring mask and base                   1,000   77     1.34    10      3       0.06    0.05
+aligner        ring room and producer               1,000   74     2.36    10      3       0.06    0.05
+header         held header words                    1,000   99     2.23    10      4       0.08    0.07
+header         tag lookup wait                      1,000   59     0.45    5       2       0.05    0.04
+aligner        stage 1 (two banks)                  1,000   723    59.0    65      23      0.23    0.14
+aligner        stage 2                              1,000   347    59.0    65      11      0.11    0.07
+aligner        stage 3                              1,000   369    59.0    59      12      0.14    0.09
+aligner        beat count and data                  1,000   269    58.2    65      9       0.08    0.05
+data digest    loop, current and checked            1,000   198    59.0    65      7       0.06    0.04
+ahb            read data                            500     32     1.61    1.6     1       0.01    0.01
+control        read data and bounds                 1,000   72     1.81    2       3       0.06    0.05
+ingress read   entry registers                      1,000   24     29.1    29      1       0.02    0.01
+Total                                                       7,459                  276     4.06    3.17
+=============  ===================================  ======  =====  ======  ======  ======  ======  =====
+
+The open shares of the split banks are set from their coarse terms. A
+queue entry is open at the write pointer and the place after it while a
+line can go in, two entries in four, and a write-back entry while it is
+valid or is the tail being written. The beat stages are split on their
+previous stage's valid, which is high in about 65% of the cycles.
+
+The costed total of 3.17 mW does not clear the 3.56 mW that the power goal
+asks of r17 (136.56 mW against 133.0 mW), and the costing carries an error
+of about a third, as the trial of release 1.1 showed. Release 1.2 gates
+every bank of the table and measures what the design reaches. The removed
+hold muxes (about 7,400, 0.087 um2 each) and the idle scanner's subtree
+are not counted in the table.
 
 8 Verification
 ==============
