@@ -326,11 +326,11 @@ clean:
 # reads the databases that the layout left and never builds them. Each one
 # first shows that it fails on its bad input from tests/cases/.
 .PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
-        check-hold-classes check-gate-liberty check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad \
-        check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad check-gate-liberty-bad
+        check-hold-classes check-gate-liberty check-gating check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad \
+        check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad check-gate-liberty-bad check-gating-bad
 
 checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes \
-        check-gate-liberty
+        check-gate-liberty check-gating
 
 LAYOUT_DIR    ?= $(BUILD)/layout
 CHECK_DIR     := $(BUILD)/checks
@@ -434,6 +434,22 @@ check-gray-bad:
 	$(need_final_db)
 	$(call run_check_bad,check_gray.tcl,$(CHECK_DIR)/gray/gray_long_route.log,CHECK_DB=$(CHECK_FINAL_DB) \
 	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow CHECK_CASE=$(CHECK_CASES)/gray_long_route.tcl)
+
+# Clock-gating setup and hold at every gate copy, in func at both corners.
+# A trial tree asks GATING_MARGIN ps of setup slack of every copy.
+GATING_MARGIN ?= 0
+
+check-gating: check-gating-bad
+	$(need_final_db)
+	$(call run_check,check_gating.tcl,$(CHECK_DIR)/gating/slow.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_CORNER=slow CHECK_GATING_MARGIN=$(GATING_MARGIN))
+	$(call run_check,check_gating.tcl,$(CHECK_DIR)/gating/fast.log,CHECK_DB=$(CHECK_FINAL_DB) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_CORNER=fast CHECK_GATING_MARGIN=$(GATING_MARGIN))
+
+check-gating-bad:
+	$(need_final_db)
+	$(call run_check_bad,check_gating.tcl,$(CHECK_DIR)/gating/gating_late_enable.log,CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=slow CHECK_CASE=$(CHECK_CASES)/gating_late_enable.tcl)
 
 # ----------------------------------------------------------------------------
 # Hold by class

@@ -162,6 +162,22 @@ $(LAYOUT_REPORTS)/6_final_%_timing.rpt $(LAYOUT_DIR)/6_final_%.sdc: $(STAMPS)/la
 	  OUTPUT_SDC=$(abspath $(LAYOUT_DIR)/6_final_$*.sdc))
 	cat $(LAYOUT_REPORTS)/6_final_$*_timing.rpt
 
+# Trial tree before an RTL change: the planned banks of flow/pfe_trial_gates.tcl
+# get a gate each on the placed netlist, and the tree stage runs on the
+# result in a folder of its own. Never an input of the sign-off stages.
+TRIAL_DIR := $(LAYOUT_DIR)/trial
+
+.PHONY: trial-tree
+
+trial-tree: $(LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(TRIAL_DIR) $(LAYOUT_LOGS)/trial
+	$(call run_stage,pfe_trial_gates.tcl,trial/3_place_gates,3_place)
+	grep -h "^trial gates: [0-9]" $(LAYOUT_LOGS)/trial/3_place_gates.log
+	$(call run_stage,pfe_cts.tcl,trial/4_cts,trial/3_place_gates,TREE_SDC=$(abspath $(LAYOUT_SDC)) \
+	  REPORT_DIR=$(abspath $(TRIAL_DIR)))
+	grep -h "^cts:" $(LAYOUT_LOGS)/trial/4_cts.log
+	cat $(TRIAL_DIR)/4_cts_clocks.rpt
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
