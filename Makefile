@@ -326,11 +326,12 @@ clean:
 # reads the databases that the layout left and never builds them. Each one
 # first shows that it fails on its bad input from tests/cases/.
 .PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
-        check-hold-classes check-gate-liberty check-gating check-clocks-bad check-hold-buffers-bad check-vt-bad check-utilization-bad \
-        check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad check-gate-liberty-bad check-gating-bad
+        check-hold-classes check-gate-liberty check-gating check-coarse check-clocks-bad check-hold-buffers-bad \
+        check-vt-bad check-utilization-bad check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad \
+        check-gate-liberty-bad check-gating-bad check-coarse-bad
 
 checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes \
-        check-gate-liberty check-gating
+        check-gate-liberty check-gating check-coarse
 
 LAYOUT_DIR    ?= $(BUILD)/layout
 CHECK_DIR     := $(BUILD)/checks
@@ -501,6 +502,40 @@ check-gate-liberty: check-gate-liberty-bad
 
 check-gate-liberty-bad:
 	$(call run_check_bad,check_gate_liberty.tcl,$(CHECK_DIR)/gate_liberty/kit.log,CHECK_KIT_LIBERTY=1)
+
+# ----------------------------------------------------------------------------
+# Coarse enables of the gated banks
+# ----------------------------------------------------------------------------
+
+# Each assertion labelled *_coarse in the RTL, proved by Yosys on the top
+# with every register and input free. The RTL alone is read, the macros and
+# the clock gate cell as black boxes. No assertion at all fails the check.
+COARSE_DIR     := $(CHECK_DIR)/coarse
+COARSE_TIMEOUT ?= 900
+COARSE_RUN      = timeout $(COARSE_TIMEOUT) python3 scripts/check_coarse.py --design $(DESIGN) --models $(LINT_FILES)
+COARSE_BAD      = coarse_branch_left_out
+
+check-coarse: check-coarse-bad
+	$(check_design)
+	@mkdir -p $(COARSE_DIR)
+	@$(COARSE_RUN) --work-dir $(COARSE_DIR)/rtl --report $(COARSE_DIR)/rtl.rpt > $(COARSE_DIR)/rtl.log 2>&1 \
+	  || { tail -30 $(COARSE_DIR)/rtl.log; exit 1; }
+	@tail -1 $(COARSE_DIR)/rtl.log | grep -q ": [0-9]* passed$$" || { tail -30 $(COARSE_DIR)/rtl.log; exit 1; }
+	@cat $(COARSE_DIR)/rtl.rpt
+
+# The bad case uses the design's clock gate wrapper, and must fail on a
+# counterexample rather than on an error of the run.
+check-coarse-bad:
+	$(check_design)
+	@mkdir -p $(COARSE_DIR)
+	@status=0; $(COARSE_RUN) --files $(filter %/pfe_clock_gate.sv,$(RTL_FILES)) $(CHECK_CASES)/$(COARSE_BAD).sv \
+	  --top $(COARSE_BAD) --work-dir $(COARSE_DIR)/$(COARSE_BAD) --report $(COARSE_DIR)/$(COARSE_BAD).rpt \
+	  > $(COARSE_DIR)/$(COARSE_BAD).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! tail -1 $(COARSE_DIR)/$(COARSE_BAD).log | grep -q ": [0-9]* failed$$" \
+	  || ! grep -q "^FAIL.*counterexample$$" $(COARSE_DIR)/$(COARSE_BAD).rpt; then \
+	  tail -30 $(COARSE_DIR)/$(COARSE_BAD).log; \
+	  echo "check_coarse.py did not fail on its bad input (exit $$status, see $(COARSE_DIR)/$(COARSE_BAD).log)"; exit 1; fi
+	@echo "bad input $(COARSE_BAD):" && grep -h "^FAIL" $(COARSE_DIR)/$(COARSE_BAD).rpt
 
 # ----------------------------------------------------------------------------
 # Simulations
