@@ -204,31 +204,42 @@ module pfe_place
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (take && byte_run) begin
-      for (int lane = 0; lane < 32; lane++) begin
-        if (first_mask[lane] || second_mask[lane]) begin
-          partial.data[8*lane +: 8] <= rotated[8*lane +: 8];
-        end
+  // Partial line bank
+  logic partial_select;
+  logic partial_clock;
+
+  assign partial_select = take && byte_run;
+
+  pfe_clock_gate u_partial_clock_gate (
+    .clock       (clock),
+    .enable      (partial_select),
+    .test_enable (scan_en),
+    .gated_clock (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    for (int lane = 0; lane < 32; lane++) begin
+      if (first_mask[lane] || second_mask[lane]) begin
+        partial.data[8*lane +: 8] <= rotated[8*lane +: 8];
       end
-      partial.line_address <= next_address[39:5];
-      partial_lane         <= next_address[4:0];
-      partial.ring         <= in_run.ring;
-      partial.conn         <= in_run.conn;
-      partial.tag          <= run_tag;
-      if (spans) begin
-        partial.strb        <= second_mask;
-        partial.end_valid   <= {1'b0, second_end};
-        partial.end_lane0   <= end_last[4:0];
-        partial.end_status0 <= in_run.end_status;
-      end else begin
-        partial.strb        <= first_line.strb;
-        partial.end_valid   <= first_line.end_valid;
-        partial.end_lane0   <= first_line.end_lane0;
-        partial.end_lane1   <= first_line.end_lane1;
-        partial.end_status0 <= first_line.end_status0;
-        partial.end_status1 <= first_line.end_status1;
-      end
+    end
+    partial.line_address <= next_address[39:5];
+    partial_lane         <= next_address[4:0];
+    partial.ring         <= in_run.ring;
+    partial.conn         <= in_run.conn;
+    partial.tag          <= run_tag;
+    if (spans) begin
+      partial.strb        <= second_mask;
+      partial.end_valid   <= {1'b0, second_end};
+      partial.end_lane0   <= end_last[4:0];
+      partial.end_status0 <= in_run.end_status;
+    end else begin
+      partial.strb        <= first_line.strb;
+      partial.end_valid   <= first_line.end_valid;
+      partial.end_lane0   <= first_line.end_lane0;
+      partial.end_lane1   <= first_line.end_lane1;
+      partial.end_status0 <= first_line.end_status0;
+      partial.end_status1 <= first_line.end_status1;
     end
   end
 
@@ -263,14 +274,32 @@ module pfe_place
   assign queue_new   = push_new && !(bypass && !flush_old);
   assign new_pointer = write_pointer + POINTER_BITS'(queue_old);
 
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
+  // Queue entry banks
+  logic [DEPTH-1:0] queue_select;
+  logic [DEPTH-1:0] queue_clock;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue_entry
+    assign queue_select[entry] = (queue_old && write_pointer == POINTER_BITS'(entry))
+                              || (queue_new && new_pointer == POINTER_BITS'(entry));
+
+    pfe_clock_gate u_queue_clock_gate (
+      .clock       (clock),
+      .enable      (queue_select[entry]),
+      .test_enable (scan_en),
+      .gated_clock (queue_clock[entry])
+    );
+
+    link_beat_t beat;
+
+    always_ff @(posedge queue_clock[entry]) begin
       if (queue_old && write_pointer == POINTER_BITS'(entry)) begin
-        queue[entry] <= partial;
-      end else if (queue_new && new_pointer == POINTER_BITS'(entry)) begin
-        queue[entry] <= new_beat;
+        beat <= partial;
+      end else begin
+        beat <= new_beat;
       end
     end
+
+    assign queue[entry] = beat;
   end
 
   always_ff @(posedge clock) begin
@@ -334,19 +363,27 @@ module pfe_place
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (send) begin
-      dma_data        <= head.data;
-      dma_strb        <= head.strb;
-      dma_addr        <= head.line_address;
-      dma_ring        <= head.ring;
-      dma_conn        <= head.conn;
-      dma_tag         <= head.tag;
-      dma_end_lane0   <= head.end_lane0;
-      dma_end_lane1   <= head.end_lane1;
-      dma_end_status0 <= head.end_status0;
-      dma_end_status1 <= head.end_status1;
-    end
+  // Link register bank
+  logic link_clock;
+
+  pfe_clock_gate u_link_clock_gate (
+    .clock       (clock),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clock (link_clock)
+  );
+
+  always_ff @(posedge link_clock) begin
+    dma_data        <= head.data;
+    dma_strb        <= head.strb;
+    dma_addr        <= head.line_address;
+    dma_ring        <= head.ring;
+    dma_conn        <= head.conn;
+    dma_tag         <= head.tag;
+    dma_end_lane0   <= head.end_lane0;
+    dma_end_lane1   <= head.end_lane1;
+    dma_end_status0 <= head.end_status0;
+    dma_end_status1 <= head.end_status1;
   end
 
   // End slots are low whenever no beat is sent, so that no control output
