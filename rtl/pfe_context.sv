@@ -308,7 +308,20 @@ module pfe_context (
     port_context <= sram_read_data;
   end
 
-  always_ff @(posedge clock) begin
+  // Reply and setup connection
+  logic reply_select;
+  logic reply_clock;
+
+  assign reply_select = (port_state == PORT_READ) || port_start;
+
+  pfe_clock_gate u_reply_clock_gate (
+    .clock       (clock),
+    .enable      (reply_select),
+    .test_enable (scan_en),
+    .gated_clock (reply_clock)
+  );
+
+  always_ff @(posedge reply_clock) begin
     if (port_state == PORT_READ) begin
       reply        <= sram_read_data[32*word +: 32];
     end else if (port_entry) begin
@@ -350,22 +363,85 @@ module pfe_context (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (writeback_valid && writeback_ready) begin
-      entry_conn[tail]    <= writeback_conn;
-      entry_context[tail] <= writeback_context;
-    end
-    if (complete_valid) begin
-      entry_context[finish][119:96]  <= complete_producer;
-      entry_context[finish][159:128] <= complete_remainder;
-      entry_context[finish][160]     <= complete_dropped;
-      if (complete_out_of_step) begin
-        entry_context[finish][161] <= 1'b1;
+  // Each entry has two gates. The late fields (producer at 119:96, remainder and drop flag
+  // at 160:128) also load at completion; the rest loads only at the write-back and the AHB
+  // merge. The out-of-step flag at 161 is a bank of its own and keeps the ungated clock.
+  logic port_merge;
+
+  assign port_merge = port_entry && context_write;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic         tail_write;
+    logic         finish_write;
+    logic         port_write;
+    logic         entry_select;
+    logic         entry_late_select;
+    logic         entry_step_select;
+    logic         entry_clock;
+    logic         entry_late_clock;
+    logic [255:0] written;
+    logic [197:0] early;
+    logic [56:0]  late;
+    logic         stepped;
+    logic [7:0]   conn;
+
+    assign tail_write   = writeback_valid && writeback_ready && (tail == 2'(index));
+    assign finish_write = complete_valid && (finish == 2'(index));
+    assign port_write   = port_merge && (port_hit[1:0] == 2'(index));
+
+    assign entry_select      = tail_write || port_write;
+    assign entry_late_select = tail_write || finish_write || port_write;
+    assign entry_step_select = tail_write || (finish_write && complete_out_of_step) || port_write;
+
+    // Value of a load, in the order write-back, completion, AHB merge
+    always_comb begin
+      written = writeback_context;
+      if (finish_write) begin
+        written[119:96]  = complete_producer;
+        written[159:128] = complete_remainder;
+        written[160]     = complete_dropped;
+        if (complete_out_of_step) begin
+          written[161] = 1'b1;
+        end
+      end
+      if (port_write) begin
+        written = entry_merged;
       end
     end
-    if (port_entry && context_write) begin
-      entry_context[port_hit[1:0]] <= entry_merged;
+
+    pfe_clock_gate u_entry_clock_gate (
+      .clock       (clock),
+      .enable      (entry_select),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    pfe_clock_gate u_entry_late_clock_gate (
+      .clock       (clock),
+      .enable      (entry_late_select),
+      .test_enable (scan_en),
+      .gated_clock (entry_late_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (tail_write) begin
+        conn <= writeback_conn;
+      end
+      early <= {written[255:162], written[127:120], written[95:0]};
     end
+
+    always_ff @(posedge entry_late_clock) begin
+      late <= {written[160:128], written[119:96]};
+    end
+
+    always_ff @(posedge clock) begin
+      if (entry_step_select) begin
+        stepped <= written[161];
+      end
+    end
+
+    assign entry_conn[index]    = conn;
+    assign entry_context[index] = {early[197:104], stepped, late[56:24], early[103:96], late[23:0], early[95:0]};
   end
 
   // --------------------------------------------------------------------------
@@ -385,7 +461,20 @@ module pfe_context (
     end
   end
 
-  always_ff @(posedge clock) begin
+  // Next context registers
+  logic next_select;
+  logic next_clock;
+
+  assign next_select = read_grant || (next_state == NEXT_ARRIVE);
+
+  pfe_clock_gate u_next_clock_gate (
+    .clock       (clock),
+    .enable      (next_select),
+    .test_enable (scan_en),
+    .gated_clock (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
     if (read_grant) begin
       next_conn <= read_conn;
       next_hit  <= read_hit[2];
