@@ -311,14 +311,41 @@ module pfe_aligner
     end
   end
 
+  // Skid bank. The FIFO reset mark, at bit 6 of the packed beat, loads on its
+  // own terms and keeps the ungated clock.
+  localparam int MARK_BIT  = 6;
+  localparam int SKID_BITS = $bits(marked_beat_t);
+
+  logic                          skid_select;
+  logic                          skid_clock;
+  logic [SKID_BITS-1:MARK_BIT+1] skid_upper;
+  logic [MARK_BIT-1:0]           skid_lower;
+  logic                          skid_mark;
+
+  assign skid_select = !skid_valid && in_valid && !take;
+
+  pfe_clock_gate u_skid_clock_gate (
+    .clock       (clock),
+    .enable      (skid_select),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_upper <= in_beat[SKID_BITS-1:MARK_BIT+1];
+    skid_lower <= in_beat[MARK_BIT-1:0];
+  end
+
   always_ff @(posedge clock) begin
-    if (!skid_valid && in_valid && !take) begin
-      skid <= in_beat;
+    if (skid_select) begin
+      skid_mark <= in_beat.beat.flush_mark;
     end
     if (mark_skid && !take) begin
-      skid.beat.flush_mark <= 1'b1;
+      skid_mark <= 1'b1;
     end
   end
+
+  assign skid = marked_beat_t'({skid_upper, skid_mark, skid_lower});
 
   // The context read goes out as soon as a segment's first beat is seen
   always_comb begin
@@ -412,6 +439,7 @@ module pfe_aligner
   logic         header_failed;
   logic         open;
   logic         chained;
+  logic         continued;
   logic         lost;
   logic         format_error;
   logic         disabled;
@@ -601,6 +629,7 @@ module pfe_aligner
     take            = 1'b0;
     open            = 1'b0;
     chained         = 1'b0;
+    continued       = 1'b0;
     next_take       = 1'b0;
     fields_load     = 1'b0;
     lost            = 1'b0;
@@ -878,7 +907,8 @@ module pfe_aligner
           open = 1'b1;
         end
       end else if (can_continue) begin
-        take = 1'b1;
+        take      = 1'b1;
+        continued = 1'b1;
         beat_data_next   = source.beat.data;
         beat_count_next  = source.beat.count;
         beat_last_next   = source.beat.last;
@@ -1016,25 +1046,65 @@ module pfe_aligner
   end
 
   always_ff @(posedge clock) begin
-    conn            <= conn_next;
-    beat_data       <= beat_data_next;
-    beat_count      <= beat_count_next;
-    beat_last       <= beat_last_next;
-    beat_resume     <= beat_resume_next;
-    beat_lane       <= beat_lane_next;
     lo              <= lo_next;
     available       <= available_next;
     first_pending   <= first_pending_next;
-    iscsi           <= iscsi_next;
-    digest_header   <= digest_header_next;
-    digest_data     <= digest_data_next;
-    image           <= image_next;
     out_of_step     <= out_of_step_next;
     region          <= region_next;
     remaining       <= remaining_next;
     head_offset     <= head_offset_next;
     length_known    <= length_known_next;
     body            <= body_next;
+  end
+
+  // Context, beat and segment entry banks
+  logic context_clock;
+  logic beat_select;
+  logic beat_clock;
+  logic entry_select;
+  logic entry_clock;
+
+  assign beat_select  = open || chained || continued;
+  assign entry_select = open || chained;
+
+  pfe_clock_gate u_context_clock_gate (
+    .clock       (clock),
+    .enable      (open),
+    .test_enable (scan_en),
+    .gated_clock (context_clock)
+  );
+
+  pfe_clock_gate u_beat_clock_gate (
+    .clock       (clock),
+    .enable      (beat_select),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  pfe_clock_gate u_entry_clock_gate (
+    .clock       (clock),
+    .enable      (entry_select),
+    .test_enable (scan_en),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    conn          <= conn_next;
+    iscsi         <= iscsi_next;
+    digest_header <= digest_header_next;
+    digest_data   <= digest_data_next;
+    image         <= image_next;
+  end
+
+  always_ff @(posedge beat_clock) begin
+    beat_data   <= beat_data_next;
+    beat_count  <= beat_count_next;
+    beat_last   <= beat_last_next;
+    beat_resume <= beat_resume_next;
+    beat_lane   <= beat_lane_next;
+  end
+
+  always_ff @(posedge entry_clock) begin
     truncate_status <= truncate_status_next;
   end
 
@@ -1214,7 +1284,26 @@ module pfe_aligner
     second.status[STATUS_ISCSI] = settled.status[STATUS_ISCSI];
   end
 
-  always_ff @(posedge clock) begin
+  // Stage 1 bank. Besides a new record, a held record changes as its header
+  // checks or tag word arrive, when it is failed, or when a header digest
+  // fails. An empty stage keeps its stale record, which no one reads and the
+  // next emit replaces whole.
+  logic stage1_settle;
+  logic stage1_select;
+  logic stage1_clock;
+
+  assign stage1_settle = stage1.undecided || (stage1.guessed && tag_done) || stage1.failed
+                         || (digest_kill && stage1.conn == stage3.conn);
+  assign stage1_select = emit || split_now || (stage1_valid && stage1_settle);
+
+  pfe_clock_gate u_stage1_clock_gate (
+    .clock       (clock),
+    .enable      (stage1_select),
+    .test_enable (scan_en),
+    .gated_clock (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
     if (emit) begin
       stage1 <= merge ? merged : incoming;
     end else if (split_now) begin
@@ -1272,10 +1361,21 @@ module pfe_aligner
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (stage1_leave || split_now) begin
-      stage2 <= prepared;
-    end
+  // Stage 2 bank
+  logic stage2_select;
+  logic stage2_clock;
+
+  assign stage2_select = stage1_leave || split_now;
+
+  pfe_clock_gate u_stage2_clock_gate (
+    .clock       (clock),
+    .enable      (stage2_select),
+    .test_enable (scan_en),
+    .gated_clock (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    stage2 <= prepared;
   end
 
   // Ring placement; a run that crosses the ring's end leaves in pieces
@@ -1294,6 +1394,7 @@ module pfe_aligner
   logic [24:0] free_next;
   logic        dropped_next;
   logic        drop;
+  logic        piece_kept;
   ending_t     ending;
 
   // A record that carries the next PDU's first header bytes moves on whole only when the
@@ -1351,6 +1452,7 @@ module pfe_aligner
     free_next     = free_now;
     dropped_next  = dropped_now;
     drop          = 1'b0;
+    piece_kept    = 1'b0;
     last_piece    = 1'b1;
 
     ending.show         = stage2_now.show;
@@ -1377,6 +1479,7 @@ module pfe_aligner
       ending.address = {base_now, 12'd0} + 40'(producer_now & mask_now);
       ending.kept    = fit;
       if (fit) begin
+        piece_kept    = 1'b1;
         producer_next = wrap ? producer_now + room_now[23:0] : producer_now + 24'(left);
         free_next     = wrap ? free_now - room_now : free_now - 25'(left);
         room_next     = wrap ? size_now : room_now - 25'(left);
@@ -1410,6 +1513,28 @@ module pfe_aligner
   end
 
   // A segment's ring state is loaded as its first record enters
+  logic ring_select;
+  logic ring_clock;
+  logic room_select;
+  logic room_clock;
+
+  assign ring_select = stage1_leave && stage1.first;
+  assign room_select = ring_select || (stage2_fire && piece_kept);
+
+  pfe_clock_gate u_ring_clock_gate (
+    .clock       (clock),
+    .enable      (ring_select),
+    .test_enable (scan_en),
+    .gated_clock (ring_clock)
+  );
+
+  pfe_clock_gate u_room_clock_gate (
+    .clock       (clock),
+    .enable      (room_select),
+    .test_enable (scan_en),
+    .gated_clock (room_clock)
+  );
+
   always_ff @(posedge clock) begin
     if (stage1_leave || split_now) begin
       left <= prepared.hi - settled.lo;
@@ -1417,19 +1542,28 @@ module pfe_aligner
       split_lo <= ending.hi;
       left     <= left - room[5:0];
     end
-    if (stage1_leave && stage1.first) begin
-      producer  <= stage1.side.producer;
-      room      <= stage1.side.size - 25'(stage1.side.producer & stage1.side.mask);
-      free      <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0 : stage1.side.size - 25'(stage1.side.used);
-      size      <= stage1.side.size;
-      mask      <= stage1.side.mask;
-      ring_base <= stage1.side.ring_base;
-      dropped   <= stage1.side.dropped;
+    if (ring_select) begin
+      dropped <= stage1.side.dropped;
     end else if (stage2_fire) begin
-      producer  <= producer_next;
-      room      <= room_next;
-      free      <= free_next;
-      dropped   <= dropped_next;
+      dropped <= dropped_next;
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    size      <= stage1.side.size;
+    mask      <= stage1.side.mask;
+    ring_base <= stage1.side.ring_base;
+  end
+
+  always_ff @(posedge room_clock) begin
+    if (ring_select) begin
+      producer <= stage1.side.producer;
+      room     <= stage1.side.size - 25'(stage1.side.producer & stage1.side.mask);
+      free     <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0 : stage1.side.size - 25'(stage1.side.used);
+    end else begin
+      producer <= producer_next;
+      room     <= room_next;
+      free     <= free_next;
     end
   end
 
@@ -1445,10 +1579,18 @@ module pfe_aligner
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (stage2_fire) begin
-      stage3 <= ending;
-    end
+  // Stage 3 bank
+  logic stage3_clock;
+
+  pfe_clock_gate u_stage3_clock_gate (
+    .clock       (clock),
+    .enable      (stage2_fire),
+    .test_enable (scan_en),
+    .gated_clock (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    stage3 <= ending;
   end
 
   // End status; the digest remainder now includes this run
@@ -1526,13 +1668,13 @@ module pfe_aligner
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge entry_clock) begin
     if (open) begin
       want_conn          <= source.beat.conn;
       want_iscsi         <= next_context[1];
       want_header_digest <= next_context[2];
       want_data_digest   <= next_context[3];
-    end else if (chained) begin
+    end else begin
       want_conn          <= conn;
       want_iscsi         <= iscsi;
       want_header_digest <= digest_header;
