@@ -205,7 +205,16 @@ module pfe_header (
 
   assign restarted = capture_fields(held, restart_rotated, 1'b1, 8'd0, {3'd0, restart_count}, iscsi);
 
-  always_ff @(posedge clock) begin
+  logic held_clock;
+
+  pfe_clock_gate u_held_clock_gate (
+    .clock       (clock),
+    .enable      (load || restart || capture),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     if (load) begin
       held <= fields_t'(load_fields);
     end else if (restart) begin
@@ -332,10 +341,18 @@ module pfe_header (
   assign header_length  = length_of(captured, iscsi, header_digest);
   assign restart_length = length_of(restarted, iscsi, header_digest);
 
-  always_ff @(posedge clock) begin
-    if (decode_fire) begin
-      checked_pass <= decode_pass;
-    end
+  // Decode results and tag lookup words
+  logic lookup_clock;
+
+  pfe_clock_gate u_lookup_clock_gate (
+    .clock       (clock),
+    .enable      (decode_fire),
+    .test_enable (scan_en),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    checked_pass <= decode_pass;
   end
 
   // --------------------------------------------------------------------------
@@ -349,13 +366,11 @@ module pfe_header (
   logic        wait_excess;
 
   // The tag SRAMs are read the cycle after the decode, from registers
-  always_ff @(posedge clock) begin
-    if (decode_fire) begin
-      lookup_tag  <= captured.tag;
-      wait_offset <= captured.offset;
-      wait_extent <= 24'(captured.offset) + 24'(captured.length);
-      wait_excess <= captured.excess[2];
-    end
+  always_ff @(posedge lookup_clock) begin
+    lookup_tag  <= captured.tag;
+    wait_offset <= captured.offset;
+    wait_extent <= 24'(captured.offset) + 24'(captured.length);
+    wait_excess <= captured.excess[2];
   end
 
   always_ff @(posedge clock) begin
