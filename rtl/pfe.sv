@@ -131,6 +131,7 @@ module pfe
   pfe_ingress_write u_ingress_write (
     .clock                   (mac_clock),
     .reset                   (mac_reset),
+    .scan_en                 (scan_en),
     .mac_rx_tvalid           (mac_rx_tvalid),
     .mac_rx_tready           (mac_rx_tready),
     .mac_rx_tdata            (mac_rx_tdata),

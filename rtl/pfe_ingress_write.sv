@@ -5,6 +5,7 @@
 module pfe_ingress_write (
   input  logic             clock,
   input  logic             reset,
+  input  logic             scan_en,
 
   input  logic             mac_rx_tvalid,
   output logic             mac_rx_tready,
@@ -197,7 +198,13 @@ module pfe_ingress_write (
   logic [6:0]                     write_gray_q;
   logic                           write_now;
   logic                           clear_pointer;
+
+  // Each entry is written on its own gated clock. The entries keep the
+  // names of one array, which the sign-off crossing list gives, so the
+  // lint warning on several clocks driving one signal is waived here.
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0][SIDEBAND_BITS-1:0] sideband_q;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign write_now = held_valid & ~hold & ~reset;
 
@@ -216,11 +223,22 @@ module pfe_ingress_write (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < 64; entry++) begin
-      if (write_now && write_pointer[5:0] == 6'(entry)) begin
-        sideband_q[entry] <= held_sideband;
-      end
+  // Sideband entry clock gates
+  logic [63:0] sideband_load;
+  logic [63:0] sideband_clock;
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_sideband
+    assign sideband_load[entry] = write_now & (write_pointer[5:0] == 6'(entry));
+
+    pfe_clock_gate u_sideband_clock_gate (
+      .clock       (clock),
+      .enable      (sideband_load[entry]),
+      .test_enable (scan_en),
+      .gated_clock (sideband_clock[entry])
+    );
+
+    always_ff @(posedge sideband_clock[entry]) begin
+      sideband_q[entry] <= held_sideband;
     end
   end
 
