@@ -161,14 +161,33 @@ module pfe_control (
     job_write_data <= request_write_data;
   end
 
-  always_ff @(posedge clock) begin
+  // Read data
+  logic local_read;
+  logic context_read;
+  logic tag_read;
+  logic read_data_load;
+  logic read_data_clock;
+
+  assign local_read     = start & ~is_context & ~is_tag;
+  assign context_read   = context_request & context_acknowledge;
+  assign tag_read       = tag_request & tag_acknowledge;
+  assign read_data_load = reset | local_read | context_read | tag_read;
+
+  pfe_clock_gate u_read_data_clock_gate (
+    .clock       (clock),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (reset) begin
       read_data_q <= '0;
-    end else if (start && !is_context && !is_tag) begin
+    end else if (local_read) begin
       read_data_q <= local_read_data;
-    end else if (context_request && context_acknowledge) begin
+    end else if (context_read) begin
       read_data_q <= context_read_data;
-    end else if (tag_request && tag_acknowledge) begin
+    end else begin
       read_data_q <= tag_read_data;
     end
   end
@@ -189,21 +208,49 @@ module pfe_control (
   // --------------------------------------------------------------------------
 
   logic local_write;
+  logic bound_beats_load;
+  logic bound_cycles_load;
+  logic bound_beats_clock;
+  logic bound_cycles_clock;
 
-  assign local_write = start & request_write;
+  assign local_write       = start & request_write;
+  assign bound_beats_load  = reset | (local_write & is_beats);
+  assign bound_cycles_load = reset | (local_write & is_cycles);
+
+  pfe_clock_gate u_bound_beats_clock_gate (
+    .clock       (clock),
+    .enable      (bound_beats_load),
+    .test_enable (scan_en),
+    .gated_clock (bound_beats_clock)
+  );
+
+  pfe_clock_gate u_bound_cycles_clock_gate (
+    .clock       (clock),
+    .enable      (bound_cycles_load),
+    .test_enable (scan_en),
+    .gated_clock (bound_cycles_clock)
+  );
+
+  always_ff @(posedge bound_beats_clock) begin
+    if (reset) begin
+      bound_beats <= RESET_RESYNC_BEATS;
+    end else begin
+      bound_beats <= request_write_data[15:0];
+    end
+  end
+
+  always_ff @(posedge bound_cycles_clock) begin
+    if (reset) begin
+      bound_cycles <= RESET_RESYNC_CYCLES;
+    end else begin
+      bound_cycles <= request_write_data[23:0];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      bound_beats   <= RESET_RESYNC_BEATS;
-      bound_cycles  <= RESET_RESYNC_CYCLES;
       counter_clear <= '0;
     end else begin
-      if (local_write && is_beats) begin
-        bound_beats <= request_write_data[15:0];
-      end
-      if (local_write && is_cycles) begin
-        bound_cycles <= request_write_data[23:0];
-      end
       counter_clear <= (local_write && is_clear) ? request_write_data[15:0] : '0;
     end
   end

@@ -207,17 +207,30 @@ module pfe_ingress_read
 
   always_ff @(posedge clock) begin
     if (read_now) begin
-      entry_upper       <= 1'b0;
-      entry_two         <= side_count > 7'd32;
-      entry_lower_count <= (side_count > 7'd32) ? 6'd32 : side_count[5:0];
-      entry_upper_count <= 6'(side_count - 7'd32);
-      entry_first       <= side[FIELD_FIRST];
-      entry_last        <= side_last;
-      entry_conn        <= side[FIELD_CONN +: 8];
-      entry_gap         <= side[FIELD_GAP];
+      entry_upper <= 1'b0;
     end else if (push) begin
       entry_upper <= 1'b1;
     end
+  end
+
+  // Entry field clock gate
+  logic entry_clock;
+
+  pfe_clock_gate u_entry_clock_gate (
+    .clock       (clock),
+    .enable      (read_now),
+    .test_enable (scan_en),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_two         <= side_count > 7'd32;
+    entry_lower_count <= (side_count > 7'd32) ? 6'd32 : side_count[5:0];
+    entry_upper_count <= 6'(side_count - 7'd32);
+    entry_first       <= side[FIELD_FIRST];
+    entry_last        <= side_last;
+    entry_conn        <= side[FIELD_CONN +: 8];
+    entry_gap         <= side[FIELD_GAP];
   end
 
   beat_t half;
