@@ -326,12 +326,12 @@ clean:
 # reads the databases that the layout left and never builds them. Each one
 # first shows that it fails on its bad input from tests/cases/.
 .PHONY: checks check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan \
-        check-hold-classes check-gate-liberty check-gating check-coarse check-clocks-bad check-hold-buffers-bad \
+        check-hold-classes check-gate-liberty check-gating check-clocks-bad check-hold-buffers-bad \
         check-vt-bad check-utilization-bad check-gray-bad check-xprop-bad check-scan-bad check-hold-classes-bad \
-        check-gate-liberty-bad check-gating-bad check-coarse-bad
+        check-gate-liberty-bad check-gating-bad coarse-proof coarse-proof-bad
 
 checks: check-clocks check-hold-buffers check-vt check-utilization check-gray check-xprop check-scan check-hold-classes \
-        check-gate-liberty check-gating check-coarse
+        check-gate-liberty check-gating
 
 LAYOUT_DIR    ?= $(BUILD)/layout
 CHECK_DIR     := $(BUILD)/checks
@@ -507,15 +507,19 @@ check-gate-liberty-bad:
 # Coarse enables of the gated banks
 # ----------------------------------------------------------------------------
 
-# Each assertion labelled *_coarse in the RTL, proved by Yosys on the top
-# with every register and input free. The RTL alone is read, the macros and
-# the clock gate cell as black boxes. No assertion at all fails the check.
+# A bank whose exact select is too late for its gate is split, and its
+# assertion labelled *_coarse, that the select implies the coarse term, is
+# proved by Yosys on the top with every register and input free. The RTL
+# alone is read, the macros and the clock gate cell as black boxes. No
+# assertion at all fails the proof. Release 1.2 splits no bank, so these
+# targets stay out of the project checks that sign-off runs, and are run
+# when a bank is split.
 COARSE_DIR     := $(CHECK_DIR)/coarse
 COARSE_TIMEOUT ?= 900
 COARSE_RUN      = timeout $(COARSE_TIMEOUT) python3 scripts/check_coarse.py --design $(DESIGN) --models $(LINT_FILES)
 COARSE_BAD      = coarse_branch_left_out
 
-check-coarse: check-coarse-bad
+coarse-proof: coarse-proof-bad
 	$(check_design)
 	@mkdir -p $(COARSE_DIR)
 	@$(COARSE_RUN) --work-dir $(COARSE_DIR)/rtl --report $(COARSE_DIR)/rtl.rpt > $(COARSE_DIR)/rtl.log 2>&1 \
@@ -525,7 +529,7 @@ check-coarse: check-coarse-bad
 
 # The bad case uses the design's clock gate wrapper, and must fail on a
 # counterexample rather than on an error of the run.
-check-coarse-bad:
+coarse-proof-bad:
 	$(check_design)
 	@mkdir -p $(COARSE_DIR)
 	@status=0; $(COARSE_RUN) --files $(filter %/pfe_clock_gate.sv,$(RTL_FILES)) $(CHECK_CASES)/$(COARSE_BAD).sv \
