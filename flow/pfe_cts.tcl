@@ -79,10 +79,18 @@ proc clock_mux {port_name} {
 # buffer_ports leaves the clock ports alone, so each gets its port buffer
 # here, at its pin, with the mux beside it. The buffer is the port's
 # one load, whatever the tree below it.
+# Every tree passes these two cells, and earlier repair leaves the mux at
+# whatever threshold voltage its data-path role gave it (an RVT OA222 took
+# 46 ps in a trial tree of release 1.2), so both are SLVT cells here.
 set core_box [$block getCoreArea]
-set clock_port_buffer BUFx4_ASAP7_75t_L
+set clock_port_buffer BUFx4_ASAP7_75t_SL
 foreach clock $functional_clocks {
   set mux [clock_mux $clock]
+  set fast_mux [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
+  if {$fast_mux eq "NULL"} {
+    error "cts: no SLVT cell for the clock mux [$mux getName] of $clock"
+  }
+  $mux swapMaster $fast_mux
   set port_net [[$block findBTerm $clock] getNet]
   set inserted [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [$port_net getName]] \
                   -buffer_name ${clock}_port_buffer -net_name ${clock}_port]
@@ -236,8 +244,19 @@ set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_max_skew  50
 
+# The trees start at the clock muxes and the scan clock port and stop at
+# the gates, so that no buffer goes below a gate, and each tree is
+# balanced against the gates' own delay to their flops. The root buffer
+# is large, since it drives the trunk from the pin to the core.
+set tree_nets {}
+foreach clock $functional_clocks {
+  lappend tree_nets [[[output_iterm [clock_mux $clock]] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm scan_clk] getNet] getName]
+
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $tree_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $tree_max_skew \
+  -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
 
 # The builder balances each gate's branch against the rest of the tree,
