@@ -125,21 +125,14 @@ module pfe_ahb (
   // Request to the core
   // --------------------------------------------------------------------------
 
-  // Register bank clock gates
-  logic request_clock;
-
-  pfe_clock_gate u_request_clock_gate (
-    .clock       (clock),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clock (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
-    write_q   <= ahb_hwrite;
-    address_q <= ahb_haddr;
+  always_ff @(posedge clock) begin
+    if (take) begin
+      write_q   <= ahb_hwrite;
+      address_q <= ahb_haddr;
+    end
   end
 
+  // Register bank clock gate
   pfe_clock_gate u_write_data_clock_gate (
     .clock       (clock),
     .enable      (state == SEND),
@@ -160,28 +153,12 @@ module pfe_ahb (
   // Read data
   // --------------------------------------------------------------------------
 
-  logic version_read;
-  logic reply_read;
-  logic read_data_load;
-  logic read_data_clock;
-
-  assign version_read   = take & version & ~malformed & ~ahb_hwrite;
-  assign reply_read     = (state == WAIT) & ~core_reset & (reply_toggle == toggle_q) & ~write_q;
-  assign read_data_load = reset | version_read | reply_read;
-
-  pfe_clock_gate u_read_data_clock_gate (
-    .clock       (clock),
-    .enable      (read_data_load),
-    .test_enable (scan_en),
-    .gated_clock (read_data_clock)
-  );
-
-  always_ff @(posedge read_data_clock) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       read_data_q <= '0;
-    end else if (version_read) begin
+    end else if (take && version && !malformed && !ahb_hwrite) begin
       read_data_q <= VERSION;
-    end else begin
+    end else if (state == WAIT && !core_reset && reply_toggle == toggle_q && !write_q) begin
       read_data_q <= reply_read_data;
     end
   end
