@@ -153,3 +153,34 @@ C2    Hold repair pads ends that already meet its      moderate  hold repaired t
       of the tree stage carried to sign-off (+10.2               13,350.1 um2 on the release configuration           make check-hold-classes
       ps), 879 um2 of the cell area
 ====  ===============================================  ========  ==================================================  ===================================
+
+6 Review of release 1.2's plan
+==============================
+
+The plan for release 1.2 (gating judged by the enable's timing, section 7.3
+of the specification, with the costing of section 7.4) was reviewed as the
+earlier plans were. The following table lists the findings.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+R15   A coarse term that misses a loading branch       serious   no bank is split: at the trial tree t2 every        trial t2 (runs/r21); test=credits
+      keeps a queue entry's gate closed while it is               exact select kept 31.8 ps or more at each copy,     and test=credit_15 on RTL and both
+      written as the place after the write pointer,               so every gate takes its bank's exact select and     netlists (bench, gatesim); the
+      or a write-back entry's gate while it is                    no coarse term exists; coarse terms built first     equivalence proof; make
+      written as the tail with its valid still 0                  (trial t1) were proved by make coarse-proof,        coarse-proof-bad fails on a queue
+                                                                  which stays for a later split                       with a branch left out
+R16   A sideband enable of the port's valid and        serious   each entry's enable is its write as the RTL makes   test=workload, test=latency and
+      ready clocks the entry at acceptance with the               it, one mac_rx_clk cycle after acceptance: held     test=resets on RTL and both
+      old held word, so a lone beat after an idle                 valid, not held, not in reset, and the write        netlists (bench, gatesim)
+      cycle reaches the core with the previous                    pointer at the entry; the port takes no part
+      beat's fields
+R17   The saving of 7.4 counted 5,644 flops at 1      serious   the costing table of 7.4, made before the RTL       costing in specification 7.4;
+      GHz; the sideband runs at 390.625 MHz, copies               change, costs each bank at its own clock and open   power by class of trial t3 and of
+      cost 0.8 mW, and the measured trial of 1.1                  share, scales the model by 1.1's measured trial,    the whole run (runs/r21)
+      saved two thirds of its model                               and gates every bank whose saving clears its
+                                                                  copies twice, the beat stages included
+R18   About a hundred new copies and an upper         medium    a trial tree of the 1.1 netlist with the planned    make trial-tree on 1.1 (runs/r21);
+      scanner gate may move core_clk insertion by                 copies before the RTL changed; the copies moved     make check-clocks on the final
+      more than the 26.4 ps that 1.1 kept                         the latest core_clk flop by 0.8 ps                  layout of the whole run
+====  ===============================================  ========  ==================================================  ===================================

@@ -454,8 +454,8 @@ core_clk and fab_clk enter side by side at the centre of the south edge and
 are built to one insertion-delay target of at most 350 ps, with skew under
 80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
 Each clock port drives a buffer at its pin and then its scan clock mux,
-from which the tree starts. Clock gates are leaf drivers of the tree
-(section 7.3).
+from which the tree starts. Both are SLVT cells, since every flop's clock
+passes them. Clock gates are leaf drivers of the tree (section 7.3).
 SRAM clock pins hang on their domain's register tree about 30 ps ahead of
 the registers that launch into them, tapped above any clock gate.
 Hold is repaired on top of the constraints' 8 ps of hold uncertainty, to
@@ -539,46 +539,74 @@ mux, when it meets every rule below.
 Each bank has its own gate, pfe_clock_gate, with the test enable on
 scan_en, so that in shift every gate is open and every flop shifts on
 scan_clk. The following table lists the gates. The loads give the share of
-the workload's cycles in which the bank loads (runs/census_1.0.txt, the
-same enables in release 1.0).
+the workload's cycles in which the bank loads (runs/census_1.2.txt), and
+every enable is its bank's exact select, so no bank is split.
 
-=====================  ================================  =======  =====  ================================  =====
-Unit                   Gate                              Domain   Flops  Enable                            Loads
-=====================  ================================  =======  =====  ================================  =====
-resync                 u_result_clock_gate               core     1,235  window_valid                      0%
-resync                 u_window_clock_gate               core     579    judge                             0%
-resync                 u_pending_clock_gate              core     275    accept_owner and complete         0%
-resync                 u_partial_clock_gate              core     248    accept_owner                      0%
-resync                 u_scan_clock_gate                 core     83     owner_valid or take               0%
-resync candidate (2)   u_step_clock_gate                 core     67     start or step                     0%
-resync candidate (2)   u_control_clock_gate              core     5      reset, start, active or check     0.06%
-context                u_port_context_clock_gate         core     256    port_state is PORT_READ           1.25%
-tags                   u_read_word_clock_gate            core     32     reading                           0%
-tags                   u_staging_clock_gate              core     32     port_start, tag_write, low word   0.22%
-control                u_job_clock_gate                  core     45     start                             1.75%
-ahb                    u_write_data_clock_gate           fab      32     state is SEND                     3.5%
-resync                 u_skid_clock_gate                 core     279    output full and aligner holding   1.81%
-=====================  ================================  =======  =====  ================================  =====
+=====================  ==================================  =======  =====  ======================================  =====
+Unit                   Gate                                Domain   Flops  Enable                                  Loads
+=====================  ==================================  =======  =====  ======================================  =====
+resync                 u_result_clock_gate                 core     1,235  window_valid                            0%
+resync                 u_window_clock_gate                 core     579    judge                                   0%
+resync                 u_pending_clock_gate                core     275    accept_owner and complete               0%
+resync                 u_partial_clock_gate                core     248    accept_owner                            0%
+resync                 u_scan_clock_gate                   core     83     owner_valid or take                     0%
+resync                 u_skid_clock_gate                   core     279    output full and aligner holding         1.81%
+resync candidate (2)   u_step_clock_gate                   core     67     start or step                           0%
+resync candidate (2)   u_control_clock_gate                core     5      reset, start, active or check           0.06%
+context                u_port_context_clock_gate           core     256    port_state is PORT_READ                 1.25%
+context entry (4)      u_entry_clock_gate                  core     206    tail write or port merge                0.33%
+context entry (4)      u_entry_late_clock_gate             core     57     tail write, completion or port merge    0.67%
+context                u_next_clock_gate                   core     265    read grant or next context arriving     1.34%
+context                u_reply_clock_gate                  core     40     PORT_READ or port start                 1.25%
+aligner                u_skid_clock_gate                   core     279    empty, offered and not taken            1.94%
+aligner                u_context_clock_gate                core     144    a segment opens                         1.34%
+aligner                u_entry_clock_gate                  core     19     a segment opens or is chained           1.34%
+aligner                u_beat_clock_gate                   core     269    open, chained or continued              58.2%
+aligner                u_stage1_clock_gate                 core     802    emit, split or a held record settles    59.0%
+aligner                u_stage2_clock_gate                 core     350    stage 1 leaves or splits                59.0%
+aligner                u_stage3_clock_gate                 core     372    stage 2 fires                           59.0%
+aligner                u_ring_clock_gate                   core     77     a first record leaves stage 1           1.34%
+aligner                u_room_clock_gate                   core     74     ring load or a kept piece               2.36%
+header                 u_held_clock_gate                   core     99     load, restart or capture                2.23%
+header                 u_lookup_clock_gate                 core     59     decode_fire                             0.45%
+tags                   u_read_word_clock_gate              core     32     reading                                 0%
+tags                   u_staging_clock_gate                core     32     port_start, tag_write, low word         0.22%
+placement queue (4)    u_queue_clock_gate                  core     370    flush or new line at the entry          0.60%
+placement              u_partial_clock_gate                core     375    take and byte_run                       59.0%
+placement              u_link_clock_gate                   core     368    send                                    59.0%
+control                u_job_clock_gate                    core     45     start                                   1.75%
+control                u_read_data_clock_gate              core     32     reset or a read returns                 1.81%
+control                u_bound_beats_clock_gate            core     16     reset or its write                      0.06%
+control                u_bound_cycles_clock_gate           core     24     reset or its write                      0.06%
+ingress read           u_entry_clock_gate                  core     24     read_now                                29.1%
+ingress write (64)     u_sideband_clock_gate               mac_rx   17     write_now at the entry's pointer        1.16%
+ahb                    u_write_data_clock_gate             fab      32     state is SEND                           3.5%
+=====================  ==================================  =======  =====  ======================================  =====
 
-The design has 15 gates with 3,240 of its 14,447 flops behind them. The
-scanner's gates and the candidates' gates came with the scanner. The other
-six came with this section's rules; the scanner's skid register, whose
-enable is two cells after registers, was added after the first whole run
-of release 1.1 (runs/r16). Most large banks stay ungated. The
-beat stages of the aligner, the ingress read side and the scanner load in
-59 to 99% of the cycles, and a gate there saves no clock edge. The banks
-that load rarely (the placement queue, the context entries, the ingress
-sideband, the aligner's skid) have enables of 6 to 60 levels. These keep
-their hold muxes.
+The design has 110 gates with 10,530 of its 14,447 flops behind them. The
+costing of section 7.4 takes every row of its table but three. The data
+digest's banks (198 flops) load on selects that reach the unit only through
+the aligner's deep stage logic, and they net 0.04 mW. The AHB request and
+read data (49 flops on fab_clk) load on selects that come from the AHB
+input ports. Their gates met setup but missed clock-gating hold by up to
+199 ps in trial t3 (runs/r21), because the ports' minimum input delay is 0
+while the gates' clock arrives 280 ps into the tree, and hold repair pads
+D pins, not gate enables. These keep their hold muxes.
 
 A gate is the last stage of the clock tree above its flops, in place of a
 leaf buffer. Before the tree is built, each gate is cloned by region, one
 copy for at most 32 of its flops at their centre, sized ICGx8DC. The tree
-builder balances each copy's branch against the rest of the tree. A buffer
-that it still puts below a copy is taken out, and a copy whose flops come
+builder builds each domain's tree from its clock mux to the gate copies
+and the ungated flops, and balances it against each copy's own delay to
+its flops, so no buffer goes below a copy. A copy whose flops still come
 15 ps or more before the domain's mean gets delay buffers at its clock
 input. The enable is timed at the copy's clock pin with the clock-gating
-setup and hold checks of the cell's Liberty, in func at SS and FF.
+setup and hold checks of the cell's Liberty, in func at SS and FF, by the
+sign-off timing and by ``make check-gating``, which gives the worst copy of
+each gate. The scanner's banks, idle together in the workload, keep their
+leaf copies. A single gate higher in the scanner's subtree, in place of a
+buffer of that level, is not built, because the trees stop at the gates
+and such a gate would need a tree of its own below it.
 
 7.4 Power
 ---------
