@@ -773,12 +773,14 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 585f2c9, the last change of release
-1.1, whose reason is the clock gating of section 7.3: it adds the gate of
-the scanner's skid register to the RTL of 6cbf416, which the first whole
-run of release 1.1 (r14) signed. Release 1.0 was
-frozen at commit 805c48e, with one later change from the bench run
-``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
+The RTL in rtl/ is frozen at commit be11ecb, the last change of release
+1.2, whose reason is the clock gating of section 7.3 and the costing of
+section 7.4 against the power goal's miss in release 1.1: it returns the
+AHB request and read data to their hold muxes after trial t3 (runs/r21)
+missed clock-gating hold at their gates. The changes of release 1.2 run
+from cb23718 to be11ecb, one commit a unit. Release 1.1 was frozen at
+585f2c9 and release 1.0 at 805c48e, with one later change from the bench
+run ``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
 whose first beats had left the FIFO waited for the rest for ever. The
 flush now marks the last beat kept, wherever it is between the FIFO and
 the aligner, and section 3.1 states which segments are after the loss.
