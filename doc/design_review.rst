@@ -175,12 +175,15 @@ R16   A sideband enable of the port's valid and        serious   each entry's en
       old held word, so a lone beat after an idle                 valid, not held, not in reset, and the write        netlists (bench, gatesim)
       cycle reaches the core with the previous                    pointer at the entry; the port takes no part
       beat's fields
-R17   The saving of 7.4 counted 5,644 flops at 1      serious   the costing table of 7.4, made before the RTL       costing in specification 7.4;
+R17   The saving of 7.4 counted 5,644 flops at 1       serious   the costing table of 7.4, made before the RTL       costing in specification 7.4;
       GHz; the sideband runs at 390.625 MHz, copies               change, costs each bank at its own clock and open   power by class of trial t3 and of
       cost 0.8 mW, and the measured trial of 1.1                  share, scales the model by 1.1's measured trial,    the whole run (runs/r21)
       saved two thirds of its model                               and gates every bank whose saving clears its
                                                                   copies twice, the beat stages included
-R18   About a hundred new copies and an upper         medium    a trial tree of the 1.1 netlist with the planned    make trial-tree on 1.1 (runs/r21);
-      scanner gate may move core_clk insertion by                 copies before the RTL changed; the copies moved     make check-clocks on the final
-      more than the 26.4 ps that 1.1 kept                         the latest core_clk flop by 0.8 ps                  layout of the whole run
+R18   About a hundred new copies and an upper          medium    a trial tree of the 1.1 netlist with the planned    make trial-tree on 1.1 (t0 of
+      scanner gate may move core_clk insertion by                 copies before the RTL changed moved the latest      runs/r21); trial layouts t3 and
+      more than the 26.4 ps that 1.1 kept                         flop by 0.8 ps; the new RTL's tree then reached     t4; make check-clocks on the
+                                                                  350.6 ps, so the trees now stop at the gates and    final layout of the whole run r22
+                                                                  the top is shortened (SLVT port buffer and clock
+                                                                  mux, BUFx16f root); no upper scanner gate
 ====  ===============================================  ========  ==================================================  ===================================

@@ -2,9 +2,9 @@
 .. r21_gating_trials.rst : trial trees and layouts of release 1.2's gating
 .. ===========================================================================
 
-==================================================
+===================================================
 r21 Trial trees and layouts of release 1.2's gating
-==================================================
+===================================================
 
 r21 holds the trials that decided release 1.2: a trial tree of release
 1.1's netlist with the planned gate copies, the costing of specification
@@ -74,6 +74,39 @@ gates (the aligner's skid; the queue entries kept 218 ps and more). By the
 rule of specification 7.3 no bank is split. One gate of release 1.1, the
 scanner's window gate, read 13.8 ps in t2 against 147 ps in t1 and 40.6
 ps or more in t3 and t4.
+
+The following table gives the worst clock-gating setup slack of each new
+gate over its copies, with its exact select, at t2's tree stage (func, SS,
+OCV and uncertainty). The sideband, control and FIFO read gates came after
+t2, and their figures are t4's final ones.
+
+======================================================  ======  ==========
+Gate                                                    Copies  Slack (ps)
+======================================================  ======  ==========
+u_place.g_queue_entry[0..3].u_queue_clock_gate          12      218.0
+u_place.u_link_clock_gate                               12      291.6
+u_place.u_partial_clock_gate                            12      443.2
+u_framer.u_context.g_entry[0..3].u_entry_clock_gate     7       40.4
+u_framer.u_context.g_entry[0..3]                        2       36.8
+.u_entry_late_clock_gate
+u_framer.u_context.u_next_clock_gate                    9       113.2
+u_framer.u_context.u_reply_clock_gate                   2       163.7
+u_framer.u_aligner.u_skid_clock_gate                    9       31.8
+u_framer.u_aligner.u_context_clock_gate                 5       58.4
+u_framer.u_aligner.u_entry_clock_gate                   1       102.0
+u_framer.u_aligner.u_beat_clock_gate                    9       40.1
+u_framer.u_aligner.u_stage1_clock_gate                  25      103.2
+u_framer.u_aligner.u_stage2_clock_gate                  11      61.1
+u_framer.u_aligner.u_stage3_clock_gate                  12      391.0
+u_framer.u_aligner.u_ring_clock_gate                    3       146.7
+u_framer.u_aligner.u_room_clock_gate                    3       80.7
+u_framer.u_header.u_held_clock_gate                     4       107.9
+u_framer.u_header.u_lookup_clock_gate                   2       253.8
+u_ingress_write.g_sideband[0..63]                       1       184.2 (t4)
+.u_sideband_clock_gate
+u_control read data and bound gates                     1       179.7 (t4)
+u_ingress_read.u_entry_clock_gate                       1       354.8 (t4)
+======================================================  ======  ==========
 
 t3's first tree stage stopped at 350.6 ps of core_clk insertion by the
 flow's own measure, with 90.6 ps of skew in its clock report. The tree builder built subtrees below the 112 gates and
