@@ -5,6 +5,7 @@
 .. |run| replace:: r11
 .. |commit| replace:: 54f9295
 .. |run11| replace:: r17
+.. |run12| replace:: r22
 
 ==================================
 putrajaya-pfe integration notes
@@ -27,7 +28,11 @@ differ (insertion delay and power) come from run |run11|, its whole run
 from a clean checkout of 85407a6, and the views' read-back from the views
 of the same layout that the release runs r18 to r20 built, which gave
 the same tables; their tables name
-those runs. Each figure of a run stands once, and
+those runs. Release 1.2 gates most register banks and keeps the outline,
+pins, modes and port budgets again; its figures that differ (insertion
+delay and skew, margins and power) come from run |run12|, its whole run
+from a clean checkout of 167f1d3, and the views' read-back from the
+release run r23 of the same layout. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -252,12 +257,12 @@ reference of the port budgets (section 4).
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,700  261.2     290.8     323.6     62.5      |run11|  the project's clock check
-core_clk     fast    12,700  159.8     177.7     201.9     42.1      |run11|  the project's clock check
-fab_clk      slow    88      301.3     301.9     302.3     1.1       |run11|  the project's clock check
-fab_clk      fast    88      178.1     179.2     180.1     2.1       |run11|  the project's clock check
-mac_rx_clk   slow    1,659   206.2     212.2     228.0     21.8      |run11|  the project's clock check
-mac_rx_clk   fast    1,659   119.8     126.3     142.6     22.8      |run11|  the project's clock check
+core_clk     slow    12,700  255.2     293.8     326.5     71.3      |run12|  the project's clock check
+core_clk     fast    12,700  158.7     181.0     204.1     45.4      |run12|  the project's clock check
+fab_clk      slow    88      283.0     285.6     289.6     6.7       |run12|  the project's clock check
+fab_clk      fast    88      168.7     172.3     175.7     7.1       |run12|  the project's clock check
+mac_rx_clk   slow    1,659   208.5     220.1     233.5     25.0      |run12|  the project's clock check
+mac_rx_clk   fast    1,659   125.9     135.3     145.9     20.0      |run12|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
@@ -356,12 +361,15 @@ Output hold    +48.5 ps  func   FF      dma_data[244] from its register         
 Setup          +36.8 ps  func   SS      core_clk to core_clk, aligner to header      |run11|
 Hold           +3.6 ps   both   FF      ingress read register to the resync entry    |run11|
 Output hold    +46.0 ps  func   FF      dma_data[161] from its register              |run11|
+Setup          +37.9 ps  func   SS      core_clk to core_clk, inside the aligner     |run12|
+Hold           +4.2 ps   both   FF      aligner stage 2 to stage 3                   |run12|
+Output hold    +36.6 ps  func   FF      dma_end_lane0[4] from its register           |run12|
 =============  ========  =====  ======  ===========================================  =======
 
-The rows of |run|, release 1.0, and |run11|, release 1.1, stand side by
-side. Release 1.1 repairs hold to a margin of 3 ps above the constraints'
-8 ps hold uncertainty, so its least hold slack inside the block, +3.6 ps,
-is narrower than release 1.0's. A chip whose flat timing is more
+The rows of |run|, release 1.0, |run11|, release 1.1, and |run12|, release
+1.2, stand side by side. Releases 1.1 and 1.2 repair hold to a margin of 3
+ps above the constraints' 8 ps hold uncertainty, so their least hold slack
+inside the block, +3.6 and +4.2 ps, is narrower than release 1.0's. A chip whose flat timing is more
 pessimistic at these ends than the block's own must repair them itself.
 
 The least hold margin in shift mode of release 1.0 lies on paths from the MAC and AHB
@@ -549,11 +557,11 @@ and 1 GHz.
 ================================  ==========  ===========  ===========
 Figure                            Value       Run          Status
 ================================  ==========  ===========  ===========
-Total                             136.57 mW   |run11|      estimate
-SRAMs                             108.0 mW    |run11|      estimate
-Registers                         15.06 mW    |run11|
-Clock tree and gates              6.34 mW     |run11|
-Other logic                       7.20 mW     |run11|
+Total                             129.97 mW   |run12|      estimate
+SRAMs                             108.0 mW    |run12|      estimate
+Registers                         9.05 mW     |run12|
+Clock tree and gates              5.60 mW     |run12|
+Other logic                       7.34 mW     |run12|
 ================================  ==========  ===========  ===========
 
 Both figures rest on the SRAMs' typical models. The SRAMs' share is

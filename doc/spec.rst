@@ -718,6 +718,15 @@ every bank of the table and measures what the design reaches. The removed
 hold muxes (about 7,400, 0.087 um2 each) and the idle scanner's subtree
 are not counted in the table.
 
+The whole run of the RTL frozen in section 10 (r22, runs/r22_release.rst)
+gated 10,530 flops with 110 gates and 379 copies. Its workload drew 129.97
+mW: registers 9.05, clock tree 4.60, clock gates 1.00 and other logic 7.34
+mW, so the standard cells and the clock network take 22.0 mW, 6.6 mW below
+release 1.1 where the costing gave 3.17 mW. The costing's scaling by
+release 1.1's trial and its open shares were pessimistic, and the leaf
+buffers that the copies replace were not counted. The power goal of 133.0
+mW is met, and so is the area goal (13,317.2 um2).
+
 8 Verification
 ==============
 
