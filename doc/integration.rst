@@ -116,9 +116,11 @@ register behind no gate, so every scan port has a timed path in shift in
 either case, and the block's read-back times all 32 of them
 (runs/views_readback.rst). In the read-back of release 1.1's views of
 |run11|'s layout (built in the release runs r18 to r20) the models came within
-4.9 ps of the block. At three scan inputs the shift models' hold came out
-up to 1.1 ps below the block's, so the chip keeps that much hold margin at
-scan_in in shift.
+4.9 ps of the block. In the read-back of release 1.2's views of
+|run12|'s layout (built in the release run r23) the models came within 5.6
+ps of the block, and at five scan inputs the shift models' hold came out
+up to 2.8 ps below the block's (1.1 ps in release 1.1), so the chip keeps
+that much hold margin at scan_in in shift.
 
 2 Outline and pins
 ==================

@@ -42,6 +42,13 @@ r17   15 gates, 85407a6           sign-off     +36.8     0         +3.6      0  
 r18   15 gates, e3632f0           release      +36.8     0         +3.6      0          0      13,350
 r19   15 gates, e3632f0           release      +36.8     0         +3.6      0          0      13,350
 r20   15 gates, e3632f0           release      +36.8     0         +3.6      0          0      13,350
+r21   1.1 with 95 trial gates     tree (t0)    n/a       n/a       n/a       n/a        n/a    n/a
+r21   coarse terms, ce0150f       tree (t1)    +13.5     0         n/a       n/a        n/a    13,435
+r21   exact selects, t1 RTL       tree (t2)    +0.7      0         n/a       n/a        n/a    n/a
+r21   112 gates, 0b4c8b9          final (t3)   +22.7     0         +5.1      1 edge     0      13,079
+r21   110 gates, be11ecb          final (t4)   +32.0     0         +5.0      0          0      13,317
+r22   110 gates, 167f1d3          sign-off     +37.9     0         +4.2      0          0      13,317
+r23   110 gates, 8c08683          release      +37.9     0         +4.2      0          0      13,317
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -103,3 +110,18 @@ verdict line and its views are recorded, since its machine was replaced
 before its logs were kept; r18 and r19 ran from clones where the command
 finds no lock to compare, and r20, the release run of record, compared
 it and passed the lock check.
+
+r21 holds the trials of release 1.2 (runs/r21_gating_trials): t0, the
+tree stage of release 1.1's placed netlist with a gate in front of each
+planned bank; t1 and t2, the tree stage of the new RTL with coarse terms
+and with exact selects; t3 and t4, layouts of the whole RTL to the final
+database. The setup and hold of t1 to t4 are the flow's reports (t1 and
+t2 at the tree stage, t3 and t4 final, hold at FF in func), and t1's area
+is the tree stage's. r22 is the whole run of release 1.2 from a clean
+checkout of 167f1d3 with ``--record``: SIGNOFF PASS, 28 checks passed,
+every project check passed, and the layout equal to t4's
+(runs/r22_release). r23 is the release run from a clean checkout of
+8c08683, the commit of r22's record, beside the working folder so that
+the lock is compared: SIGNOFF PASS, 29 checks passed with the lock and
+the record's 24 figures, every project check passed, and the views built
+and read back (runs/r22_release, runs/views_readback).

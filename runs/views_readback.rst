@@ -493,3 +493,115 @@ scan_out[14]      shift  clock to output min     701.4     701.0    +0.4     389
 scan_out[15]      shift  clock to output max     802.0     797.9    +4.1     437.5     434.3    +3.3
 scan_out[15]      shift  clock to output min     688.2     687.6    +0.5     375.4     375.1    +0.3
 ================  =====  ===================  ========  ========  ======  ========  ========  ======
+
+Release 1.2, layout of r22
+==========================
+
+The release run r23 (a clean checkout of 8c08683, the commit of r22's
+record, runs/r22_release) built the views of r22's layout with ``make
+views`` in 4 minutes on 8 threads, after its sign-off run, and read them
+back with ``make views-readback`` in 3 minutes; both exited 0. The
+abstract kept the outline of 233.982 x 157.410 um with 1,092 signal pins
+and 2 supply pins, each hand-off file read with no warning, and 14,464 of
+14,464 registers were clocked in each mode and corner through the 110
+gates. The following table gives every port of the read-back, in ps
+(model against block, as above), as the read-back printed it. The largest
+difference was 5.6 ps, the setup of scan_in[13] at FF, where the model
+asks more than the block. The model's hold came out below the block's at
+five scan inputs (scan_in[10] to scan_in[14]), by up to 2.8 ps
+(scan_in[13]), against 1.1 ps in release 1.1, so a top level that reads
+the shift models should keep that much hold margin at the scan inputs;
+the block's own hold at them is over 105 ps. The bad inputs failed as
+they must: the narrowed abstract on its size and its east pins, the
+sourced constraints on their source line, and the block session with
+every gate's arc from CLK to GCLK cut on its register count, 3,933 of
+14,464 registers clocked.
+
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+Port              Mode   Check                SS model  SS block    Diff  FF model  FF block    Diff
+================  =====  ===================  ========  ========  ======  ========  ========  ======
+mac_rx_tdata[0]   func   setup                   -18.2     -17.9    -0.2     -35.1     -35.2    +0.0
+mac_rx_tdata[0]   func   hold                    110.5     107.4    +3.1      81.1      79.0    +2.1
+mac_rx_tvalid     func   setup                   433.3     433.3    -0.0     171.1     171.0    +0.1
+mac_rx_tvalid     func   hold                     97.4      94.4    +2.9      78.4      76.4    +2.0
+mac_rx_tready     func   clock to output max     379.0     375.6    +3.4     209.6     207.3    +2.3
+mac_rx_tready     func   clock to output min     310.8     310.6    +0.2     175.7     175.8    -0.1
+dma_credit        func   setup                   -47.0     -46.8    -0.2     -60.2     -60.2    -0.1
+dma_credit        func   hold                    157.4     154.8    +2.6     116.1     114.2    +2.0
+dma_data[0]       func   clock to output max     455.3     452.3    +3.0     259.1     257.0    +2.1
+dma_data[0]       func   clock to output min     375.5     375.3    +0.2     215.9     216.0    -0.1
+dma_valid         func   clock to output max     448.1     445.2    +2.9     250.6     248.4    +2.2
+dma_valid         func   clock to output min     364.2     364.0    +0.2     209.8     209.9    -0.1
+ahb_haddr[0]      func   setup                   380.0     379.9    +0.1     162.6     162.6    +0.0
+ahb_haddr[0]      func   hold                    159.4     155.6    +3.7     117.7     115.5    +2.2
+ahb_hwdata[0]     func   setup                   -52.6     -52.4    -0.1     -62.5     -62.4    -0.1
+ahb_hwdata[0]     func   hold                    163.7     161.3    +2.4     115.1     113.1    +2.0
+ahb_hrdata[0]     func   clock to output max     480.5     477.5    +3.0     267.9     265.7    +2.2
+ahb_hrdata[0]     func   clock to output min     407.2     407.1    +0.1     230.9     230.8    +0.1
+ahb_hreadyout     func   clock to output max     444.7     442.0    +2.7     249.6     247.5    +2.1
+ahb_hreadyout     func   clock to output min     379.9     379.7    +0.2     215.0     214.9    +0.0
+scan_in[0]        shift  setup                  -109.3    -108.6    -0.7     -92.6     -92.0    -0.6
+scan_in[0]        shift  hold                    229.2     225.4    +3.7     155.1     152.3    +2.8
+scan_in[1]        shift  setup                  -131.1    -130.4    -0.7    -100.9    -100.3    -0.6
+scan_in[1]        shift  hold                    240.9     237.1    +3.8     161.4     158.6    +2.8
+scan_in[2]        shift  setup                   -62.9     -62.1    -0.8     -70.5     -69.9    -0.7
+scan_in[2]        shift  hold                    203.1     199.6    +3.4     142.2     139.4    +2.8
+scan_in[3]        shift  setup                   -77.6     -76.8    -0.8     -75.9     -75.2    -0.7
+scan_in[3]        shift  hold                    202.1     198.7    +3.4     141.7     138.8    +2.8
+scan_in[4]        shift  setup                  -147.4    -146.8    -0.5    -109.5    -108.8    -0.7
+scan_in[4]        shift  hold                    259.9     256.7    +3.2     172.1     169.3    +2.8
+scan_in[5]        shift  setup                  -123.8    -123.0    -0.8     -96.7     -96.0    -0.7
+scan_in[5]        shift  hold                    240.8     237.3    +3.5     160.8     157.9    +2.8
+scan_in[6]        shift  setup                  -158.8    -159.7    +0.9    -107.6    -108.1    +0.5
+scan_in[6]        shift  hold                    272.5     270.5    +2.0     169.9     168.4    +1.5
+scan_in[7]        shift  setup                  -173.9    -173.2    -0.7    -112.6    -112.1    -0.6
+scan_in[7]        shift  hold                    276.3     272.9    +3.4     173.1     170.4    +2.7
+scan_in[8]        shift  setup                  -145.2    -146.5    +1.3     -99.2    -100.7    +1.5
+scan_in[8]        shift  hold                    277.6     276.2    +1.4     162.5     161.6    +0.9
+scan_in[9]        shift  setup                    59.2      59.4    -0.2      -4.4      -4.3    -0.1
+scan_in[9]        shift  hold                     63.1      60.3    +2.9      73.1      70.8    +2.3
+scan_in[10]       shift  setup                   -88.6     -92.8    +4.2     -71.3     -75.5    +4.2
+scan_in[10]       shift  hold                    213.9     215.0    -1.1     137.7     139.2    -1.6
+scan_in[11]       shift  setup                   -20.7     -24.9    +4.2     -44.6     -50.0    +5.4
+scan_in[11]       shift  hold                    159.1     161.1    -2.0     109.0     111.8    -2.7
+scan_in[12]       shift  setup                   -44.5     -48.1    +3.6     -42.5     -46.4    +3.8
+scan_in[12]       shift  hold                    168.6     169.1    -0.4     105.7     106.9    -1.2
+scan_in[13]       shift  setup                     1.8      -3.1    +4.9     -39.8     -45.3    +5.6
+scan_in[13]       shift  hold                    147.4     150.2    -2.8     115.5     118.3    -2.8
+scan_in[14]       shift  setup                  -154.3    -158.7    +4.4    -106.1    -110.3    +4.2
+scan_in[14]       shift  hold                    283.1     284.3    -1.1     171.7     173.3    -1.6
+scan_in[15]       shift  setup                   -85.4     -84.5    -0.9     -75.7     -75.1    -0.6
+scan_in[15]       shift  hold                    207.6     204.1    +3.5     139.8     137.2    +2.6
+scan_out[0]       shift  clock to output max     718.9     714.6    +4.3     386.6     383.3    +3.3
+scan_out[0]       shift  clock to output min     605.9     605.7    +0.2     333.5     333.0    +0.6
+scan_out[1]       shift  clock to output max     800.2     795.9    +4.3     428.7     425.2    +3.5
+scan_out[1]       shift  clock to output min     668.7     668.1    +0.6     368.4     367.8    +0.6
+scan_out[2]       shift  clock to output max     741.0     737.0    +4.0     399.7     396.3    +3.4
+scan_out[2]       shift  clock to output min     634.2     633.3    +0.9     342.0     341.6    +0.4
+scan_out[3]       shift  clock to output max     618.2     614.3    +3.9     336.9     333.7    +3.2
+scan_out[3]       shift  clock to output min     518.5     517.7    +0.7     286.1     285.7    +0.4
+scan_out[4]       shift  clock to output max     749.8     745.7    +4.1     398.8     395.4    +3.4
+scan_out[4]       shift  clock to output min     635.6     634.9    +0.8     339.7     339.2    +0.4
+scan_out[5]       shift  clock to output max     767.2     762.7    +4.5     417.4     414.2    +3.2
+scan_out[5]       shift  clock to output min     648.9     648.6    +0.3     354.8     354.3    +0.5
+scan_out[6]       shift  clock to output max     782.5     778.1    +4.4     445.8     442.4    +3.4
+scan_out[6]       shift  clock to output min     661.3     661.0    +0.3     375.5     374.9    +0.6
+scan_out[7]       shift  clock to output max     717.8     713.4    +4.3     410.7     407.4    +3.2
+scan_out[7]       shift  clock to output min     610.0     609.3    +0.7     348.0     347.5    +0.5
+scan_out[8]       shift  clock to output max     600.5     596.6    +3.9     340.3     337.4    +2.9
+scan_out[8]       shift  clock to output min     508.7     508.3    +0.4     289.6     289.1    +0.5
+scan_out[9]       shift  clock to output max     686.2     681.6    +4.6     369.4     366.1    +3.3
+scan_out[9]       shift  clock to output min     581.7     581.1    +0.6     312.5     312.2    +0.3
+scan_out[10]      shift  clock to output max     591.8     587.8    +4.0     328.5     325.4    +3.1
+scan_out[10]      shift  clock to output min     494.5     493.7    +0.8     278.4     278.0    +0.3
+scan_out[11]      shift  clock to output max     596.2     592.2    +4.0     333.3     330.4    +2.9
+scan_out[11]      shift  clock to output min     503.3     502.5    +0.8     282.3     282.0    +0.3
+scan_out[12]      shift  clock to output max     738.7     734.0    +4.8     390.9     387.6    +3.3
+scan_out[12]      shift  clock to output min     624.6     623.9    +0.7     333.4     333.0    +0.4
+scan_out[13]      shift  clock to output max     662.7     658.3    +4.4     365.0     361.6    +3.4
+scan_out[13]      shift  clock to output min     550.4     549.8    +0.6     306.8     306.4    +0.4
+scan_out[14]      shift  clock to output max     593.9     590.2    +3.7     326.9     323.9    +3.0
+scan_out[14]      shift  clock to output min     501.3     500.5    +0.8     275.9     275.6    +0.3
+scan_out[15]      shift  clock to output max     594.3     590.2    +4.1     329.6     326.6    +3.0
+scan_out[15]      shift  clock to output min     492.2     491.5    +0.8     276.8     276.3    +0.4
+================  =====  ===================  ========  ========  ======  ========  ========  ======
