@@ -177,7 +177,7 @@ R16   A sideband enable of the port's valid and        serious   each entry's en
       beat's fields
 R17   The saving of 7.4 counted 5,644 flops at 1       serious   the costing table of 7.4, made before the RTL       costing in specification 7.4;
       GHz; the sideband runs at 390.625 MHz, copies               change, costs each bank at its own clock and open   power by class of trial t3 and of
-      cost 0.8 mW, and the measured trial of 1.1                  share, scales the model by 1.1's measured trial,    the whole run (runs/r21)
+      cost 0.8 mW, and the measured trial of 1.1                  share, scales the model by 1.1's measured trial,    the whole run r22 (runs/r21, r22)
       saved two thirds of its model                               and gates every bank whose saving clears its
                                                                   copies twice, the beat stages included
 R18   About a hundred new copies and an upper          medium    a trial tree of the 1.1 netlist with the planned    make trial-tree on 1.1 (t0 of
