@@ -129,7 +129,9 @@ when the number is below 1,024, the tag is valid, and DATAO (or Buffer
 Offset) plus the data length is at most the tag's length. Data byte i then
 goes to the host address tag address + DATAO + i. Otherwise the PDU's data
 goes to the ring, the status bit tag_invalid or buffer_overrun is set, and
-the counter counts it. Other PDU types never place data directly.
+the counter counts it. A Data-In with no data places nothing and sets none
+of direct, tag_invalid and buffer_overrun. Other PDU types never place data
+directly.
 
 2.5 Ring bytes
 --------------
@@ -137,9 +139,12 @@ the counter counts it. Other PDU types never place data directly.
 Every byte of a connection's stream that is not a directly placed data byte
 goes to its ring at the producer offset, which then advances. This holds
 for headers, digests, padding, undirected data and all bytes of a
-connection out of step. A ring run that does not fit in the free space is
-dropped whole (interface section 2.3), counted, and flagged ring_dropped on
-the PDU it belongs to. The producer offset does not advance for it.
+connection out of step. Each ring run of section 3.2 is placed or dropped
+on its own. A run that does not fit in the free space (interface section
+2.3) is dropped whole and counted, and the producer offset does not advance
+for it. A full ring can therefore drop some runs of a PDU and keep others.
+Its header can be dropped and its data kept, for example, or its data
+dropped and its data digest kept. The PDU's end then carries ring_dropped.
 
 2.6 PDU ends and status
 -----------------------
@@ -152,7 +157,11 @@ connection then goes out of step. A PDU cut off by a lost segment or a
 reset ends with truncated set on a status-only beat, sent before any byte
 of the segment that follows the loss. A header that fails the field checks
 of section 2.2 or 2.3 ends no PDU: the connection goes out of step from the
-header's first byte, and the format_errors counter counts it.
+header's first byte, and the format_errors counter counts it. The field
+checks are judged once the header region and its header digest have
+arrived. A header that a loss or a reset cuts before then is a PDU in
+progress, so it ends truncated and is not counted in format_errors. A setup
+write starts the connection afresh and ends no PDU.
 
 Header bytes received before the field checks fail have already gone to the
 ring, and stay there as out-of-step bytes.
@@ -174,7 +183,9 @@ progress (section 2.6) and puts the connection out of step. At a FIFO
 reset, the beats that have already left the FIFO are framed as before the
 reset, and a segment whose remaining beats the reset removed ends after the
 last of them. The first segment of each connection to leave the FIFO after
-the reset is the segment after a loss.
+the reset is the segment after a loss. A setup write after either reset
+clears the reset's effect on its connection, whose next segment is then one
+after a loss only when it has ``mac_rx_tuser`` set.
 
 A segment of a connection whose enable bit is 0 is dropped and counted. A
 connection that is enabled and in step expects a header at its first byte
@@ -183,25 +194,44 @@ after setup.
 3.2 Runs
 --------
 
-The aligner cuts each 256-bit beat into runs. A run is a maximal set of
-contiguous lanes that go to one place: the ring, or one direct buffer. A
-run also ends before each header start, before the resume point of a
-resynchronized connection, after each PDU end, after a header digest, and
-at the end of the ring, so that the bytes of a run are contiguous in host
-memory. Each run takes one cycle, so a beat with one run takes one cycle,
-and a beat such as the end of one PDU's direct data, the next header and
-the start of its direct data takes three.
+The aligner cuts each 256-bit beat into runs. A run is a set of contiguous
+lanes that go to one place, the ring or one direct buffer, and its bytes
+are contiguous in host memory. The aligner ends a run at each of the
+following places:
+
+* at the end of the beat, and at every change between the ring and a
+  direct buffer;
+* before each header start and after each PDU end, except where a joined
+  run holds both;
+* after each header digest;
+* after the last byte of a header that fails its field checks, where the
+  connection goes out of step;
+* before the resume point of a resynchronized connection;
+* before and after the data bytes that the aligner takes while their tag
+  word is still being read, which are a run of their own even when the tag
+  proves invalid and they go to the ring;
+* at the start of a joined run;
+* at the end of the ring, where a run that crosses it leaves as two.
+
+Each run takes one cycle, so a beat with one run takes one cycle, and a
+beat such as the end of one PDU's direct data, the next header and the
+start of its direct data takes three.
 
 One case is joined to save a cycle. A ring run that ends its PDU inside a
 full beat of a continuing segment also takes the next header's first bytes
 up to the end of the beat, when those bytes give the header's length (at
 least 2 bytes for NVMe/TCP, 5 for iSCSI) and cannot hold the whole header
 (at most 23 bytes for NVMe/TCP). The joined run carries the end of the
-first PDU at its own lane. Where the ring has less than 128 bytes of free
-space, or of room before its end, the two parts are taken as two runs, so
-that each is placed or dropped on its own. Without this, a burst of short
-responses behind a data PDU needs more than one cycle a beat and overruns
-the latency bound.
+first PDU at its own lane. It begins at the last field of that PDU, which
+is its data digest, its iSCSI padding, or its data where the data goes to
+the ring and nothing follows it, and for a PDU without data the rest of its
+header from lane 0. The data of a type that never places data directly (a
+C2HTermReq, for example) counts as one field with its padding and digest.
+The PDU's earlier ring bytes in the beat form a run of their own. Where the
+ring has less than 128 bytes of free space, or of room before its end, the
+two parts are taken as two runs, so that each is placed or dropped on its
+own. Without this, a burst of short responses behind a data PDU needs more
+than one cycle a beat and overruns the latency bound.
 
 3.3 Digests
 -----------
@@ -275,19 +305,24 @@ mac_rx_rst_n    MAC input register, write pointer,   context and tag SRAMs; core
                                                      connection's next segment is one after
                                                      a loss
 core_rst_n      all core registers, counters,        context and tag SRAMs (last written
-                credits, scanner, link register      state); AHB accesses to core resources
-                                                     end with ERROR; dma_link_up low; FIFO
-                                                     emptied by the handshake; every
-                                                     connection's next segment is one after
-                                                     a loss
+                credits, scanner, link register      state); every AHB access but to
+                                                     VERSION ends with ERROR; dma_link_up
+                                                     low; FIFO emptied by the handshake;
+                                                     every connection's next segment is
+                                                     one after a loss
 fab_rst_n       AHB slave state, its pending         core logic and traffic run; a request
                 request                              already taken by the core completes
                                                      there and its reply is discarded
 ==============  ===================================  ==========================================
 
-Segments of a connection in flight when the core is reset may have sent
-ring bytes that the producer offset does not count. Later bytes overwrite
-them.
+A connection whose segment a core reset cut keeps the context of its last
+segment end that reached the context SRAMs, which is the end of the cut
+segment or of an earlier one. Its next segment is one after a loss, and the
+truncated end of a PDU in progress in that context reports the kept state.
+Ring bytes that its segments sent after that segment end are not counted
+by the producer offset, and later bytes overwrite them. Ring bytes that it
+counts can be missing, because they were lost with the link beats in
+flight.
 
 5 Unit details
 ==============
@@ -320,19 +355,22 @@ from a connection that was just confirmed is ignored until the beat that
 holds its resume point has passed, since a segment that began before that
 point may ask after the confirmation.
 
-The scanner sees the beats of its owner before the aligner does. In each
-beat it tests all 32 byte offsets for a plausible header with the field
-checks of section 2.2 or 2.3, as far as the beat holds the fields. The
-lowest plausible offsets, up to RESYNC_CHECKERS of them, each take a free
-candidate checker. A candidate is not started when its predicted next
-header lies beyond the bytes that the owner can still send before the
-RESYNC_BEATS release, since it could never be confirmed. A candidate checks the header digest, if the connection
-has header digests, and then follows its predicted next headers. A
-candidate fails at the first implausible header or wrong header digest. The
-first that passes three PDUs in a row is confirmed, and the scanner marks
-the start of the next PDU, which is the resume point, in the beat that
-holds it. Without header digests a candidate is confirmed on the field
-checks alone.
+The scanner sees the beats of its owner before the aligner does. A free
+scanner is taken as the aligner opens a segment of the connection, so the
+first beats of that segment have already passed it. Only the owner's beats
+that reach the scanner after the take are scanned and count towards
+RESYNC_BEATS. In each beat it tests all 32 byte offsets for a plausible
+header with the field checks of section 2.2 or 2.3, as far as the beat
+holds the fields. The lowest plausible offsets, up to RESYNC_CHECKERS of
+them, each take a free candidate checker. A candidate is not started when
+its predicted next header lies beyond the bytes that the owner can still
+send before the RESYNC_BEATS release, since it could never be confirmed. A
+candidate checks the header digest, if the connection has header digests,
+and then follows its predicted next headers. A candidate fails at the first
+implausible header or wrong header digest. The first that passes three PDUs
+in a row is confirmed, and the scanner marks the start of the next PDU,
+which is the resume point, in the beat that holds it. Without header
+digests a candidate is confirmed on the field checks alone.
 
 The aligner resumes the connection in step at the marked lane. Its bytes
 before that point went to the ring as out-of-step bytes. Because a
@@ -345,7 +383,15 @@ checked while the candidate follows the next headers, so with header
 digests the resume point lies most often at the fifth or sixth PDU start.
 The mark goes on the first predicted PDU start whose beat has not yet
 passed the scanner, so bursts of PDUs shorter than a beat can move it
-later.
+later. The mark may pass a PDU whose header digest is wrong. Its bytes lie
+before the resume point, so they go to the ring as out-of-step bytes and it
+ends no PDU.
+
+The scanner does not know where the PDUs of the out-of-step bytes lie, so a
+chain of valid PDUs carried inside another PDU's data (stored NVMe/TCP
+traffic, for example) is confirmed as well. The connection then resumes
+inside that data, and a data PDU of the chain places its data into the
+buffer of the tag that it names.
 
 5.3 Context
 -----------
@@ -390,10 +436,11 @@ mac_rx_clk cycle offers 2 x 1.0 / 2.56 = 0.78125 beats a core cycle.
 6.2 Latency
 -----------
 
-The latency of a beat is counted in core cycles from the edge that samples
-it at the MAC input to the cycle in which the last link beat that carries
-its bytes is valid. It must be at most 24 with the DMA engine returning
-credits at once. The following table gives the budget.
+The latency of a beat is the number of core_clk edges after the mac_rx_clk
+edge that takes it at the MAC input, up to and including the core_clk edge
+that launches the last link beat that carries its bytes. It must be at most
+24 with the DMA engine returning credits at once. The following table gives
+the budget.
 
 =============================================================  ======
 Step                                                           Cycles
