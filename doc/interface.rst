@@ -113,7 +113,7 @@ A direct beat writes the bytes of one tagged data PDU into the command's
 host buffer. A ring beat writes into the connection's host ring every byte
 that is not placed directly. The ring of a connection therefore holds its
 TCP byte stream less the data bytes placed directly, in stream order
-(section 3.4 of the specification). A beat never mixes connections, kinds or
+(section 2.5 of the specification). A beat never mixes connections, kinds or
 tags. Its strobes form one run of lanes, and all of them may be zero on a
 beat that carries only PDU status (section 1.4).
 
@@ -190,9 +190,10 @@ while the core carries it out. With the core idle, which means no segment in
 the FIFO or the pipeline and no link beat waiting for a credit, a context or
 tag access inserts at most five wait states, also as the first access after
 a fabric reset. An access with ``ahb_hsize`` other than 2 or an address that
-is not a multiple of 4 ends with a two-cycle ERROR response, and so does any
-access to a core resource (every register below but VERSION) while the core
-domain is in reset. Unmapped addresses read 0 and ignore writes with OKAY.
+is not a multiple of 4 ends with a two-cycle ERROR response, and so does
+every access but to VERSION while the core domain is in reset, unmapped
+addresses included. Outside a core reset, unmapped addresses read 0 and
+ignore writes with OKAY.
 
 2 Registers
 ===========
@@ -315,12 +316,14 @@ Bits     Field
 A write to the low word is held in a staging register, and a write to the
 high word stores the high word and the staged low word together. A tag is
 therefore posted by writing its low word and then its high word, and is
-never seen half written. A read returns the stored word. A tag is read by
-the engine when a data PDU's header names it, so a tag posted before the
-PDU's header reaches the engine is used, and one posted while a PDU that
-names it is in flight takes effect for the next PDU only. Either order is
-allowed for a post that meets a header in the same cycle. The engine never
-clears a tag. Software withdraws one by writing its high word with valid 0.
+never seen half written. One staging register serves all tags, so the
+writes of two posts must not interleave. A read returns the stored word. A
+tag is read by the engine when a data PDU's header names it, so a tag
+posted before the PDU's header reaches the engine is used, and one posted
+while a PDU that names it is in flight takes effect for the next PDU only.
+Either order is allowed for a post that meets a header in the same cycle.
+The engine never clears a tag. Software withdraws one by writing its high
+word with valid 0.
 
 3 Ordering and conflicts
 ========================
