@@ -425,6 +425,7 @@ module pfe_aligner
   logic [7:0]   truncate_status_next;
 
   logic         emit;
+  logic         killed;
   logic         quick_end;
   logic         retire_out_of_step;
   logic [2:0]   retire_region;
@@ -570,6 +571,9 @@ module pfe_aligner
 
   assign join_length = join_learned ? 6'(continue_length) - 6'd1 : remaining[5:0];
 
+  // A header of the open segment's connection found bad this cycle
+  assign killed = busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn));
+
   always_comb begin
     logic        can_continue;
     logic        can_open;
@@ -653,9 +657,11 @@ module pfe_aligner
 
     // A header found bad this cycle puts its connection out of step from the next byte.
     // The check results are register outputs and only select between the in-step and
-    // out-of-step results below.
-    stepping = out_of_step;
-    if (busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn))) begin
+    // out-of-step results below. A record emitted in that cycle carries the failure on,
+    // since the conversion of the run stages has already passed it.
+    stepping      = out_of_step;
+    record.failed = killed;
+    if (killed) begin
       stepping         = 1'b1;
       out_of_step_next = 1'b1;
     end
@@ -688,7 +694,7 @@ module pfe_aligner
       STEP_TRUNCATE: begin
         if (stage1_ready) begin
           emit           = 1'b1;
-          record.show    = 1'b1;
+          record.show    = !killed;
           record.ring    = 1'b1;
           record.member  = 1'b1;
           record.pdu_end = 1'b1;
@@ -1023,7 +1029,7 @@ module pfe_aligner
                                               (retire_region == HEAD) ? {retire_known, retire_remaining[10:0], retire_offset}
                                                                       : retire_remaining,
                                               (retire_region == HEAD) ? fields_now : {14'd0, retire_body})
-                                        : pack(image, out_of_step, region,
+                                        : pack(image, out_of_step || killed, region,
                                               (region == HEAD) ? {length_known, remaining[10:0], head_offset}
                                                                : remaining,
                                               (region == HEAD) ? fields : {14'd0, body_looked});
@@ -1218,7 +1224,7 @@ module pfe_aligner
     if (settled.failed || (digest_kill && stage1.conn == stage3.conn)) begin
       settled = out_of_step_bytes(settled);
     end
-    incoming = record.failed ? out_of_step_bytes(record) : record;
+    incoming = record;
   end
 
   // Records of one run come from region boundaries and merge here
