@@ -1384,6 +1384,22 @@ module pfe_aligner
     stage2 <= prepared;
   end
 
+  // A header digest that fails while a record waits in stage 2 converts that record for
+  // as long as it stays, so that the pieces of a run that wraps at the ring's end leave
+  // alike
+  logic stage2_kill;
+  logic stage2_killed;
+
+  assign stage2_kill = digest_kill && (stage2.conn == stage3.conn);
+
+  always_ff @(posedge clock) begin
+    if (reset || stage1_leave || split_now) begin
+      stage2_killed <= 1'b0;
+    end else if (stage2_kill) begin
+      stage2_killed <= 1'b1;
+    end
+  end
+
   // Ring placement; a run that crosses the ring's end leaves in pieces
   logic        splitting;
   logic [5:0]  split_lo;
@@ -1423,9 +1439,9 @@ module pfe_aligner
     logic        fit;
     placing_t    stage2_now;
 
-    // Bytes behind a header whose digest failed just now go to the ring out of step
+    // Bytes behind a header whose digest failed go to the ring out of step
     stage2_now = stage2;
-    if (digest_kill && stage2.conn == stage3.conn) begin
+    if (stage2_kill || stage2_killed) begin
       stage2_now.ring         = 1'b1;
       stage2_now.member       = 1'b0;
       stage2_now.pdu_end      = 1'b0;
