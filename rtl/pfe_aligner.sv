@@ -489,10 +489,11 @@ module pfe_aligner
   assign active_valid   = busy;
   assign active_conn    = conn;
 
-  // First bytes of a header that starts at the current lane
+  // First bytes of a header that starts at the current lane. An iSCSI header whose
+  // TotalAHSLength fails its check is judged at the end of its BHS.
   logic [7:0] start_type;
   logic       start_digest;
-  logic [5:0] start_ahs;
+  logic [7:0] start_ahs;
   logic [8:0] start_length;
 
   always_comb begin
@@ -500,9 +501,11 @@ module pfe_aligner
     doubled     = {beat_data, beat_data};
     start_type   = doubled[8*lo[4:0] +: 8];
     start_digest = doubled[8*lo[4:0] + 8];
-    start_ahs    = doubled[8*lo[4:0] + 32 +: 6];
-    if (iscsi) begin
-      start_length = 9'd48 + {1'b0, start_ahs, 2'b00} + (digest_header ? 9'd4 : 9'd0);
+    start_ahs    = doubled[8*lo[4:0] + 32 +: 8];
+    if (iscsi && start_ahs > 8'd32) begin
+      start_length = 9'd48 + (digest_header ? 9'd4 : 9'd0);
+    end else if (iscsi) begin
+      start_length = 9'd48 + {1'b0, start_ahs[5:0], 2'b00} + (digest_header ? 9'd4 : 9'd0);
     end else if (start_type == 8'h01) begin
       start_length = 9'd128;
     end else if ((start_type == 8'h05 || start_type == 8'h07 || start_type == 8'h09) && start_digest) begin
@@ -518,13 +521,15 @@ module pfe_aligner
 
   always_comb begin
     logic [7:0] opcode;
-    logic [5:0] ahs;
+    logic [7:0] ahs;
     logic       flag;
     opcode = fields[98:91];
     flag   = beat_data[8*(1 - head_offset[0])];
-    ahs    = beat_data[8*(3'd4 - head_offset[2:0]) +: 6];
-    if (iscsi) begin
-      continue_length = 9'd48 + {1'b0, ahs, 2'b00} + (digest_header ? 9'd4 : 9'd0);
+    ahs    = beat_data[8*(3'd4 - head_offset[2:0]) +: 8];
+    if (iscsi && ahs > 8'd32) begin
+      continue_length = 9'd48 + (digest_header ? 9'd4 : 9'd0);
+    end else if (iscsi) begin
+      continue_length = 9'd48 + {1'b0, ahs[5:0], 2'b00} + (digest_header ? 9'd4 : 9'd0);
     end else if (opcode == 8'h01) begin
       continue_length = 9'd128;
     end else if ((opcode == 8'h05 || opcode == 8'h07 || opcode == 8'h09) && flag) begin

@@ -325,9 +325,12 @@ module pfe_header (
     decode_invalid = data_pdu && (decode_data != 20'd0) && captured.excess[1];
   end
 
-  // Header, AHS or ICResp rest, and header digest
+  // Header, AHS or ICResp rest, and header digest. An iSCSI header whose TotalAHSLength
+  // fails its check ends at its BHS, so that the check is made there.
   function automatic logic [8:0] length_of(input fields_t value, input logic is_iscsi, input logic digest);
-    if (is_iscsi) begin
+    if (is_iscsi && value.pdo > 8'd32) begin
+      return 9'd48 + (digest ? 9'd4 : 9'd0);
+    end else if (is_iscsi) begin
       return 9'd48 + {1'b0, value.pdo[5:0], 2'b00} + (digest ? 9'd4 : 9'd0);
     end else if (value.opcode == 8'h01) begin
       return 9'd128;
