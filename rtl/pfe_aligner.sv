@@ -1582,11 +1582,15 @@ module pfe_aligner
     ring_base <= stage1.side.ring_base;
   end
 
+  // A ring of 2^24 bytes keeps one byte free, since its 24-bit offsets are equal both
+  // when it is empty and when it holds 2^24 bytes
   always_ff @(posedge room_clock) begin
     if (ring_select) begin
       producer <= stage1.side.producer;
       room     <= stage1.side.size - 25'(stage1.side.producer & stage1.side.mask);
-      free     <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0 : stage1.side.size - 25'(stage1.side.used);
+      free     <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0
+                                                              : stage1.side.size - 25'(stage1.side.used)
+                                                                - {24'd0, stage1.side.size[24]};
     end else begin
       producer <= producer_next;
       room     <= room_next;
