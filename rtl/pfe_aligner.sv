@@ -1122,20 +1122,8 @@ module pfe_aligner
   // Loss pending, one bit a connection. A core reset marks every connection. A FIFO reset
   // marks them in the cycle after the last beat kept is taken, so that the take stays off
   // these flops, and a segment that opens in that cycle takes the loss from mark_taken.
-  // The flush that closes the FIFO handshake after a core reset can come after software
-  // has set connections up, so a flush counts only once a beat has arrived since the reset.
-  logic armed;
-
   always_ff @(posedge clock) begin
-    if (reset) begin
-      armed <= 1'b0;
-    end else if (in_valid) begin
-      armed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset || (flush_now && armed)) begin
+    if (reset || flush_now) begin
       loss_pending <= '1;
     end else begin
       if (mark_taken) begin

@@ -87,6 +87,7 @@ module pfe_ingress_read
   logic own_done;
   logic other_done;
   logic flush_q;
+  logic armed_q;
 
   // The acknowledge of the write side's request falls only once the write
   // pointer is seen at zero, so that the write side's clear has arrived
@@ -117,12 +118,16 @@ module pfe_ingress_read
   assign other_done = acknowledge_q & ~request_seen & (write_gray_seen == '0);
   assign hold       = open_q | acknowledge_q | request_seen;
 
-  // Flush on the close of a handshake of either side
+  // Flush on the close of a handshake of either side. The handshakes open at the release
+  // of this side's reset close with no flush, because the reset itself puts every
+  // connection after a loss, and software may set connections up before they close.
   always_ff @(posedge clock) begin
     if (reset) begin
       flush_q <= 1'b0;
+      armed_q <= 1'b0;
     end else begin
-      flush_q <= own_done | other_done;
+      flush_q <= (own_done | other_done) & armed_q;
+      armed_q <= armed_q | ~hold;
     end
   end
 
