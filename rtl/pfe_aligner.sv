@@ -425,6 +425,7 @@ module pfe_aligner
   logic [7:0]   truncate_status_next;
 
   logic         emit;
+  logic         killed;
   logic         quick_end;
   logic         retire_out_of_step;
   logic [2:0]   retire_region;
@@ -488,10 +489,11 @@ module pfe_aligner
   assign active_valid   = busy;
   assign active_conn    = conn;
 
-  // First bytes of a header that starts at the current lane
+  // First bytes of a header that starts at the current lane. An iSCSI header whose
+  // TotalAHSLength fails its check is judged at the end of its BHS.
   logic [7:0] start_type;
   logic       start_digest;
-  logic [5:0] start_ahs;
+  logic [7:0] start_ahs;
   logic [8:0] start_length;
 
   always_comb begin
@@ -499,9 +501,11 @@ module pfe_aligner
     doubled     = {beat_data, beat_data};
     start_type   = doubled[8*lo[4:0] +: 8];
     start_digest = doubled[8*lo[4:0] + 8];
-    start_ahs    = doubled[8*lo[4:0] + 32 +: 6];
-    if (iscsi) begin
-      start_length = 9'd48 + {1'b0, start_ahs, 2'b00} + (digest_header ? 9'd4 : 9'd0);
+    start_ahs    = doubled[8*lo[4:0] + 32 +: 8];
+    if (iscsi && start_ahs > 8'd32) begin
+      start_length = 9'd48 + (digest_header ? 9'd4 : 9'd0);
+    end else if (iscsi) begin
+      start_length = 9'd48 + {1'b0, start_ahs[5:0], 2'b00} + (digest_header ? 9'd4 : 9'd0);
     end else if (start_type == 8'h01) begin
       start_length = 9'd128;
     end else if ((start_type == 8'h05 || start_type == 8'h07 || start_type == 8'h09) && start_digest) begin
@@ -517,13 +521,15 @@ module pfe_aligner
 
   always_comb begin
     logic [7:0] opcode;
-    logic [5:0] ahs;
+    logic [7:0] ahs;
     logic       flag;
     opcode = fields[98:91];
     flag   = beat_data[8*(1 - head_offset[0])];
-    ahs    = beat_data[8*(3'd4 - head_offset[2:0]) +: 6];
-    if (iscsi) begin
-      continue_length = 9'd48 + {1'b0, ahs, 2'b00} + (digest_header ? 9'd4 : 9'd0);
+    ahs    = beat_data[8*(3'd4 - head_offset[2:0]) +: 8];
+    if (iscsi && ahs > 8'd32) begin
+      continue_length = 9'd48 + (digest_header ? 9'd4 : 9'd0);
+    end else if (iscsi) begin
+      continue_length = 9'd48 + {1'b0, ahs[5:0], 2'b00} + (digest_header ? 9'd4 : 9'd0);
     end else if (opcode == 8'h01) begin
       continue_length = 9'd128;
     end else if ((opcode == 8'h05 || opcode == 8'h07 || opcode == 8'h09) && flag) begin
@@ -569,6 +575,9 @@ module pfe_aligner
   end
 
   assign join_length = join_learned ? 6'(continue_length) - 6'd1 : remaining[5:0];
+
+  // A header of the open segment's connection found bad this cycle
+  assign killed = busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn));
 
   always_comb begin
     logic        can_continue;
@@ -653,9 +662,11 @@ module pfe_aligner
 
     // A header found bad this cycle puts its connection out of step from the next byte.
     // The check results are register outputs and only select between the in-step and
-    // out-of-step results below.
-    stepping = out_of_step;
-    if (busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn))) begin
+    // out-of-step results below. A record emitted in that cycle carries the failure on,
+    // since the conversion of the run stages has already passed it.
+    stepping      = out_of_step;
+    record.failed = killed;
+    if (killed) begin
       stepping         = 1'b1;
       out_of_step_next = 1'b1;
     end
@@ -688,7 +699,7 @@ module pfe_aligner
       STEP_TRUNCATE: begin
         if (stage1_ready) begin
           emit           = 1'b1;
-          record.show    = 1'b1;
+          record.show    = !killed;
           record.ring    = 1'b1;
           record.member  = 1'b1;
           record.pdu_end = 1'b1;
@@ -1023,7 +1034,7 @@ module pfe_aligner
                                               (retire_region == HEAD) ? {retire_known, retire_remaining[10:0], retire_offset}
                                                                       : retire_remaining,
                                               (retire_region == HEAD) ? fields_now : {14'd0, retire_body})
-                                        : pack(image, out_of_step, region,
+                                        : pack(image, out_of_step || killed, region,
                                               (region == HEAD) ? {length_known, remaining[10:0], head_offset}
                                                                : remaining,
                                               (region == HEAD) ? fields : {14'd0, body_looked});
@@ -1111,20 +1122,8 @@ module pfe_aligner
   // Loss pending, one bit a connection. A core reset marks every connection. A FIFO reset
   // marks them in the cycle after the last beat kept is taken, so that the take stays off
   // these flops, and a segment that opens in that cycle takes the loss from mark_taken.
-  // The flush that closes the FIFO handshake after a core reset can come after software
-  // has set connections up, so a flush counts only once a beat has arrived since the reset.
-  logic armed;
-
   always_ff @(posedge clock) begin
-    if (reset) begin
-      armed <= 1'b0;
-    end else if (in_valid) begin
-      armed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset || (flush_now && armed)) begin
+    if (reset || flush_now) begin
       loss_pending <= '1;
     end else begin
       if (mark_taken) begin
@@ -1218,7 +1217,7 @@ module pfe_aligner
     if (settled.failed || (digest_kill && stage1.conn == stage3.conn)) begin
       settled = out_of_step_bytes(settled);
     end
-    incoming = record.failed ? out_of_step_bytes(record) : record;
+    incoming = record;
   end
 
   // Records of one run come from region boundaries and merge here
@@ -1378,6 +1377,22 @@ module pfe_aligner
     stage2 <= prepared;
   end
 
+  // A header digest that fails while a record waits in stage 2 converts that record for
+  // as long as it stays, so that the pieces of a run that wraps at the ring's end leave
+  // alike
+  logic stage2_kill;
+  logic stage2_killed;
+
+  assign stage2_kill = digest_kill && (stage2.conn == stage3.conn);
+
+  always_ff @(posedge clock) begin
+    if (reset || stage1_leave || split_now) begin
+      stage2_killed <= 1'b0;
+    end else if (stage2_kill) begin
+      stage2_killed <= 1'b1;
+    end
+  end
+
   // Ring placement; a run that crosses the ring's end leaves in pieces
   logic        splitting;
   logic [5:0]  split_lo;
@@ -1417,9 +1432,9 @@ module pfe_aligner
     logic        fit;
     placing_t    stage2_now;
 
-    // Bytes behind a header whose digest failed just now go to the ring out of step
+    // Bytes behind a header whose digest failed go to the ring out of step
     stage2_now = stage2;
-    if (digest_kill && stage2.conn == stage3.conn) begin
+    if (stage2_kill || stage2_killed) begin
       stage2_now.ring         = 1'b1;
       stage2_now.member       = 1'b0;
       stage2_now.pdu_end      = 1'b0;
@@ -1555,11 +1570,15 @@ module pfe_aligner
     ring_base <= stage1.side.ring_base;
   end
 
+  // A ring of 2^24 bytes keeps one byte free, since its 24-bit offsets are equal both
+  // when it is empty and when it holds 2^24 bytes
   always_ff @(posedge room_clock) begin
     if (ring_select) begin
       producer <= stage1.side.producer;
       room     <= stage1.side.size - 25'(stage1.side.producer & stage1.side.mask);
-      free     <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0 : stage1.side.size - 25'(stage1.side.used);
+      free     <= (25'(stage1.side.used) > stage1.side.size) ? 25'd0
+                                                              : stage1.side.size - 25'(stage1.side.used)
+                                                                - {24'd0, stage1.side.size[24]};
     end else begin
       producer <= producer_next;
       room     <= room_next;
