@@ -69,6 +69,7 @@ package pfe_tb_pkg;
   // Payload fills
   localparam int FILL_RANDOM = 0;
   localparam int FILL_FALSE  = 1;
+  localparam int FILL_QUIET  = 2;
 
   typedef struct {
     bit       iscsi;
@@ -100,6 +101,15 @@ package pfe_tb_pkg;
     s.flags = 0;
     s.fill = FILL_RANDOM;
     return s;
+  endfunction
+
+  // Quiet bytes have bits 7:6 set, so no offset between the fields of a
+  // PDU can pass for an iSCSI opcode or an NVMe/TCP type
+  function automatic bit [7:0] fill_byte(rng r, pdu_spec_t s);
+    bit [7:0] value;
+    value = 8'(r.next());
+    if (s.fill == FILL_QUIET) value |= 8'hC0;
+    return value;
   endfunction
 
   function automatic void put_le32(ref bytes_t q, input int at, input bit [31:0] value);
@@ -180,7 +190,7 @@ package pfe_tb_pkg;
       int dsl;
       int pad;
       dsl = s.length;
-      for (int i = 0; i < 48 + 4 * s.ahs_words; i++) q.push_back(8'(r.next()));
+      for (int i = 0; i < 48 + 4 * s.ahs_words; i++) q.push_back(fill_byte(r, s));
       q[0] = 8'(s.kind);
       q[1] = 8'h80 | s.flags;
       q[4] = 8'(s.ahs_words);
@@ -206,7 +216,7 @@ package pfe_tb_pkg;
           put_digest(q, 0, hdr);
         end
       end
-      for (int i = 0; i < dsl; i++) q.push_back(8'(r.next()));
+      for (int i = 0; i < dsl; i++) q.push_back(fill_byte(r, s));
       if (s.fill == FILL_FALSE) false_fill(r, q, q.size() - dsl, dsl, s);
       pad = (4 - dsl % 4) % 4;
       for (int i = 0; i < pad; i++) q.push_back(0);
@@ -247,7 +257,7 @@ package pfe_tb_pkg;
         NVME_C2H_DATA: plen = pdo + s.length + 4 * ddgstf;
         default:       plen = 24 + 4 * hdgstf;
       endcase
-      for (int i = 0; i < hlen; i++) q.push_back(8'(r.next()));
+      for (int i = 0; i < hlen; i++) q.push_back(fill_byte(r, s));
       q[0] = 8'(s.kind);
       q[1] = 8'(hdgstf | (ddgstf << 1));
       if (s.kind == NVME_C2H_DATA) q[1] |= s.flags & 8'h0C;
@@ -271,7 +281,7 @@ package pfe_tb_pkg;
       if (hdgstf) put_digest(q, 0, hlen);
       for (int i = hlen + 4 * hdgstf; i < pdo; i++) q.push_back(0);
       for (int i = 0; i < plen - pdo - 4 * ddgstf - (s.kind == NVME_C2H_DATA ? 0 : hlen + 4 * hdgstf); i++) begin
-        q.push_back(8'(r.next()));
+        q.push_back(fill_byte(r, s));
       end
       if (s.kind == NVME_C2H_DATA && s.fill == FILL_FALSE) false_fill(r, q, pdo, s.length, s);
       if (ddgstf) put_digest(q, pdo, s.length);
