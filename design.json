@@ -93,7 +93,12 @@
       "+test=resets",
       "+test=mac_reset_held",
       "+test=resync",
-      "+test=errors"
+      "+test=errors",
+      "+test=framing_corners",
+      "+test=resync_bursts",
+      "+test=context_port",
+      "+test=latency_responses",
+      "+test=latency_data"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,6 +115,7 @@ module pfe_tb;
   longint    seed = 1;
   real       period_ns = 1.0;
   real       mac_phase_ns = 0.0;
+  real       mac_stretch_ns = 0.0;
   rng        r;
   pfe_model  model;
   int        bench_errors = 0;
@@ -152,6 +153,11 @@ module pfe_tb;
           #(MAC_PERIOD_NS / 2.0);
           mac_rx_clk = 0;
           #(MAC_PERIOD_NS / 2.0);
+          // A low phase stretched once moves the MAC edges against core_clk
+          if (mac_stretch_ns > 0.0) begin
+            #(mac_stretch_ns);
+            mac_stretch_ns = 0.0;
+          end
         end
       end
       forever begin
@@ -331,6 +337,9 @@ module pfe_tb;
   longint   credit_low_cycles = 0;
   longint   credit_noise_until = 0;
   longint   last_link_edge = 0;
+  longint   link_beats = 0;
+  longint   link_edges[$];
+  bit       log_link_edges = 0;
   bit [255:0] host_line [bit [34:0]];
   bit [31:0]  host_valid [bit [34:0]];
 
@@ -486,6 +495,8 @@ module pfe_tb;
       end
       if (dma_valid === 1'b1) begin
         last_link_edge = core_cycle;
+        link_beats++;
+        if (log_link_edges) link_edges.push_back(core_cycle);
         link_beat();
       end else if (dma_valid !== 1'b0) begin
         bench_fail("dma_valid is unknown after reset");
@@ -600,6 +611,10 @@ module pfe_tb;
   // Idle context and tag accesses
   localparam int IDLE_ACCESS_WAITS = 5;
   localparam int IDLE_TAG          = 1023;
+
+  // A busy stage takes at most one read and one write cycle of the context
+  // SRAMs a segment, which costs an access at most one more wait state
+  localparam int BUSY_ACCESS_WAITS = IDLE_ACCESS_WAITS + 1;
 
   longint counter_epoch = 0;
   bit     expect_stalls = 0;
@@ -933,19 +948,24 @@ module pfe_tb;
 
     task run_test();
       case (test)
-        "workload":       test_workload();
-        "credit_15":      test_credit_15();
-        "short_pdus":     test_short_pdus();
-        "credits":        test_credits();
-        "forwarding":     test_forwarding();
-        "digests":        test_digests();
-        "scanner":        test_scanner();
-        "latency":        test_latency();
-        "resets":         test_resets();
-        "mac_reset_held": test_mac_reset_held();
-        "resync":         test_resync();
-        "errors":         test_errors();
-        default:          bench_fail($sformatf("unknown test %s", test));
+        "workload":          test_workload();
+        "credit_15":         test_credit_15();
+        "short_pdus":        test_short_pdus();
+        "credits":           test_credits();
+        "forwarding":        test_forwarding();
+        "digests":           test_digests();
+        "scanner":           test_scanner();
+        "latency":           test_latency();
+        "resets":            test_resets();
+        "mac_reset_held":    test_mac_reset_held();
+        "resync":            test_resync();
+        "errors":            test_errors();
+        "framing_corners":   test_framing_corners();
+        "resync_bursts":     test_resync_bursts();
+        "context_port":      test_context_port();
+        "latency_responses": test_latency_responses();
+        "latency_data":      test_latency_data();
+        default:             bench_fail($sformatf("unknown test %s", test));
       endcase
     endtask
 
@@ -2563,6 +2583,589 @@ module pfe_tb;
       scan_mode = 0;
     endtask
 
+    // ==========================================================================
+    // Helpers of the directed cases
+    // ==========================================================================
+
+    // Raw bytes appended to a stream as one PDU of the model's list
+    function void add_bytes(int c, bytes_t q, bit good, bit field_bad);
+      model.add_pdu(c, streams[c].vend, q.size(), good, field_bad);
+      foreach (q[i]) streams[c].pending.push_back(q[i]);
+      streams[c].vend += q.size();
+    endfunction
+
+    // Data PDU of the connection's protocol on a given tag and offset
+    function void add_tagged(int c, int tag, int offset, int length, int corrupt = CORRUPT_NONE, int pad = 0);
+      pdu_spec_t s;
+      conn_state st;
+      st = model.track[c].st;
+      s = spec(st.iscsi, st.header_digest, st.data_digest, st.iscsi ? ISCSI_DATA_IN : NVME_C2H_DATA);
+      s.tag = tag;
+      s.offset = offset;
+      s.length = length;
+      s.corrupt = corrupt;
+      s.pad = pad;
+      s.fill = FILL_QUIET;
+      streams[c].add(s);
+    endfunction
+
+    // PDU without data of the connection's protocol
+    function void add_kind(int c, int kind, int corrupt = CORRUPT_NONE);
+      pdu_spec_t s;
+      conn_state st;
+      st = model.track[c].st;
+      s = spec(st.iscsi, st.header_digest, st.data_digest, kind);
+      s.corrupt = corrupt;
+      s.fill = FILL_QUIET;
+      streams[c].add(s);
+    endfunction
+
+    // Errors found by each case, so that a miss of one does not hide another
+    int case_model_errors;
+    int case_bench_errors;
+
+    function void case_begin();
+      case_model_errors = model.errors;
+      case_bench_errors = bench_errors;
+    endfunction
+
+    function void case_end(string name);
+      $display("BENCH case %s: %0d model errors, %0d bench errors", name, model.errors - case_model_errors,
+               bench_errors - case_bench_errors);
+    endfunction
+
+    // What never arrived fails the case that left it, and is dropped so
+    // that the next case on the connection starts clean
+    function void settle(int c);
+      model.final_check(c);
+      model.track[c].ring.delete();
+      model.track[c].direct.delete();
+      model.track[c].ends.delete();
+      model.track[c].bounds.delete();
+    endfunction
+
+    task expect_counter(int k, bit [31:0] value, string what);
+      ahb_expect(REG_COUNTER + 16'(4 * k), 32'hFFFF_FFFF, value, what);
+    endtask
+
+    // ==========================================================================
+    // Framing corners: losses and header errors at segment, ring and header
+    // limits, and a full ring of 2^24 bytes
+    // ==========================================================================
+
+    // A MAC reset with no beat framed since the core reset
+    task mac_reset_before_traffic(int c, int tag);
+      post_tag(tag, 1, 4096, buffer_of(tag));
+      setup_conn(c, 1, 0, 0, 0, 16);
+      mac_rx_rst_n = 0;
+      #12.0;
+      mac_rx_rst_n = 1;
+      for (int k = 0; k < 256; k++) model.reset_barrier(k, model.track[k].st.producer, 0, 0);
+      repeat (2) @(posedge mac_rx_clk);
+      while (mac_rx_tready !== 1'b1) @(posedge mac_rx_clk);
+      add_tagged(c, tag, 0, 64);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      expect_counter(COUNT_DIRECT_BEATS, 0, "direct beats of the first segment after a MAC reset");
+      settle(c);
+      setup_conn(c, 1, 0, 0, 0, 16);
+    endtask
+
+    // An iSCSI basic header with the given TotalAHSLength, and quiet bytes
+    // after it
+    function void add_long_ahs(int c, int words, int after);
+      bytes_t    q;
+      pdu_spec_t s;
+      s = spec(1, 0, 0, ISCSI_RESPONSE);
+      s.fill = FILL_QUIET;
+      q = {};
+      for (int i = 0; i < 48 + after; i++) q.push_back(fill_byte(r, s));
+      q[0] = ISCSI_RESPONSE;
+      q[1] = 8'h80;
+      q[4] = 8'(words);
+      q[5] = 0;
+      q[6] = 0;
+      q[7] = 0;
+      add_bytes(c, q, 0, 1);
+    endfunction
+
+    // TotalAHSLength above 32 on a connection without header digests, alone
+    // in a segment and cut by a loss
+    task long_ahs_cases(int c, int tag);
+      int words [2] = '{57, 250};
+      int        owner;
+      int        queued;
+      int        j0;
+      bit [31:0] confirmed;
+      post_tag(tag, 1, 8192, buffer_of(tag));
+      foreach (words[w]) begin
+        setup_conn(c, 1, 1, 0, 0, 16);
+        clear_counters(16'hFFFF);
+        for (int k = 0; k < 3; k++) add_kind(c, ISCSI_RESPONSE);
+        add_long_ahs(c, words[w], 76);
+        add_kind(c, ISCSI_RESPONSE);
+        add_tagged(c, tag, 0, 4442);
+        send(streams[c].cut(streams[c].available()));
+        add_kind(c, ISCSI_RESPONSE);
+        send(streams[c].cut(streams[c].available()));
+        drain(100);
+        expect_counter(COUNT_FORMAT_ERRORS, 1, $sformatf("format_errors after TotalAHSLength %0d", words[w]));
+        expect_counter(COUNT_LOST_STEP, 1, $sformatf("lost_step after TotalAHSLength %0d", words[w]));
+        expect_counter(COUNT_PDUS, 3, $sformatf("PDU ends around TotalAHSLength %0d", words[w]));
+        // The three PDUs behind the header may already have confirmed a
+        // candidate, which releases the scanner
+        scanner_owner(owner, queued);
+        ahb_read(REG_COUNTER + 4 * COUNT_RESYNC_CONFIRMED, confirmed);
+        if (owner != c && confirmed == 0) begin
+          bench_fail($sformatf("conn %0d asked for no resync after TotalAHSLength %0d (scanner owner %0d)", c, words[w], owner));
+        end
+        settle(c);
+      end
+
+      setup_conn(c, 1, 1, 0, 0, 16);
+      clear_counters(16'hFFFF);
+      for (int k = 0; k < 3; k++) add_kind(c, ISCSI_RESPONSE);
+      j0 = model.pdus[c].size();
+      add_long_ahs(c, 40, 200);
+      for (int k = 0; k < 2; k++) add_kind(c, ISCSI_RESPONSE);
+      send_until(c, model.pdus[c][j0].start + 100);
+      lose_until(c, model.pdus[c][j0].start + 140);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      expect_counter(COUNT_FORMAT_ERRORS, 1, "format_errors after TotalAHSLength 40 cut by a loss");
+      expect_counter(COUNT_PDUS, 3, "PDU ends around TotalAHSLength 40 cut by a loss");
+      settle(c);
+      setup_conn(c, 1, 1, 0, 0, 16);
+    endtask
+
+    // A header digest error at a chosen lane, followed by the header of a
+    // data PDU and a few of its data bytes, where the segment ends. The next
+    // segment brings the rest, with or without the loss flag.
+    task digest_error_at_segment_end(int c, bit iscsi, int tag);
+      int lanes [$];
+      lanes = iscsi ? '{20, 28} : '{15, 28};
+      post_tag(tag, 1, 1000000, buffer_of(tag));
+      foreach (lanes[l]) begin
+        for (int held = 0; held <= 4; held += (held == 1) ? 3 : 1) begin
+          int        stretch;
+          int        length;
+          pdu_info_t p;
+          setup_conn(c, 1, iscsi, 1, 0, 16);
+          // Three data PDUs of 456 bytes (iSCSI) or 384 bytes put the next
+          // header at the lane
+          if (iscsi) begin
+            stretch = lanes[l] - 8;
+            add_tagged(c, tag, 0, 100 + stretch);
+            add_tagged(c, tag, 100 + stretch, 100);
+            add_tagged(c, tag, 200 + stretch, 100);
+            add_kind(c, ISCSI_RESPONSE, CORRUPT_HEADER_DIGEST);
+            add_tagged(c, tag, 300 + stretch, 100);
+          end else begin
+            add_tagged(c, tag, 0, 100, CORRUPT_NONE, lanes[l]);
+            add_tagged(c, tag, 100, 100);
+            add_tagged(c, tag, 200, 100);
+            add_kind(c, NVME_R2T, CORRUPT_HEADER_DIGEST);
+            add_tagged(c, tag, 300, 100);
+          end
+          p = model.pdus[c][model.pdus[c].size() - 1];
+          length = int'(p.start - streams[c].vnext) + (iscsi ? 52 : 28) + held;
+          send(streams[c].cut(length));
+          if (held == 1) streams[c].gap = 1;
+          send(streams[c].cut(streams[c].available()));
+          drain(100);
+          settle(c);
+        end
+      end
+      setup_conn(c, 1, iscsi, 1, 0, 16);
+    endtask
+
+    // A data PDU naming a valid tag with a wrong header digest that ends k
+    // bytes before the end of a 4 KiB ring, after ring bytes alone. The
+    // segment of the header starts so that its digest ends at lane 4, and
+    // the run behind it wraps inside the beat.
+    task digest_error_at_ring_end(int c, bit iscsi, int tag);
+      int gaps [$];
+      int header;
+      gaps = iscsi ? '{4, 12, 20} : '{3, 9, 21};
+      header = iscsi ? 52 : 28;
+      post_tag(tag, 1, 8192, buffer_of(tag));
+      foreach (gaps[g]) begin
+        int k;
+        int lead;
+        int group [$];
+        k = gaps[g];
+        group = '{c};
+        setup_conn(c, 1, iscsi, 1, 0, 12);
+        lead = 2048 + (60 - k) % 32;
+        add_tagged(c, 2000, 0, lead - header);
+        send_interleaved(group, 1460);
+        drain(100);
+        set_consumer(c, model.track[c].st.producer);
+        add_tagged(c, 2000, 0, 4096 - k - 2 * header - lead);
+        add_tagged(c, tag, 5000, 100, CORRUPT_HEADER_DIGEST);
+        add_kind(c, iscsi ? ISCSI_R2T : NVME_R2T);
+        add_kind(c, iscsi ? ISCSI_R2T : NVME_R2T);
+        send(streams[c].cut(streams[c].available()));
+        drain(100);
+        settle(c);
+      end
+      setup_conn(c, 1, iscsi, 1, 0, 12);
+    endtask
+
+    // The consumer offset leaves 24 bytes free in a ring of 2^24 bytes, a
+    // response fills it, and the next response is dropped
+    task full_large_ring(int c);
+      setup_conn(c, 1, 0, 0, 0, 24);
+      set_consumer(c, 24);
+      clear_counters(16'hFFFF);
+      add_kind(c, NVME_CAPSULE_RESP);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      add_kind(c, NVME_CAPSULE_RESP);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      expect_counter(COUNT_RING_DROPS, 1, "ring runs dropped on a full ring of 2^24 bytes");
+      ahb_expect(context_addr(c, 3), 32'h00FF_FFFF, 24, "producer offset of a full ring of 2^24 bytes");
+      settle(c);
+    endtask
+
+    task test_framing_corners();
+      int conns [$];
+      start_clocks_and_reset();
+      conns = '{100, 64, 60, 61, 62, 63, 65};
+      case_begin();
+      mac_reset_before_traffic(100, 5);
+      case_end("MAC reset before the first beat");
+      case_begin();
+      long_ahs_cases(64, 30);
+      case_end("iSCSI TotalAHSLength above 32");
+      case_begin();
+      digest_error_at_segment_end(60, 0, 21);
+      digest_error_at_segment_end(61, 1, 22);
+      case_end("header digest error at a segment end");
+      case_begin();
+      digest_error_at_ring_end(62, 0, 49);
+      digest_error_at_ring_end(63, 1, 50);
+      case_end("header digest error before the ring end");
+      case_begin();
+      full_large_ring(65);
+      case_end("full ring of 2^24 bytes");
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Resync after losses followed by bursts of PDUs of up to about a beat
+    // ==========================================================================
+
+    function void add_burst_pdu(int c, int kind, int tag, int k);
+      case (kind)
+        NVME_C2H_DATA: add_tagged(c, tag, 8 * k, 5);
+        ISCSI_DATA_IN: add_tagged(c, tag, 12 * k, 12);
+        NVME_CAPSULE_RESP: add_kind(c, r.chance(50) ? NVME_CAPSULE_RESP : NVME_R2T);
+        default: add_kind(c, kind);
+      endcase
+    endfunction
+
+    // Four losses, each inside a data PDU and followed by 40 PDUs of one
+    // kind in 1,460-byte segments at line rate, with the scanner free. The
+    // segment after each loss starts 4 bytes later in its PDU than the last.
+    task burst_losses(int c, bit iscsi, bit hd, int kind, int tag);
+      setup_conn(c, 1, iscsi, hd, 0, 16);
+      post_tag(tag, 1, 65536, buffer_of(tag));
+      for (int loss = 0; loss < 4; loss++) begin
+        int j0;
+        wait_scanner_free(4000);
+        j0 = model.pdus[c].size();
+        add_tagged(c, tag, 1024, 200);
+        for (int k = 0; k < 40; k++) add_burst_pdu(c, kind, tag, k);
+        send_until(c, model.pdus[c][j0].start + 60);
+        lose_until(c, model.pdus[c][j0].start + 128 + 4 * loss);
+        streams[c].bounded = 1;
+        streams[c].extra = 0;
+        while (streams[c].available() > 0) send(streams[c].cut(1460));
+        streams[c].bounded = 0;
+        drain(100);
+      end
+    endtask
+
+    task test_resync_bursts();
+      int conns [$];
+      start_clocks_and_reset();
+      // An owner that never confirms is released soon, so that the next
+      // loss finds the scanner free
+      ahb_write(REG_RESYNC_CYCLES, 1200);
+      conns = '{70, 71, 72, 73, 74};
+      case_begin();
+      burst_losses(70, 0, 0, NVME_CAPSULE_RESP, 70);
+      case_end("24-byte responses and R2Ts");
+      case_begin();
+      burst_losses(71, 0, 1, NVME_CAPSULE_RESP, 71);
+      case_end("28-byte responses and R2Ts with header digests");
+      case_begin();
+      burst_losses(72, 0, 1, NVME_C2H_DATA, 72);
+      case_end("33-byte C2HData with header digests");
+      case_begin();
+      burst_losses(73, 1, 1, ISCSI_RESPONSE, 73);
+      case_end("52-byte SCSI Responses with header digests");
+      case_begin();
+      burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
+      case_end("64-byte Data-In with header digests");
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Context port: accesses while the stage is busy, one-beat segments
+    // ==========================================================================
+
+    bit port_done;
+    bit port_stop;
+    int port_worst;
+    int port_count;
+    int port_slow;
+
+    function void port_begin();
+      port_worst = 0;
+      port_count = 0;
+      port_slow = 0;
+    endfunction
+
+    function void port_end(string what);
+      $display("BENCH %0d %s, worst %0d wait states", port_count, what, port_worst);
+      if (port_slow > 0) begin
+        bench_fail($sformatf("%0d of %0d %s took more than %0d wait states, worst %0d", port_slow, port_count, what,
+                             BUSY_ACCESS_WAITS, port_worst));
+      end
+    endfunction
+
+    task busy_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] value, output bit error);
+      bit abandoned;
+      ahb_access(write, address, data, 2, value, error, abandoned);
+      if (error) bench_fail($sformatf("AHB %s of %04h ended with ERROR", write ? "write" : "read", address));
+      port_count++;
+      if (ahb_got_waits > port_worst) port_worst = ahb_got_waits;
+      if (ahb_got_waits > BUSY_ACCESS_WAITS) port_slow++;
+    endtask
+
+    // Fills the FIFO behind held credits with segments of one long data PDU
+    task hold_backlog(int c, int length);
+      int group [$];
+      group = '{c};
+      add_tagged(c, c, 0, length);
+      dma_hold = 1;
+      send_interleaved(group, 1460);
+      while (!(mac_tready_low_run > 40)) @(posedge core_clk);
+    endtask
+
+    // Producer reads of a connection whose segment waits for credits
+    task access_with_credits_held(int c);
+      bit [31:0] value;
+      setup_conn(c, 1, 0, 1, 0, 16);
+      post_tag(c, 1, 65536, buffer_of(c));
+      hold_backlog(c, 20000);
+      wait_cycles(50);
+      port_begin();
+      for (int k = 0; k < 3; k++) begin
+        longint start;
+        port_done = 0;
+        fork
+          begin
+            bit [31:0] d;
+            bit        e;
+            busy_access(0, context_addr(c, 3), 0, d, e);
+            if (!e && d[23:0] > model.track[c].st.producer) bench_fail($sformatf("conn %0d producer offset %0h ahead of the bytes sent", c, d[23:0]));
+            port_done = 1;
+          end
+        join_none
+        start = core_cycle;
+        while (!port_done && core_cycle - start < 200) @(posedge core_clk);
+        if (!port_done) begin
+          bench_fail($sformatf("read of conn %0d producer offset unanswered for 200 cycles with credits held", c));
+          dma_hold = 0;
+          while (!port_done) @(posedge core_clk);
+          break;
+        end
+      end
+      port_end($sformatf("reads of conn %0d producer offset with credits held", c));
+      dma_hold = 0;
+      drain(100);
+    endtask
+
+    // Link rate of a drained backlog, with or without back-to-back reads of
+    // the connection's producer offset
+    task backlog_rate(int c, bit reads, output real rate);
+      longint count;
+      longint first;
+      bit [23:0] previous;
+      hold_backlog(c, 12000);
+      port_begin();
+      mac_pause = 1;
+      wait_cycles(20);
+      count = link_beats;
+      first = -1;
+      port_stop = 0;
+      port_done = !reads;
+      previous = 0;
+      dma_hold = 0;
+      if (reads) begin
+        fork
+          begin
+            bit [31:0] d;
+            bit        e;
+            while (!port_stop) begin
+              busy_access(0, context_addr(c, 3), 0, d, e);
+              if (!e && d[23:0] < previous) bench_fail($sformatf("conn %0d producer offset went back from %0h to %0h", c, previous, d[23:0]));
+              if (!e) previous = d[23:0];
+            end
+            port_done = 1;
+          end
+        join_none
+      end
+      forever begin
+        @(posedge core_clk);
+        if (first < 0 && link_beats > count) first = last_link_edge;
+        if (first >= 0 && core_cycle - last_link_edge > 30) break;
+      end
+      // The MAC resumes first, since a read may wait for the open segment
+      rate = real'(link_beats - count) / real'(last_link_edge - first + 1);
+      port_stop = 1;
+      mac_pause = 0;
+      while (!port_done) @(posedge core_clk);
+      if (reads) port_end($sformatf("back-to-back reads of conn %0d producer offset in a backlog", c));
+      drain(100);
+    endtask
+
+    // Software returns the producer offset as the consumer offset every 300
+    // cycles while one connection streams 9,000-byte segments into a
+    // 64 KiB ring
+    task consumer_follows(int c);
+      int     group [$];
+      longint next_at;
+      group = '{c};
+      setup_conn(c, 1, 0, 0, 0, 16);
+      clear_counters(16'hFFFF);
+      for (int k = 0; k < 24; k++) add_tagged(c, 2000, 0, 8000);
+      send_interleaved(group, 9000);
+      next_at = core_cycle;
+      port_begin();
+      while (!mac_idle()) begin
+        bit [31:0] value;
+        bit [31:0] ignored;
+        bit        error;
+        while (core_cycle < next_at) @(posedge core_clk);
+        next_at += 300;
+        busy_access(0, context_addr(c, 3), 0, value, error);
+        if (error) continue;
+        busy_access(1, context_addr(c, 2), {8'd0, value[23:0]}, ignored, error);
+        consumer_word[c] = {8'd0, value[23:0]};
+        model.context_write(c, 2, {8'd0, value[23:0]});
+      end
+      port_end($sformatf("producer reads and consumer writes of conn %0d while it streams", c));
+      drain(100);
+      expect_counter(COUNT_RING_DROPS, 0, "ring runs dropped with the consumer offset returned every 300 cycles");
+    endtask
+
+    // One-beat segments of two connections in turn behind a full FIFO: the
+    // run of segments that leaves once credits return
+    task alternating_segments(int a, int b);
+      longint cycles;
+      setup_conn(a, 1, 0, 0, 0, 16);
+      setup_conn(b, 1, 0, 0, 0, 16);
+      add_tagged(a, 2000, 0, 32 * 60 - 24);
+      add_tagged(b, 2000, 0, 32 * 60 - 24);
+      dma_hold = 1;
+      for (int k = 0; k < 60; k++) begin
+        send(streams[a].cut(32));
+        send(streams[b].cut(32));
+      end
+      while (!(mac_tready_low_run > 40)) @(posedge core_clk);
+      mac_pause = 1;
+      wait_cycles(20);
+      link_edges.delete();
+      log_link_edges = 1;
+      dma_hold = 0;
+      while (link_edges.size() < 60) @(posedge core_clk);
+      log_link_edges = 0;
+      cycles = link_edges[56] - link_edges[8];
+      $display("FIGURE cycles_per_segment %0.3f", real'(cycles) / 48.0);
+      if (cycles > 2 * 48 + 2) bench_fail($sformatf("48 one-beat segments of conns %0d and %0d took %0d cycles, more than %0d", a, b, cycles, 2 * 48 + 2));
+      mac_pause = 0;
+      drain(100);
+    endtask
+
+    task test_context_port();
+      int  conns [$];
+      real quiet_rate;
+      real read_rate;
+      start_clocks_and_reset();
+      conns = '{3, 4, 5, 6, 7};
+      case_begin();
+      access_with_credits_held(3);
+      case_end("producer reads with credits held");
+      case_begin();
+      setup_conn(4, 1, 0, 0, 0, 16);
+      post_tag(4, 1, 65536, buffer_of(4));
+      backlog_rate(4, 0, quiet_rate);
+      backlog_rate(4, 1, read_rate);
+      $display("FIGURE backlog_beats_per_cycle %0.4f", quiet_rate);
+      $display("FIGURE backlog_beats_per_cycle_reads %0.4f", read_rate);
+      if (read_rate < quiet_rate - 0.02) bench_fail($sformatf("producer reads lowered the link from %0.3f to %0.3f beats a cycle", quiet_rate, read_rate));
+      case_end("producer reads in a backlog");
+      case_begin();
+      consumer_follows(7);
+      case_end("consumer offset returned every 300 cycles");
+      case_begin();
+      alternating_segments(5, 6);
+      case_end("one-beat segments of two connections in turn");
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Latency: data ends followed by eight responses, and 96-byte data PDUs
+    // ==========================================================================
+
+    // The data PDU of connection i ends at byte 1,290 + 16i + round of its
+    // 1,460-byte segment, so that its responses cross into the next segment
+    task test_latency_responses();
+      int conns [$];
+      start_clocks_and_reset();
+      for (int c = 80; c < 88; c++) begin
+        setup_conn(c, 1, 0, 1, 1, 16);
+        conns.push_back(c);
+      end
+      model.latency_check = 1;
+      for (int round = 0; round < 8; round++) begin
+        foreach (conns[i]) begin
+          add_data_pdu(conns[i], 1460 * (round % 2) + 1290 + 16 * i + round - 32);
+          for (int k = 0; k < 8; k++) add_kind(conns[i], NVME_CAPSULE_RESP);
+        end
+        send_interleaved(conns, 1460);
+        drain(100);
+        $display("BENCH round %0d worst %0d", round, model.worst_latency);
+        mac_stretch_ns = 0.36;
+      end
+      model.latency_check = 0;
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      final_checks(conns);
+    endtask
+
+    task test_latency_data();
+      int conns [$];
+      start_clocks_and_reset();
+      for (int c = 90; c < 98; c++) begin
+        setup_conn(c, 1, 0, 1, 1, 16);
+        post_tag(c, 1, 65536, buffer_of(c));
+        conns.push_back(c);
+      end
+      model.latency_check = 1;
+      foreach (conns[i]) for (int k = 0; k < 30; k++) add_tagged(conns[i], conns[i], 64 * k, 64);
+      send_interleaved(conns, 1460);
+      drain(100);
+      model.latency_check = 0;
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      final_checks(conns);
+    endtask
+
+
   endclass
 
   bench_steps steps;
@@ -2585,6 +3188,7 @@ module pfe_tb;
     r = new(start);
     mac_phase_ns = r.range(0, 2559) * 0.001;
     model = new();
+    void'($value$plusargs("messages=%d", model.max_messages));
     for (int c = 0; c < 256; c++) stream_position[c] = 0;
     $display("BENCH test %s seed %0d core period %0.3f ns mac phase %0.3f ns", test, seed, period_ns, mac_phase_ns);
 
