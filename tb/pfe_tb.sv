@@ -2623,8 +2623,12 @@ module pfe_tb;
     // Errors found by each case, so that a miss of one does not hide another
     int case_model_errors;
     int case_bench_errors;
+    int case_messages = 0;
 
+    // Each case may print as many model errors as a whole run
     function void case_begin();
+      if (case_messages == 0) case_messages = model.max_messages;
+      model.max_messages = model.errors + case_messages;
       case_model_errors = model.errors;
       case_bench_errors = bench_errors;
     endfunction
