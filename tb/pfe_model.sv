@@ -167,7 +167,6 @@ package pfe_model_pkg;
     bit [27:0] ring_base;
     bit [23:0] consumer;
     bit [23:0] producer;
-    bit        full;
 
     bit        in_step;
     bit        post_reset;
@@ -206,7 +205,7 @@ package pfe_model_pkg;
 
     function new();
       enable = 0; iscsi = 0; header_digest = 0; data_digest = 0;
-      ring_log2 = 12; ring_base = 0; consumer = 0; producer = 0; full = 0;
+      ring_log2 = 12; ring_base = 0; consumer = 0; producer = 0;
       in_step = 1; post_reset = 0; dropping = 0; resume_at = -1;
       in_pdu = 0; pdu_start = 0; pos = 0; region = 0; header_done = 0;
       total = 0; hdgst_len = 0; data_start = 0; data_len = 0; cover_end = 0;
@@ -225,7 +224,7 @@ package pfe_model_pkg;
       c = new();
       c.enable = enable; c.iscsi = iscsi; c.header_digest = header_digest;
       c.data_digest = data_digest; c.ring_log2 = ring_log2; c.ring_base = ring_base;
-      c.consumer = consumer; c.producer = producer; c.full = full;
+      c.consumer = consumer; c.producer = producer;
       c.in_step = in_step; c.post_reset = post_reset; c.dropping = dropping;
       c.resume_at = resume_at;
       c.in_pdu = in_pdu; c.pdu_start = pdu_start; c.pos = pos;
@@ -439,7 +438,6 @@ package pfe_model_pkg;
       log_base[c] += log[c].size();
       log[c].delete();
       tr.st.producer = producer;
-      tr.st.full = 0;
       tr.st.in_pdu = 0;
       tr.st.in_step = 0;
       tr.st.post_reset = 1;
@@ -545,7 +543,6 @@ package pfe_model_pkg;
           st.count(COUNT_RESYNC_RELEASED, 0, 1);
         end
         st.producer = 0;
-        st.full = 0;
         st.in_step = 1;
         st.in_pdu = 0;
         st.post_reset = 0;
@@ -557,7 +554,6 @@ package pfe_model_pkg;
       end
       if (e.kind == INPUT_CONSUMER) begin
         st.consumer = e.value[23:0];
-        st.full = 0;
         return;
       end
       if (e.first && segment_start) begin
@@ -816,7 +812,6 @@ package pfe_model_pkg;
           take = stop - i;
           if (take > room) take = room;
           used = longint'(24'(st.producer - st.consumer));
-          if (st.full) used = size;
           drop = (longint'(take) > longint'(size) - used);
         end else begin
           take = stop - i;
@@ -827,9 +822,6 @@ package pfe_model_pkg;
           st.count(COUNT_RING_DROPS, 1, 1);
           if (lanes[i].pdu >= 0) run_dropped[lanes[i].pdu] = 1;
         end
-        // Offsets of 24 bits cannot tell a full ring of 2^24 bytes from an
-        // empty one
-        if (lanes[i].ring && !drop && st.ring_bits() == 24 && 24'(st.producer + 24'(take)) == st.consumer) st.full = 1;
         for (int k = i; k < i + take; k++) begin
           byte_item_t item;
           item.seq = base + k;
