@@ -297,7 +297,9 @@ effect between two runs of bytes, and either order is allowed.
 Producer and consumer offsets are free-running 24-bit byte counts. The
 ring address of offset p is ring_base * 4096 + (p mod 2^ring_log2). The
 ring is full when the producer is 2^ring_log2 ahead of the consumer (both
-taken modulo 2^24).
+taken modulo 2^24). A ring of 2^24 bytes is full one byte earlier, when the
+producer is 2^24 - 1 ahead, so that equal offsets always mean an empty
+ring.
 
 2.4 Command tags
 ----------------

@@ -812,6 +812,8 @@ package pfe_model_pkg;
           take = stop - i;
           if (take > room) take = room;
           used = longint'(24'(st.producer - st.consumer));
+          // A ring of 2^24 bytes keeps one byte free (interface 2.3)
+          if (st.ring_bits() == 24) used++;
           drop = (longint'(take) > longint'(size) - used);
         end else begin
           take = stop - i;

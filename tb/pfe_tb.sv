@@ -2816,11 +2816,23 @@ module pfe_tb;
       setup_conn(c, 1, iscsi, 1, 0, 12);
     endtask
 
-    // The consumer offset leaves 24 bytes free in a ring of 2^24 bytes, a
-    // response fills it, and the next response is dropped
+    // A ring of 2^24 bytes holds at most 2^24 - 1 unread bytes. With 24
+    // bytes between producer and consumer both responses are dropped; with
+    // 25 the first fills the ring and the second is dropped.
     task full_large_ring(int c);
       setup_conn(c, 1, 0, 0, 0, 24);
       set_consumer(c, 24);
+      clear_counters(16'hFFFF);
+      add_kind(c, NVME_CAPSULE_RESP);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      add_kind(c, NVME_CAPSULE_RESP);
+      send(streams[c].cut(streams[c].available()));
+      drain(100);
+      expect_counter(COUNT_RING_DROPS, 2, "ring runs dropped on a ring of 2^24 bytes with 24 bytes free");
+      ahb_expect(context_addr(c, 3), 32'h00FF_FFFF, 0, "producer offset of a ring of 2^24 bytes with 24 bytes free");
+      settle(c);
+      set_consumer(c, 25);
       clear_counters(16'hFFFF);
       add_kind(c, NVME_CAPSULE_RESP);
       send(streams[c].cut(streams[c].available()));
