@@ -116,7 +116,6 @@ module pfe_context (
   logic [2:0] word;
   logic [2:0] read_hit;
   logic [2:0] port_hit;
-  logic       read_pending;
   logic       port_pending;
 
   assign port_conn = context_address[10:3];
@@ -125,12 +124,8 @@ module pfe_context (
   assign port_hit  = find(entry_valid, entry_conn, head, port_conn);
 
   always_comb begin
-    read_pending = 1'b0;
     port_pending = 1'b0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (entry_valid[index] && !entry_complete[index] && entry_conn[index] == read_conn) begin
-        read_pending = 1'b1;
-      end
       if (entry_valid[index] && !entry_complete[index] && entry_conn[index] == port_conn) begin
         port_pending = 1'b1;
       end
@@ -191,7 +186,7 @@ module pfe_context (
   assign engine_first = read_request && !urgent;
 
   assign read_grant = engine_first && !drain_first && !next_busy && (port_state != PORT_WRITE)
-                      && !(active_valid && active_conn == read_conn) && !read_pending
+                      && !(active_valid && active_conn == read_conn)
                       && !((port_state != PORT_IDLE) && port_conn == read_conn);
 
   assign port_busy  = (active_valid && active_conn == port_conn) || port_pending
@@ -461,11 +456,37 @@ module pfe_context (
     end
   end
 
+  // A read that finds its connection's entry before the late fields have come waits for
+  // them, and takes them from the completion as the entry does
+  logic       next_wait;
+  logic [1:0] next_entry;
+  logic       next_forward;
+  logic       read_forward;
+
+  assign read_forward = read_grant && read_hit[2] && complete_valid && (finish == read_hit[1:0]);
+  assign next_forward = next_wait && complete_valid && (finish == next_entry);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_wait <= 1'b0;
+    end else if (read_grant) begin
+      next_wait <= read_hit[2] && !entry_complete[read_hit[1:0]] && !read_forward;
+    end else if (next_forward) begin
+      next_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_grant) begin
+      next_entry <= read_hit[1:0];
+    end
+  end
+
   // Next context registers
   logic next_select;
   logic next_clock;
 
-  assign next_select = read_grant || (next_state == NEXT_ARRIVE);
+  assign next_select = read_grant || (next_state == NEXT_ARRIVE && !next_hit) || next_forward;
 
   pfe_clock_gate u_next_clock_gate (
     .clock       (clock),
@@ -481,12 +502,34 @@ module pfe_context (
     end
     if (read_grant && read_hit[2]) begin
       next_hold <= entry_context[read_hit[1:0]];
-    end else if (next_state == NEXT_ARRIVE) begin
-      next_hold <= next_context;
+    end else if (next_state == NEXT_ARRIVE && !next_hit) begin
+      next_hold <= sram_read_data;
+    end
+    if (read_forward || next_forward) begin
+      next_hold[119:96]  <= complete_producer;
+      next_hold[159:128] <= complete_remainder;
+      next_hold[160]     <= complete_dropped;
+      if (complete_out_of_step) begin
+        next_hold[161] <= 1'b1;
+      end
     end
   end
 
-  assign next_valid   = next_busy;
-  assign next_context = (next_state == NEXT_ARRIVE && !next_hit) ? sram_read_data : next_hold;
+  // A completion in the cycle of the take passes straight to the stage. Its fields are
+  // placed ahead of the SRAM select, so the SRAM read path keeps its depth.
+  logic [255:0] next_held;
+
+  always_comb begin
+    next_held = next_hold;
+    if (next_wait) begin
+      next_held[119:96]  = complete_producer;
+      next_held[159:128] = complete_remainder;
+      next_held[160]     = complete_dropped;
+      next_held[161]     = next_hold[161] || complete_out_of_step;
+    end
+  end
+
+  assign next_valid   = next_busy && (!next_wait || next_forward);
+  assign next_context = (next_state == NEXT_ARRIVE && !next_hit) ? sram_read_data : next_held;
 
 endmodule
