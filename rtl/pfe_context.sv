@@ -153,10 +153,20 @@ module pfe_context (
   logic [5:0]   port_wait;
   logic         urgent;
   logic         ignored;
-  logic         port_busy;
+  logic         live;
+  logic         port_hazard;
+  logic         setup_busy;
+  logic         stage_target;
+  logic         next_target;
+  logic         held_write;
+  logic         head_hit;
   logic         port_start;
-  logic         port_entry;
+  logic         port_quick;
   logic         port_sram;
+  logic         port_keep;
+  logic [23:0]  port_override;
+  logic         stage_commit;
+  logic         next_commit;
   logic         drain;
   logic         setup;
   logic [255:0] port_context;
@@ -167,10 +177,17 @@ module pfe_context (
   logic [7:0]   next_conn;
   logic         next_hit;
   logic [255:0] next_hold;
+  logic         next_dirty;
+  logic         active_drop;
+  logic         stage_patched;
+  logic         stage_stale;
+  logic [23:0]  stage_consumer;
 
-  // An access that has waited 32 cycles holds off new segments until it is done
+  // An access that has waited 32 cycles holds off new segments until it is done. A
+  // consumer offset that the stage has not seen ends its segment at the next boundary,
+  // so that the following segment loads the offset.
   assign urgent        = port_wait[5];
-  assign hold_segments = urgent;
+  assign hold_segments = urgent || stage_stale;
   assign next_busy = (next_state != NEXT_EMPTY);
   assign ignored   = context_write && (word >= 3'd3);
   assign setup     = context_write && (word == 3'd0 || word == 3'd1);
@@ -187,16 +204,42 @@ module pfe_context (
 
   assign read_grant = engine_first && !drain_first && !next_busy && (port_state != PORT_WRITE)
                       && !(active_valid && active_conn == read_conn)
-                      && !((port_state != PORT_IDLE) && port_conn == read_conn);
+                      && !((port_state == PORT_READ) && context_write && port_conn == read_conn);
 
-  assign port_busy  = (active_valid && active_conn == port_conn) || port_pending
-                      || (next_busy && next_conn == port_conn)
-                      || (read_grant && read_conn == port_conn);
-  assign port_start = (port_state == PORT_IDLE) && context_request && !ignored && !port_busy;
-  assign port_entry = port_start && port_hit[2] && !drain_ready;
+  // Reads and consumer offset writes go to the newest copy at once. Setup writes wait
+  // until no copy of the connection is in flight.
+  assign live         = !context_write || (word == 3'd2);
+  assign port_hazard  = (read_grant && read_conn == port_conn)
+                        || (next_state == NEXT_ARRIVE && !next_hit && next_conn == port_conn);
+  assign setup_busy   = (active_valid && active_conn == port_conn) || port_pending
+                        || (next_busy && next_conn == port_conn)
+                        || (read_grant && read_conn == port_conn);
+  assign stage_target = active_valid && active_conn == port_conn && !active_drop;
+  assign next_target  = next_busy && next_conn == port_conn && next_hold[0];
+  assign held_write   = context_write && (stage_target || next_target);
+  assign head_hit     = drain_ready && (port_hit[1:0] == head);
+
+  assign port_start = (port_state == PORT_IDLE) && context_request && !ignored
+                      && (live ? !port_hazard : !setup_busy);
+  assign port_quick = port_start && ((port_hit[2] && !(context_write && head_hit)) || held_write);
 
   assign drain     = drain_ready && (port_state != PORT_WRITE) && (drain_first || !engine_first);
-  assign port_sram = port_start && !port_hit[2] && !engine_first && !drain_ready;
+  assign port_sram = port_start && !port_hit[2] && !held_write && !engine_first && !drain_ready;
+
+  assign stage_commit = port_start && context_write && stage_target;
+  assign next_commit  = port_start && context_write && next_target && !stage_target;
+
+  // Consumer offset that a read takes from the stage's or the next-context copy
+  always_comb begin
+    port_keep     = 1'b0;
+    port_override = next_hold[87:64];
+    if (word == 3'd2 && stage_target && stage_patched) begin
+      port_keep     = 1'b1;
+      port_override = stage_consumer;
+    end else if (word == 3'd2 && next_busy && next_conn == port_conn && next_dirty) begin
+      port_keep = 1'b1;
+    end
+  end
 
   function automatic logic [255:0] merge(input logic [255:0] old, input logic is_setup, input logic [2:0] index,
                                          input logic [27:0] value);
@@ -256,7 +299,7 @@ module pfe_context (
           if (context_request && ignored) begin
             acknowledge <= 1'b1;
             port_state  <= PORT_DONE;
-          end else if (port_entry) begin
+          end else if (port_quick) begin
             acknowledge <= 1'b1;
             setup_valid <= setup;
             port_state  <= PORT_DONE;
@@ -306,8 +349,9 @@ module pfe_context (
   // Reply and setup connection
   logic reply_select;
   logic reply_clock;
+  logic reply_kept;
 
-  assign reply_select = (port_state == PORT_READ) || port_start;
+  assign reply_select = ((port_state == PORT_READ) && !reply_kept) || port_start;
 
   pfe_clock_gate u_reply_clock_gate (
     .clock       (clock),
@@ -319,11 +363,14 @@ module pfe_context (
   always_ff @(posedge reply_clock) begin
     if (port_state == PORT_READ) begin
       reply        <= sram_read_data[32*word +: 32];
-    end else if (port_entry) begin
+    end else if (port_keep) begin
+      reply        <= {8'd0, port_override};
+    end else if (port_quick) begin
       reply        <= entry_context[port_hit[1:0]][32*word +: 32];
     end
     if (port_start) begin
       setup_conn <= port_conn;
+      reply_kept <= port_keep;
     end
   end
 
@@ -358,12 +405,63 @@ module pfe_context (
     end
   end
 
+  // Copy of the consumer offset for the connection in the stage. It is stale in the stage
+  // when written after the take, and the write-back then takes it.
+  logic         writeback_take;
+  logic [255:0] writeback_patched;
+
+  assign writeback_take = writeback_valid && writeback_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage_patched <= 1'b0;
+      stage_stale   <= 1'b0;
+      next_dirty    <= 1'b0;
+    end else begin
+      if (writeback_take) begin
+        stage_patched <= 1'b0;
+        stage_stale   <= 1'b0;
+      end
+      if (next_commit) begin
+        next_dirty <= 1'b1;
+      end
+      if (next_take) begin
+        stage_patched <= next_dirty || next_commit;
+        stage_stale   <= next_commit;
+        next_dirty    <= 1'b0;
+      end
+      if (stage_commit && !writeback_take) begin
+        stage_patched <= 1'b1;
+        stage_stale   <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (next_take) begin
+      stage_consumer <= next_commit ? context_write_data[23:0] : next_hold[87:64];
+      active_drop    <= !next_context[0];
+    end
+    if (stage_commit) begin
+      stage_consumer <= context_write_data[23:0];
+    end
+  end
+
+  always_comb begin
+    writeback_patched = writeback_context;
+    if (stage_commit) begin
+      writeback_patched[87:64] = context_write_data[23:0];
+    end else if (stage_stale) begin
+      writeback_patched[87:64] = stage_consumer;
+    end
+  end
+
   // Each entry has two gates. The late fields (producer at 119:96, remainder and drop flag
   // at 160:128) also load at completion; the rest loads only at the write-back and the AHB
   // merge. The out-of-step flag at 161 is a bank of its own and keeps the ungated clock.
   logic port_merge;
 
-  assign port_merge = port_entry && context_write;
+  assign port_merge = port_start && context_write && port_hit[2] && !head_hit;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic         tail_write;
@@ -388,9 +486,9 @@ module pfe_context (
     assign entry_late_select = tail_write || finish_write || port_write;
     assign entry_step_select = tail_write || (finish_write && complete_out_of_step) || port_write;
 
-    // Value of a load, in the order write-back, completion, AHB merge
+    // Value of a load: the write-back or the AHB merge, then the completion's late fields
     always_comb begin
-      written = writeback_context;
+      written = port_write ? entry_merged : writeback_patched;
       if (finish_write) begin
         written[119:96]  = complete_producer;
         written[159:128] = complete_remainder;
@@ -398,9 +496,6 @@ module pfe_context (
         if (complete_out_of_step) begin
           written[161] = 1'b1;
         end
-      end
-      if (port_write) begin
-        written = entry_merged;
       end
     end
 
@@ -486,7 +581,7 @@ module pfe_context (
   logic next_select;
   logic next_clock;
 
-  assign next_select = read_grant || (next_state == NEXT_ARRIVE && !next_hit) || next_forward;
+  assign next_select = read_grant || (next_state == NEXT_ARRIVE && !next_hit) || next_forward || next_commit;
 
   pfe_clock_gate u_next_clock_gate (
     .clock       (clock),
@@ -504,6 +599,9 @@ module pfe_context (
       next_hold <= entry_context[read_hit[1:0]];
     end else if (next_state == NEXT_ARRIVE && !next_hit) begin
       next_hold <= sram_read_data;
+    end
+    if (next_commit) begin
+      next_hold[87:64] <= context_write_data[23:0];
     end
     if (read_forward || next_forward) begin
       next_hold[119:96]  <= complete_producer;
