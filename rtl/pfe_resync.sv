@@ -680,6 +680,8 @@ module pfe_resync
   logic [CHECKERS-1:0]       candidate_active;
   logic [CHECKERS-1:0]       candidate_confirmed;
   logic [CHECKERS-1:0][21:0] candidate_ahead;
+  logic [CHECKERS-1:0][21:0] candidate_follow;
+  logic [CHECKERS-1:0]       candidate_failing;
   logic [CHECKERS-1:0][2:0]  candidate_accepted;
   logic [CHECKERS-1:0]       candidate_start;
   logic [CHECKERS-1:0][31:0] candidate_select;
@@ -755,6 +757,8 @@ module pfe_resync
       .claim         (candidate_claim[candidate]),
       .confirmed     (candidate_confirmed[candidate]),
       .ahead         (candidate_ahead[candidate]),
+      .follow        (candidate_follow[candidate]),
+      .failing       (candidate_failing[candidate]),
       .accepted      (candidate_accepted[candidate])
     );
   end
@@ -833,12 +837,29 @@ module pfe_resync
   end
 
   // The beat that holds the resume point is marked as it moves to the
-  // output register
+  // output register. The delay stage runs a beat ahead of the results, so
+  // the start that the committed candidate predicts from the chunk it judges
+  // now is tested as well as the registered one. Otherwise PDUs of up to
+  // about a beat keep every prediction in a beat that has already left.
+  logic                follow_valid;
+  logic [POSITION-1:0] follow_base;
+  logic [POSITION-1:0] follow_offset;
+  logic                mark_ahead;
+  logic                mark_follow;
+
   assign mark_valid    = commit_valid && candidate_active[commit_index];
   assign mark_position = {next_chunk, 5'd0} + POSITION'(candidate_ahead[commit_index]);
   assign mark_offset   = mark_position - delay_base;
-  assign mark_lane     = mark_offset[4:0];
+  assign mark_ahead     = (mark_offset[POSITION-1:6] == '0) && (mark_offset[5:0] < delay_beat.count);
+
+  assign follow_valid  = mark_valid && result_valid && !candidate_failing[commit_index];
+  assign follow_base   = {result_chunk + CHUNK'(1), 5'd0} - delay_base;
+  assign follow_offset = follow_base + POSITION'(candidate_follow[commit_index]);
+  assign mark_follow   = follow_valid && (follow_offset[POSITION-1:6] == '0)
+                         && (follow_offset[5:0] < delay_beat.count);
+
+  assign mark_lane     = mark_ahead ? mark_offset[4:0] : follow_offset[4:0];
   assign mark_hit      = advance && delay_valid && delay_owner && mark_valid && !drop_owner
-                         && (mark_offset[POSITION-1:6] == '0) && (mark_offset[5:0] < delay_beat.count);
+                         && (mark_ahead || mark_follow);
 
 endmodule

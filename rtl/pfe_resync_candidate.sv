@@ -30,6 +30,8 @@ module pfe_resync_candidate
   output logic [31:0]       claim,
   output logic              confirmed,
   output logic [21:0]       ahead,
+  output logic [21:0]       follow,
+  output logic              failing,
   output logic [2:0]        accepted
 );
 
@@ -370,5 +372,9 @@ module pfe_resync_candidate
   end
 
   assign confirmed = active & (verified >= 3'd3);
+
+  // Prediction after this chunk, for the mark of a committed candidate
+  assign follow  = ahead_next;
+  assign failing = crc_fail | field_fail;
 
 endmodule
