@@ -302,8 +302,13 @@ size and the connection. Every beat but a segment's last holds 64 bytes,
 so the size field holds 127 for such a beat and the byte count (0 to 64)
 for a last beat. The sideband flops have no reset, since the pointers
 decide which entries are valid. Pointers are 7-bit Gray
-counts, synchronized with two flops. The read side splits each entry into
-two 256-bit beats, and skips the second half when it holds no byte.
+counts, synchronized with two flops. The read side reads the SRAMs at the
+read pointer at every edge at which it holds no second half, so the
+synchronized pointer qualifies an entry that is already in the SRAMs'
+output register, and the entry's first half leaves in the next cycle. An
+entry is written at the edge that advances the write pointer, so such a read
+trails the write by at least one core cycle. The read side splits each entry
+into two 256-bit beats, and skips the second half when it holds no byte.
 
 5.2 Resync scanner
 ------------------
@@ -400,19 +405,21 @@ Step                                                           Cycles
 =============================================================  ======
 Input register, SRAM write, Gray pointer update                3
 Pointer synchronizer, worst phase                              3
-SRAM read and read register                                    2
+SRAM output register                                           1
 512 to 256 split, second half                                  1
 Scanner stage                                                  3
 Aligner, header decode, digest, tag read                       5
 Host-alignment merge with its two-cycle wait, link register    4
-Total                                                          21
+Total                                                          20
 =============================================================  ======
 
-Three cycles remain for a beat that waits behind an extra run. A stream of
+Four cycles remain for a beat that waits behind extra runs. A stream of
 back-to-back PDUs shorter than 28 bytes gives more than one header start a
 beat, and its latency is then bounded only by the FIFO depth. The review's
 case of a data PDU's end followed by eight 28-byte responses at line rate
-reaches 24 cycles exactly, with no margin.
+reaches 24 cycles with two connections. With eight connections in 1,460-byte
+segments the responses of several connections queue behind each other, and
+a beat reaches 25 cycles at some MAC phases.
 
 6.3 Credit loop
 ---------------
@@ -578,12 +585,12 @@ control                u_job_clock_gate                    core     45     start
 control                u_read_data_clock_gate              core     32     reset or a read returns                 1.81%
 control                u_bound_beats_clock_gate            core     16     reset or its write                      0.06%
 control                u_bound_cycles_clock_gate           core     24     reset or its write                      0.06%
-ingress read           u_entry_clock_gate                  core     24     read_now                                29.1%
+ingress read           u_entry_clock_gate                  core     16     take                                    29.1%
 ingress write (64)     u_sideband_clock_gate               mac_rx   17     write_now at the entry's pointer        1.16%
 ahb                    u_write_data_clock_gate             fab      32     state is SEND                           3.5%
 =====================  ==================================  =======  =====  ======================================  =====
 
-The design has 110 gates with 10,530 of its 14,447 flops behind them. The
+The design has 110 gates with 10,522 of its 14,439 flops behind them. The
 costing of section 7.4 takes every row of its table but three. The data
 digest's banks (198 flops) load on selects that reach the unit only through
 the aligner's deep stage logic, and they net 0.04 mW. The AHB request and
@@ -701,8 +708,8 @@ aligner        beat count and data                  1,000   269    58.2    65   
 data digest    loop, current and checked            1,000   198    59.0    65      7       0.06    0.04
 ahb            read data                            500     32     1.61    1.6     1       0.01    0.01
 control        read data and bounds                 1,000   72     1.81    2       3       0.06    0.05
-ingress read   entry registers                      1,000   24     29.1    29      1       0.02    0.01
-Total                                                       7,459                  276     4.06    3.17
+ingress read   entry registers                      1,000   16     29.1    29      1       0.01    0.01
+Total                                                       7,451                  276     4.05    3.17
 =============  ===================================  ======  =====  ======  ======  ======  ======  =====
 
 The open shares of the split banks are set from their coarse terms. A

@@ -117,8 +117,8 @@ module pfe
   logic             fifo_write_enable;
   logic [5:0]       fifo_write_address;
   logic [511:0]     fifo_write_data;
-  logic             fifo_read_enable;
-  logic [5:0]       fifo_read_address;
+  logic [1:0]       fifo_read_enable;
+  logic [1:0][5:0]  fifo_read_address;
   logic [511:0]     fifo_read_data;
   logic [64*17-1:0] fifo_sideband;
   logic [6:0]       write_gray;
@@ -158,8 +158,8 @@ module pfe
       .write_address (fifo_write_address),
       .write_data    (fifo_write_data[64*bank +: 64]),
       .read_clock    (core_clock),
-      .read_enable   (fifo_read_enable),
-      .read_address  (fifo_read_address),
+      .read_enable   (fifo_read_enable[bank / 4]),
+      .read_address  (fifo_read_address[bank / 4]),
       .read_data     (fifo_read_data[64*bank +: 64])
     );
   end

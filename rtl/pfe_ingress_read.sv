@@ -9,8 +9,8 @@ module pfe_ingress_read
   input  logic             reset,
   input  logic             scan_en,
 
-  output logic             sram_read_enable,
-  output logic [5:0]       sram_read_address,
+  output logic [1:0]       sram_read_enable,
+  output logic [1:0][5:0]  sram_read_address,
   input  logic [511:0]     sram_read_data,
   input  logic [64*17-1:0] sideband,
 
@@ -131,22 +131,49 @@ module pfe_ingress_read
   assign flush                   = flush_q;
 
   // --------------------------------------------------------------------------
-  // Read pointer
+  // Read pointer and entry stage
   // --------------------------------------------------------------------------
 
   logic [6:0] read_pointer;
   logic [6:0] read_gray_q;
+  logic [5:0] read_next;
   logic       clear_pointer;
   logic       available;
-  logic       read_now;
-
-  logic       entry_valid;
-  logic       entry_done;
+  logic       fetched;
+  logic       upper_valid;
+  logic       take;
+  logic       upper_done;
+  logic       read_lower;
   logic       push;
   logic       skid_valid;
 
-  assign available = (write_gray_seen != read_gray_q) & ~hold & ~reset;
-  assign read_now  = available & (~entry_valid | entry_done);
+  logic [SIDEBAND_BITS-1:0] side;
+  logic [6:0]               side_size;
+  logic                     side_last;
+  logic [6:0]               side_count;
+  logic                     side_two;
+
+  assign side       = sideband[SIDEBAND_BITS * read_pointer[5:0] +: SIDEBAND_BITS];
+  assign side_size  = side[FIELD_SIZE +: 7];
+  assign side_last  = side_size != SIZE_MORE;
+  assign side_count = side_last ? side_size : 7'd64;
+  assign side_two   = side_count > 7'd32;
+
+  // The SRAMs of the lower half read the entry at the read pointer on every
+  // edge, before the synchronized pointer shows it as written. A pointer
+  // that arrives at that edge then qualifies the data already in their
+  // output register, which saves the cycle of a read issued after the
+  // pointer is seen. The write side writes an entry at the edge that
+  // advances its pointer, so the read that the pointer qualifies trails the
+  // write by at least one core cycle. The SRAMs of the upper half read an
+  // entry as its lower half leaves and keep it until the upper half has
+  // left, so no read decision waits for the sideband word.
+  assign available  = (write_gray_seen != read_gray_q) & ~hold & ~reset;
+  assign take       = fetched & available & ~upper_valid & ~skid_valid;
+  assign upper_done = upper_valid & ~skid_valid;
+  assign push       = take | upper_done;
+  assign read_lower = ~hold & ~reset;
+  assign read_next  = read_pointer[5:0] + 6'd1;
 
   // The pointer is kept through a reset of this side and cleared only
   // while the write side holds, so the write side never samples a jump
@@ -157,77 +184,45 @@ module pfe_ingress_read
     if (clear_pointer) begin
       read_pointer <= '0;
       read_gray_q  <= '0;
-    end else if (read_now) begin
+    end else if (take) begin
       read_pointer <= read_pointer + 7'd1;
       read_gray_q  <= to_gray(read_pointer + 7'd1);
     end
   end
 
-  assign sram_read_enable  = read_now;
-  assign sram_read_address = read_pointer[5:0];
-  assign read_gray         = read_gray_q;
-
-  // --------------------------------------------------------------------------
-  // Entry stage
-  // --------------------------------------------------------------------------
-
-  // The data of the entry stays in the output register of the SRAMs until
-  // the next read, so this stage holds the sideband fields alone.
-  logic [SIDEBAND_BITS-1:0] side;
-  logic [6:0]               side_size;
-  logic                     side_last;
-  logic [6:0]               side_count;
-
-  logic                     entry_upper;
-  logic                     entry_two;
-  logic [5:0]               entry_lower_count;
-  logic [5:0]               entry_upper_count;
-  logic                     entry_first;
-  logic                     entry_last;
-  logic [7:0]               entry_conn;
-  logic                     entry_gap;
-
-  assign side       = sideband[SIDEBAND_BITS * read_pointer[5:0] +: SIDEBAND_BITS];
-  assign side_size  = side[FIELD_SIZE +: 7];
-  assign side_last  = side_size != SIZE_MORE;
-  assign side_count = side_last ? side_size : 7'd64;
-
-  assign push       = entry_valid & ~skid_valid;
-  assign entry_done = push & (entry_upper | ~entry_two);
+  assign sram_read_enable[0]  = read_lower;
+  assign sram_read_address[0] = take ? read_next : read_pointer[5:0];
+  assign sram_read_enable[1]  = take;
+  assign sram_read_address[1] = read_pointer[5:0];
+  assign read_gray            = read_gray_q;
 
   always_ff @(posedge clock) begin
     if (reset || hold) begin
-      entry_valid <= 1'b0;
-    end else if (read_now) begin
-      entry_valid <= 1'b1;
-    end else if (entry_done) begin
-      entry_valid <= 1'b0;
+      fetched     <= 1'b0;
+      upper_valid <= 1'b0;
+    end else begin
+      fetched     <= read_lower;
+      upper_valid <= (take & side_two) | (upper_valid & ~upper_done);
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (read_now) begin
-      entry_upper <= 1'b0;
-    end else if (push) begin
-      entry_upper <= 1'b1;
-    end
-  end
-
-  // Entry field clock gate
-  logic entry_clock;
+  // Upper half fields, taken with the lower half. The data stays in the
+  // output register of the SRAMs until the next read.
+  logic       entry_clock;
+  logic [5:0] entry_upper_count;
+  logic       entry_last;
+  logic [7:0] entry_conn;
+  logic       entry_gap;
 
   pfe_clock_gate u_entry_clock_gate (
     .clock       (clock),
-    .enable      (read_now),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clock (entry_clock)
   );
 
   always_ff @(posedge entry_clock) begin
-    entry_two         <= side_count > 7'd32;
-    entry_lower_count <= (side_count > 7'd32) ? 6'd32 : side_count[5:0];
     entry_upper_count <= 6'(side_count - 7'd32);
-    entry_first       <= side[FIELD_FIRST];
     entry_last        <= side_last;
     entry_conn        <= side[FIELD_CONN +: 8];
     entry_gap         <= side[FIELD_GAP];
@@ -236,12 +231,21 @@ module pfe_ingress_read
   beat_t half;
 
   always_comb begin
-    half.data  = entry_upper ? sram_read_data[511:256] : sram_read_data[255:0];
-    half.count = entry_upper ? entry_upper_count : entry_lower_count;
-    half.first = entry_first & ~entry_upper;
-    half.last  = entry_last & (entry_upper | ~entry_two);
-    half.conn  = entry_conn;
-    half.gap   = entry_gap;
+    if (upper_valid) begin
+      half.data  = sram_read_data[511:256];
+      half.count = entry_upper_count;
+      half.first = 1'b0;
+      half.last  = entry_last;
+      half.conn  = entry_conn;
+      half.gap   = entry_gap;
+    end else begin
+      half.data  = sram_read_data[255:0];
+      half.count = side_two ? 6'd32 : side_count[5:0];
+      half.first = side[FIELD_FIRST];
+      half.last  = side_last & ~side_two;
+      half.conn  = side[FIELD_CONN +: 8];
+      half.gap   = side[FIELD_GAP];
+    end
     half.flush_mark = 1'b0;
   end
 
@@ -268,11 +272,13 @@ module pfe_ingress_read
     end
   end
 
+  // Both banks load only with a beat, since the lower half's fields come
+  // straight from the sideband words, which only push qualifies.
   always_ff @(posedge clock) begin
-    if (!out_valid_q || out_ready) begin
+    if ((!out_valid_q || out_ready) && (skid_valid || push)) begin
       out_q <= skid_valid ? skid_q : half;
     end
-    if (!skid_valid) begin
+    if (!skid_valid && push) begin
       skid_q <= half;
     end
   end
