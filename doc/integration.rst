@@ -249,22 +249,26 @@ held low, and in mode shift the three functional clocks are held low.
 3.2 Insertion delay
 -------------------
 
-The following table gives the clock's arrival at the block's flops after
-its pin, at the slow and the fast corner, with extracted parasitics and no
-derates. The latest arrival is the insertion delay, held to the
-specification's 350 ps for core_clk and fab_clk, and the mean arrival is the
-reference of the port budgets (section 4).
+The following table gives the clock's early and late arrivals at the
+block's flops after its pin, at the slow and the fast corner, with extracted
+parasitics and the constraints' 5% early and late derates. Insertion delay
+(the latest late arrival) and skew (over every pair of flops of a domain,
+with the common path credited) are measured as the specification's section
+7.2 defines them, and its limits bind at the slow corner. The mean arrival,
+midway between early and late at each flop, is the reference of the port
+budgets (section 4). The scan_clk rows come from the flow's own report of
+run r14 and are not measured this way.
 
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,700  255.2     293.8     326.5     71.3      |run12|  the project's clock check
-core_clk     fast    12,700  158.7     181.0     204.1     45.4      |run12|  the project's clock check
-fab_clk      slow    88      283.0     285.6     289.6     6.7       |run12|  the project's clock check
-fab_clk      fast    88      168.7     172.3     175.7     7.1       |run12|  the project's clock check
-mac_rx_clk   slow    1,659   208.5     220.1     233.5     25.0      |run12|  the project's clock check
-mac_rx_clk   fast    1,659   125.9     135.3     145.9     20.0      |run12|  the project's clock check
+core_clk     slow    12,700  225.2     281.4     342.8     95.3      |run12|  the project's clock check
+core_clk     fast    12,700  140.9     174.0     214.3     59.9      |run12|  the project's clock check
+fab_clk      slow    88      254.1     278.3     304.1     13.5      |run12|  the project's clock check
+fab_clk      fast    88      151.8     168.1     184.5     11.5      |run12|  the project's clock check
+mac_rx_clk   slow    1,659   178.7     210.0     245.2     46.7      |run12|  the project's clock check
+mac_rx_clk   fast    1,659   109.1     129.5     153.2     32.5      |run12|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================

@@ -452,7 +452,12 @@ section 9.
 
 core_clk and fab_clk enter side by side at the centre of the south edge and
 are built to one insertion-delay target of at most 350 ps, with skew under
-80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
+80 ps in each domain. Both limits hold at SS with the constraints' 5% early
+and late derates. The insertion delay is the latest late arrival at a flop
+after the clock pin. The skew of a domain is the worst, over every pair of
+its flops, of the late arrival at one less the early arrival at the other,
+less the late less the early arrival at the last clock pin that the two
+share (common-path credit). mac_rx_clk enters at the centre of the west edge.
 Each clock port drives a buffer at its pin and then its scan clock mux,
 from which the tree starts. Both are SLVT cells, since every flop's clock
 passes them. Clock gates are leaf drivers of the tree (section 7.3).
