@@ -238,11 +238,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# LVT buffers, like the flops. The skew bound keeps the builder from
-# spending skew on data paths.
+# LVT buffers, like the flops. The builder keeps about 40 ps of its skew
+# bound back for what legalizing and routing add, and spends the rest on
+# skew on purpose. A bound below that reserve leaves it nothing to spend,
+# so the tree is balanced plainly.
 set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_max_skew  50
+set tree_max_skew  20
 
 # The trees start at the clock muxes and the scan clock port and stop at
 # the gates, so that no buffer goes below a gate, and each tree is
@@ -421,10 +423,26 @@ close $tap_report
 
 # Delay buffers go in at one place (insert_buffer's -net or -load_pins)
 # until the flops' mean arrival is within half a buffer of the target.
-# Returns the count of buffers and the mean reached.
+# Returns the count of buffers and the mean reached. A buffer at the end of
+# a long wire can add three times the usual step, so one that leaves the
+# mean further from the target than it was is taken out again.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step   18.0
 set delay_limit  40
+
+proc take_out_buffer {inst} {
+  set block  [ord::get_db_block]
+  set input  [[$inst findITerm A] getNet]
+  set output [[output_iterm $inst] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 
 proc pad_clock {pins clock target name where} {
   global delay_buffer delay_limit delay_step
@@ -432,41 +450,68 @@ proc pad_clock {pins clock target name where} {
   set count 0
   set step $delay_step
   while {$target - $mean > $step / 2.0 && $count < $delay_limit} {
-    insert_buffer -buffer_cell $delay_buffer {*}$where -buffer_name $name -net_name $name
-    incr count
+    set inserted [insert_buffer -buffer_cell $delay_buffer {*}$where -buffer_name $name -net_name $name]
     estimate_parasitics -placement
     set before $mean
     set mean [lindex [arrival_spread $pins $clock slow] 2]
+    if {$mean - $target > $target - $before} {
+      take_out_buffer [[ord::get_db_block] findInst [get_full_name $inserted]]
+      estimate_parasitics -placement
+      set mean $before
+      break
+    }
+    incr count
     set step [expr {$mean - $before}]
   }
   return [list $count $mean]
 }
 
-# A gate whose copy the builder hung one level higher than its neighbours
-# (a few scanner counters) clocks its flops a buffer's delay early, which
-# sets the skew. Such a copy gets delay buffers at its clock input until
-# its flops come within gate_tolerance of their domain's mean.
-set gate_tolerance 15.0
+# A leaf driver that the builder hung one level higher than its neighbours
+# (a gate copy, or a leaf buffer beside gate copies) clocks its flops a
+# buffer's delay early, which sets the skew. Such a driver gets delay
+# buffers at its clock input until its flops come within leaf_tolerance of
+# their domain's mean. A leaf buffer that drives anything but its
+# domain's flops is left alone.
+set leaf_tolerance 15.0
 set gate_padded 0
+set leaf_padded 0
 foreach clock $functional_clocks {
-  set clock_mean [lindex [arrival_spread [register_clock_pins $clock] $clock slow] 2]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+  set clock_pins [register_clock_pins $clock]
+  set clock_mean [lindex [arrival_spread $clock_pins $clock slow] 2]
+  set leaves [dict create]
+  foreach pin $clock_pins {
+    set owner [$block findInst [get_full_name [$pin instance]]]
+    set driver [driver_iterm [[$owner findITerm [get_property $pin lib_pin_name]] getNet]]
+    if {$driver ne ""} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  dict for {name sinks} $leaves {
+    set inst [$block findInst $name]
+    set loads [llength [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? 1 : [continue]}
+    }]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input CLK
+    } elseif {[get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer] && $loads == [llength $sinks]} {
+      set input A
+    } else {
       continue
     }
-    set sinks [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
-      expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
-    }]
     set sink_mean [lindex [arrival_spread $sinks $clock slow] 2]
-    if {$sink_mean == 0 || $sink_mean >= $clock_mean - $gate_tolerance} {
+    if {$sink_mean == 0 || $sink_mean >= $clock_mean - $leaf_tolerance} {
       continue
     }
-    lassign [pad_clock $sinks $clock [expr {$clock_mean - $gate_tolerance / 2.0}] gate_clock_delay \
-               [list -load_pins [get_pins [$inst getName]/CLK]]] count mean
-    incr gate_padded $count
+    lassign [pad_clock $sinks $clock [expr {$clock_mean - $leaf_tolerance / 2.0}] leaf_clock_delay \
+               [list -load_pins [get_pins $name/$input]]] count mean
+    if {$input eq "CLK"} {
+      incr gate_padded $count
+    } else {
+      incr leaf_padded $count
+    }
   }
 }
-puts "cts: $gate_padded delay buffers at the clock inputs of early clock gates"
+puts "cts: $gate_padded delay buffers at the clock inputs of early clock gates, $leaf_padded at early leaf buffers"
 
 # The fab_clk tree is far smaller than the core_clk tree, so it gets delay
 # buffers at its root until both reach their flops at the same mean time
