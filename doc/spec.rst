@@ -600,12 +600,13 @@ D pins, not gate enables. These keep their hold muxes.
 
 A gate is the last stage of the clock tree above its flops, in place of a
 leaf buffer. Before the tree is built, each gate is cloned by region, one
-copy for at most 32 of its flops at their centre, sized ICGx8DC. The tree
+copy for at most 32 of its flops spanning at most 70 um (width plus
+height), at their centre, sized ICGx8DC. The tree
 builder builds each domain's tree from its clock mux to the gate copies
 and the ungated flops, and balances it against each copy's own delay to
-its flops, so no buffer goes below a copy. A copy whose flops still come
-15 ps or more before the domain's mean gets delay buffers at its clock
-input. The enable is timed at the copy's clock pin with the clock-gating
+its flops, so no buffer goes below a copy. A copy or leaf buffer whose
+flops still come 15 ps or more before the domain's mean gets delay buffers
+at its clock input, each kept only where it brings them nearer the mean. The enable is timed at the copy's clock pin with the clock-gating
 setup and hold checks of the cell's Liberty, in func at SS and FF, by the
 sign-off timing and by ``make check-gating``, which gives the worst copy of
 each gate. The scanner's banks, idle together in the workload, keep their

@@ -124,18 +124,27 @@ set gate_cluster_size 32
 set gate_master_name  ICGx8DC_ASAP7_75t_L
 set gate_master       [[ord::get_db] findMaster $gate_master_name]
 
-proc split_region {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# A region is also split while its flops span more than gate_cluster_span
+# (width plus height), because a copy over 70 to 100 um puts 14 to 22 ps of
+# wire between the gate and its last flop. A span of 40 um makes a third
+# more copies and a deeper tree, about 20 ps later.
+set gate_cluster_span 70.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc split_region {sinks limit span} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($::dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
-  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set groups [expr {max(2, ([llength $sinks] + $limit - 1) / $limit)}]
   set cut [expr {[llength $sinks] * ($groups / 2) / $groups}]
-  return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                 [split_region [lrange $sorted $cut end] $limit]]
+  return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+                 [split_region [lrange $sorted $cut end] $limit $span]]
 }
 
 set gates {}
@@ -170,7 +179,7 @@ foreach gate $gates {
     }
   }
 
-  set regions [split_region $sinks $gate_cluster_size]
+  set regions [split_region $sinks $gate_cluster_size $gate_cluster_span]
   for {set index 0} {$index < [llength $regions]} {incr index} {
     set region [lindex $regions $index]
     if {$index == 0} {
@@ -199,7 +208,7 @@ foreach gate $gates {
   }
 }
 detailed_placement -max_displacement $max_displacement
-puts "cts: [llength $gates] clock gates with $gated_flops flops, $gate_copies copies added, at most $gate_cluster_size flops a gate"
+puts "cts: [llength $gates] clock gates with $gated_flops flops, $gate_copies copies added, at most $gate_cluster_size flops and $gate_cluster_span um a gate"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
