@@ -506,7 +506,12 @@ section 9.
 
 core_clk and fab_clk enter side by side at the centre of the south edge and
 are built to one insertion-delay target of at most 350 ps, with skew under
-80 ps in each domain. mac_rx_clk enters at the centre of the west edge.
+80 ps in each domain. Both limits hold at SS with the constraints' 5% early
+and late derates. The insertion delay is the latest late arrival at a flop
+after the clock pin. The skew of a domain is the worst, over every pair of
+its flops, of the late arrival at one less the early arrival at the other,
+less the late less the early arrival at the last clock pin that the two
+share (common-path credit). mac_rx_clk enters at the centre of the west edge.
 Each clock port drives a buffer at its pin and then its scan clock mux,
 from which the tree starts. Both are SLVT cells, since every flop's clock
 passes them. Clock gates are leaf drivers of the tree (section 7.3).
@@ -649,12 +654,13 @@ D pins, not gate enables. These keep their hold muxes.
 
 A gate is the last stage of the clock tree above its flops, in place of a
 leaf buffer. Before the tree is built, each gate is cloned by region, one
-copy for at most 32 of its flops at their centre, sized ICGx8DC. The tree
+copy for at most 32 of its flops spanning at most 70 um (width plus
+height), at their centre, sized ICGx8DC. The tree
 builder builds each domain's tree from its clock mux to the gate copies
 and the ungated flops, and balances it against each copy's own delay to
-its flops, so no buffer goes below a copy. A copy whose flops still come
-15 ps or more before the domain's mean gets delay buffers at its clock
-input. The enable is timed at the copy's clock pin with the clock-gating
+its flops, so no buffer goes below a copy. A copy or leaf buffer whose
+flops still come 15 ps or more before the domain's mean gets delay buffers
+at its clock input, each kept only where it brings them nearer the mean. The enable is timed at the copy's clock pin with the clock-gating
 setup and hold checks of the cell's Liberty, in func at SS and FF, by the
 sign-off timing and by ``make check-gating``, which gives the worst copy of
 each gate. The scanner's banks, idle together in the workload, keep their
