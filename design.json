@@ -84,7 +84,6 @@
     "plusargs": [
       "+test=workload",
       "+test=credit_15",
-      "+test=short_pdus",
       "+test=credits",
       "+test=forwarding",
       "+test=digests",
@@ -94,10 +93,6 @@
       "+test=mac_reset_held",
       "+test=resync",
       "+test=errors",
-      "+test=framing_corners",
-      "+test=resync_bursts",
-      "+test=context_port",
-      "+test=latency_responses",
       "+test=latency_data"
     ]
   },

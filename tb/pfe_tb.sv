@@ -697,6 +697,9 @@ module pfe_tb;
 
 
 
+    // Connections of a run's second part, checked with the first part's
+    int joined_conns [$];
+
     task start_clocks_and_reset();
       core_rst_n = 0;
       fab_rst_n = 0;
@@ -1085,9 +1088,9 @@ module pfe_tb;
     // R1: back-to-back responses of 24 and 28 bytes, two ends in a beat
     // ==========================================================================
 
-    task test_short_pdus();
+    task test_short_pdus(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       setup_conn(1, 1, 0, 0, 0, 16);
       setup_conn(2, 1, 0, 1, 0, 16);
       setup_conn(3, 1, 1, 0, 0, 16);
@@ -1107,7 +1110,8 @@ module pfe_tb;
       send_interleaved(conns, 1460);
       drain();
       $display("BENCH short responses: worst latency %0d cycles", model.worst_latency);
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
@@ -1391,6 +1395,8 @@ module pfe_tb;
         drain(60);
         set_consumer(18, model.track[18].st.producer);
       end
+      test_context_port(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -1598,6 +1604,8 @@ module pfe_tb;
       conns.push_back(24);
       conns.push_back(LANE_CONN);
       conns.push_back(FLAGS_CONN);
+      test_resync_bursts(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2001,6 +2009,10 @@ module pfe_tb;
         $display("BENCH latency variant %0d: worst %0d cycles so far", variant, model.worst_latency);
       end
       $display("FIGURE latency_cycles %0d", model.worst_latency);
+      test_latency_responses(0);
+      conns = {conns, joined_conns};
+      test_short_pdus(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2013,6 +2025,9 @@ module pfe_tb;
       int group [$];
       bit [31:0] value;
       start_clocks_and_reset();
+      case_begin();
+      mac_reset_before_traffic(100, 5);
+      case_end("MAC reset before the first beat");
       conns = '{40, 41, 42, 43, 44, 45};
       setup_conn(40, 1, 0, 1, 1, 16);
       setup_conn(41, 1, 1, 1, 1, 16);
@@ -2112,6 +2127,8 @@ module pfe_tb;
       group = '{45};
       send_interleaved(group, 1460, 1000);
       drain();
+      test_framing_corners(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2845,13 +2862,16 @@ module pfe_tb;
       settle(c);
     endtask
 
-    task test_framing_corners();
+    task test_framing_corners(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       conns = '{100, 64, 60, 61, 62, 63, 65};
-      case_begin();
-      mac_reset_before_traffic(100, 5);
-      case_end("MAC reset before the first beat");
+      // A MAC reset before any beat must come first in its run
+      if (alone) begin
+        case_begin();
+        mac_reset_before_traffic(100, 5);
+        case_end("MAC reset before the first beat");
+      end
       case_begin();
       long_ahs_cases(64, 30);
       case_end("iSCSI TotalAHSLength above 32");
@@ -2866,7 +2886,8 @@ module pfe_tb;
       case_begin();
       full_large_ring(65);
       case_end("full ring of 2^24 bytes");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
@@ -2904,9 +2925,9 @@ module pfe_tb;
       end
     endtask
 
-    task test_resync_bursts();
+    task test_resync_bursts(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       // An owner that never confirms is released soon, so that the next
       // loss finds the scanner free
       ahb_write(REG_RESYNC_CYCLES, 1200);
@@ -2926,7 +2947,8 @@ module pfe_tb;
       case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
@@ -3108,11 +3130,11 @@ module pfe_tb;
       drain(100);
     endtask
 
-    task test_context_port();
+    task test_context_port(bit alone = 1);
       int  conns [$];
       real quiet_rate;
       real read_rate;
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       conns = '{3, 4, 5, 6, 7};
       case_begin();
       access_with_credits_held(3);
@@ -3132,7 +3154,8 @@ module pfe_tb;
       case_begin();
       alternating_segments(5, 6);
       case_end("one-beat segments of two connections in turn");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
@@ -3141,9 +3164,9 @@ module pfe_tb;
 
     // The data PDU of connection i ends at byte 1,290 + 16i + round of its
     // 1,460-byte segment, so that its responses cross into the next segment
-    task test_latency_responses();
+    task test_latency_responses(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       for (int c = 80; c < 88; c++) begin
         setup_conn(c, 1, 0, 1, 1, 16);
         conns.push_back(c);
@@ -3161,7 +3184,8 @@ module pfe_tb;
       end
       model.latency_check = 0;
       $display("FIGURE latency_cycles %0d", model.worst_latency);
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     task test_latency_data();
