@@ -362,6 +362,21 @@ proc tree_taps {leaf clock} {
   }
 }
 
+# A tap's first buffer sits beside the tree buffer that drives its net, so
+# that the wire to the SRAM hangs on the tap and not on the tree. The SRAMs
+# lie along the west edge, and ten taps left at their pins put that wire on
+# two shared tree nets, which clocked a fifth of the core_clk flops 40 ps
+# after the rest.
+proc place_beside_driver {inst net} {
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    error "cts: the tap net [$net getName] has no driver"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set tap_report [open $report_dir/4_cts_sram_taps.rpt w]
 puts $tap_report [format "%-44s %-5s %-10s %6s %10s %10s %10s" sram pin clock flops flops_ps target_ps sram_ps]
 foreach entry $sram_clocks {
@@ -403,13 +418,16 @@ foreach entry $sram_clocks {
   $sram_iterm connect [lindex $taps $level 0]
   set tap [insert_buffer -buffer_cell $tap_buffer -load_pins $sram_pin \
              -buffer_name sram_clock_tap -net_name sram_clock_tap]
-  set tap_input [[$block findInst [get_full_name $tap]] findITerm A]
+  set tap_inst  [$block findInst [get_full_name $tap]]
+  set tap_input [$tap_inst findITerm A]
+  place_beside_driver $tap_inst [lindex $taps $level 0]
   estimate_parasitics -placement
   set arrival [clock_arrival $sram_pin $clock slow]
   while {$arrival > $target + $tap_tolerance && $level < [llength $taps] - 1} {
     incr level
     $tap_input disconnect
     $tap_input connect [lindex $taps $level 0]
+    place_beside_driver $tap_inst [lindex $taps $level 0]
     estimate_parasitics -placement
     set arrival [clock_arrival $sram_pin $clock slow]
   }
