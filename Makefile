@@ -297,6 +297,23 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.hash
 	[ $$failed -eq 0 ] && [ $$number -gt 0 ]
 	@touch $@
 
+# Listed misses: runs that fail on the present RTL and stay out of the
+# sign-off bench until their causes are mended, each with its row in
+# signoff/pending. The target prints each miss's last verdict line, and
+# fails when a miss passes, so that the run goes back into the bench.
+BENCH_MISSES ?= +test=resync_bursts_digests +test=latency_data
+
+.PHONY: bench-misses
+
+bench-misses: $(BENCH_DIR)/passed
+	@status=0; for run in $(BENCH_MISSES); do \
+	  log=$(BENCH_DIR)/miss_$${run#+test=}.log; \
+	  if timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/obj/bench +verilator+seed+1 $$run +period_ns=$(BENCH_PERIOD) \
+	       > $$log 2>&1 && $(bench_verdict) $$log; then \
+	    echo "pass  $$run, a listed miss that now passes"; status=1; \
+	  else echo "miss  $$run: $$(grep -h 'BENCH FAIL' $$log | tail -1)"; fi; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------

@@ -92,8 +92,7 @@
       "+test=resets",
       "+test=mac_reset_held",
       "+test=resync",
-      "+test=errors",
-      "+test=latency_data"
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -407,10 +407,22 @@ stage reads and writes the framing state, so a segment always finds the
 state that the previous segment of its connection left. The stage keeps the
 context of the connection that it is working on in registers, reads the
 next one a cycle ahead, and writes a context back at the end of each
-segment through a two-entry write-back buffer that reads check first. A
-run of one-beat segments of different connections therefore takes two
-cycles a segment, because each needs a read and a write of the single-port
-SRAMs. AHB accesses use cycles in which the stage does not.
+segment through a four-entry write-back buffer that reads check first. An
+entry's producer, remainder and flags arrive three cycles after the entry,
+and a read of that connection takes the entry at once and its late fields
+as they arrive. A run of one-beat segments of different connections
+therefore takes two cycles a segment, because each needs a read and a write
+of the single-port SRAMs.
+
+AHB accesses use cycles in which the stage does not, and never wait for a
+segment or a credit. A read is answered from the newest write-back entry of
+its connection, else from the SRAMs. A consumer offset write merges into
+the newest entry and into the next-context register. When the stage holds
+the connection, the write is kept beside it and merged into its write-back,
+and that segment ends at its last beat instead of chaining into the next
+segment of the connection, which then loads the new offset. A producer
+offset read of a connection whose segments chain returns its value at the
+last write-back.
 
 5.4 Placement
 -------------
@@ -433,6 +445,13 @@ and a beat with a second header start, a resume point, or both the end of
 direct data and the start of the next direct data takes one or two cycles
 more. A 4 KiB PDU has about 128 beats and adds two cycles, so the engine
 keeps up with 0.78 beats a cycle with margin.
+
+Short data PDUs back to back do not keep up. A C2HData of 64 data bytes
+with both digests (96 bytes) makes five runs in three beats, which is 1.3
+runs a cycle at line rate. The engine then takes 0.60 beats a cycle, the
+FIFO fills and mac_rx_tready falls. Such traffic also needs more than one
+link beat a cycle where the data or the ring bytes are not aligned to 32
+bytes (four to five beats for each PDU, which arrives every 3.84 cycles).
 
 The workload uses 1,460-byte segments. Their last MAC beat holds 52 bytes,
 so every MAC beat gives two 256-bit beats, and a MAC offering one beat a
@@ -466,7 +485,12 @@ beat, and its latency is then bounded only by the FIFO depth. The review's
 case of a data PDU's end followed by eight 28-byte responses at line rate
 reaches 24 cycles with two connections. With eight connections in 1,460-byte
 segments the responses of several connections queue behind each other, and
-a beat reaches 25 cycles at some MAC phases.
+a beat reaches 25 cycles at some MAC phases. The bound of 24 cycles is not
+met for back-to-back data PDUs of about a hundred bytes (section 6.1),
+whose latency is then bounded only by the FIFO depth (273 cycles for
+96-byte PDUs on eight connections). Meeting it needs two runs a cycle
+through the aligner, the header and digest units and the placement unit,
+and a link that carries more than one 32-byte beat a cycle.
 
 6.3 Credit loop
 ---------------
@@ -842,14 +866,31 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit be11ecb, the last change of release
-1.2, whose reason is the clock gating of section 7.3 and the costing of
-section 7.4 against the power goal's miss in release 1.1: it returns the
-AHB request and read data to their hold muxes after trial t3 (runs/r21)
-missed clock-gating hold at their gates. The changes of release 1.2 run
-from cb23718 to be11ecb, one commit a unit. Release 1.1 was frozen at
-585f2c9 and release 1.0 at 805c48e, with one later change from the bench
-run ``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
+The RTL in rtl/ is frozen at commit 04e30ac, the last change of release
+1.3. Each change of release 1.3 names in its commit message the failing
+test that is its reason:
+
+* d3f6f20, a header error judged in the cycle of a segment's write-back
+  is packed into the written-back context;
+* 232d435, the out-of-step conversion of a stage-2 record is kept, so both
+  pieces of a run that wraps at the ring's end are ring bytes;
+* 84fc71d, an iSCSI header with TotalAHSLength above 32 is judged at the
+  end of its BHS;
+* 9344051, a ring of 2^24 bytes keeps one byte free (interface section
+  2.3);
+* 287e181, a FIFO reset before any beat since a core reset puts every
+  connection after a loss;
+* 03e9484 and dfb0b7c, the context read and AHB accesses take the newest
+  copy at once (section 5.3);
+* 2333db8 and 04e30ac, the resume mark also takes the start predicted from
+  the chunk being judged, for connections without header digests (section
+  5.2);
+* 6051849, the FIFO's lower half is read ahead of the synchronized pointer
+  (sections 5.1 and 6.2).
+
+Release 1.2 was frozen at be11ecb, release 1.1 at 585f2c9 and release 1.0
+at 805c48e, with one later change from the bench run
+``+test=mac_reset_held``: at a FIFO reset with credits held, a segment
 whose first beats had left the FIFO waited for the rest for ever. The
 flush now marks the last beat kept, wherever it is between the FIFO and
 the aligner, and section 3.1 states which segments are after the loss.

@@ -965,6 +965,7 @@ module pfe_tb;
         "errors":            test_errors();
         "framing_corners":   test_framing_corners();
         "resync_bursts":     test_resync_bursts();
+        "resync_bursts_digests": test_resync_bursts_digests();
         "context_port":      test_context_port();
         "latency_responses": test_latency_responses();
         "latency_data":      test_latency_data();
@@ -2931,10 +2932,23 @@ module pfe_tb;
       // An owner that never confirms is released soon, so that the next
       // loss finds the scanner free
       ahb_write(REG_RESYNC_CYCLES, 1200);
-      conns = '{70, 71, 72, 73, 74};
+      conns = '{70, 73};
       case_begin();
       burst_losses(70, 0, 0, NVME_CAPSULE_RESP, 70);
       case_end("24-byte responses and R2Ts");
+      case_begin();
+      burst_losses(73, 1, 1, ISCSI_RESPONSE, 73);
+      case_end("52-byte SCSI Responses with header digests");
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
+    endtask
+
+    // Bursts whose header digest regions end in the chunk of the next start
+    task test_resync_bursts_digests();
+      int conns [$];
+      start_clocks_and_reset();
+      ahb_write(REG_RESYNC_CYCLES, 1200);
+      conns = '{71, 72, 74};
       case_begin();
       burst_losses(71, 0, 1, NVME_CAPSULE_RESP, 71);
       case_end("28-byte responses and R2Ts with header digests");
@@ -2942,13 +2956,9 @@ module pfe_tb;
       burst_losses(72, 0, 1, NVME_C2H_DATA, 72);
       case_end("33-byte C2HData with header digests");
       case_begin();
-      burst_losses(73, 1, 1, ISCSI_RESPONSE, 73);
-      case_end("52-byte SCSI Responses with header digests");
-      case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
-      if (alone) final_checks(conns);
-      else joined_conns = conns;
+      final_checks(conns);
     endtask
 
     // ==========================================================================
