@@ -646,7 +646,7 @@ signoff: final
 	          | sed -n 's/^\(check-[A-Za-z0-9_.-]*\):.*/\1/p' | sort -u); \
 	if [ -n "$$checks" ]; then \
 	  echo "signoff: project checks $$(echo $$checks)"; \
-	  $(MAKE) --no-print-directory $$checks || status=1; \
+	  $(MAKE) --no-print-directory -k $$checks || status=1; \
 	else \
 	  echo "signoff: no project checks (check-*) are defined"; \
 	fi; \

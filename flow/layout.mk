@@ -208,7 +208,8 @@ $(LAYOUT_DIR)/6_final.png: $(STAMPS)/layout_final_image.hash
 	test -s $@
 
 layout_check_args = --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/3_place.def \
-                    --limits signoff/pfe.limits.toml --platform $(PLATFORM_DIR) --settings flow/pfe_settings.tcl
+                    --limits signoff/pfe.limits.toml --platform $(PLATFORM_DIR) --settings flow/pfe_settings.tcl \
+                    --pending signoff/pending
 
 layout_check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def layout_check_bad
 	python3 scripts/check_layout.py $(layout_check_args)

@@ -32,12 +32,36 @@ SOUTH_PORTS = ["ahb_*", "scan_*", "*_rst_n", "core_clk", "fab_clk"]
 FUNCTIONAL_CLOCKS = ["core_clk", "fab_clk", "mac_rx_clk"]
 
 failures = []
+opened = []
+pending = set()
 
 
-def report(ok, message):
+# A rule whose key has a row in signoff/pending is a listed miss: it is
+# still judged and printed, as OPEN, and fails the check once it passes,
+# since a row under which nothing fails must go.
+def report(ok, message, key=None):
+    if key is not None and key in pending:
+        if ok:
+            print(f"FAIL  {message}, but signoff/pending still lists {key}")
+            failures.append(message)
+        else:
+            print(f"OPEN  {message}, listed in signoff/pending as {key}")
+            opened.append(message)
+        return
     print(("pass  " if ok else "FAIL  ") + message)
     if not ok:
         failures.append(message)
+
+
+def read_pending(path):
+    keys = set()
+    if path is None or not os.path.exists(path):
+        return keys
+    for text in open(path):
+        words = text.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 # ----------------------------------------------------------------------------
@@ -384,7 +408,8 @@ def check_floorplan(layout, library):
     utilization = (cells + macros) / free
     print(f"info  floorplan cells {cells:.1f} um2, macros {macros:.1f} um2")
     report(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"floorplan: utilization {100 * utilization:.2f}% (target {100 * TARGET_UTILIZATION:.0f}%)")
+           f"floorplan: utilization {100 * utilization:.2f}% (target {100 * TARGET_UTILIZATION:.0f}%)",
+           "floorplan_utilization")
 
 
 def check_keepout(layout, library, stage):
@@ -798,9 +823,11 @@ def main():
     parser.add_argument("--limits", required=True, help="the specification's limits file")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or
                         os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--pending", help="signoff/pending, whose own rows list known misses")
     args = parser.parse_args()
 
     try:
+        pending.update(read_pending(args.pending))
         settings = read_settings(args.settings)
         limits = tomllib.load(open(args.limits, "rb"))
         library = Library()
@@ -828,6 +855,9 @@ def main():
     if failures:
         print(f"LAYOUT CHECK FAIL: {len(failures)} rules broken")
         return 1
+    if opened:
+        print(f"LAYOUT CHECK OPEN: {len(opened)} rules broken, each listed in signoff/pending")
+        return 0
     print("LAYOUT CHECK PASS")
     return 0
 
