@@ -6,6 +6,7 @@
 .. |commit| replace:: 54f9295
 .. |run11| replace:: r17
 .. |run12| replace:: r22
+.. |run13| replace:: r24
 
 ==================================
 putrajaya-pfe integration notes
@@ -32,7 +33,9 @@ those runs. Release 1.2 gates most register banks and keeps the outline,
 pins, modes and port budgets again; its figures that differ (insertion
 delay and skew, margins and power) come from run |run12|, its whole run
 from a clean checkout of 167f1d3, and the views' read-back from the
-release run r23 of the same layout. Each figure of a run stands once, and
+release run r23 of the same layout. Release 1.3 keeps the outline, pins,
+modes and port budgets; its clock figures come from run |run13|, its whole
+run from a clean checkout of 5b03fbe, and its views were not rebuilt. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -263,12 +266,12 @@ run r14 and are not measured this way.
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,700  225.2     281.4     342.8     95.3      |run12|  the project's clock check
-core_clk     fast    12,700  140.9     174.0     214.3     59.9      |run12|  the project's clock check
-fab_clk      slow    88      254.1     278.3     304.1     13.5      |run12|  the project's clock check
-fab_clk      fast    88      151.8     168.1     184.5     11.5      |run12|  the project's clock check
-mac_rx_clk   slow    1,659   178.7     210.0     245.2     46.7      |run12|  the project's clock check
-mac_rx_clk   fast    1,659   109.1     129.5     153.2     32.5      |run12|  the project's clock check
+core_clk     slow    12,725  248.6     284.5     327.4     54.8      |run13|  the project's clock check
+core_clk     fast    12,725  153.3     177.5     204.4     36.8      |run13|  the project's clock check
+fab_clk      slow    88      267.6     292.9     319.5     20.1      |run13|  the project's clock check
+fab_clk      fast    88      159.9     175.7     190.9     12.4      |run13|  the project's clock check
+mac_rx_clk   slow    1,659   194.1     219.8     244.1     28.2      |run13|  the project's clock check
+mac_rx_clk   fast    1,659   117.4     134.0     149.7     19.7      |run13|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================

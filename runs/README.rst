@@ -49,6 +49,7 @@ r21   112 gates, 0b4c8b9          final (t3)   +22.7     0         +5.1      1 e
 r21   110 gates, be11ecb          final (t4)   +32.0     0         +5.0      0          0      13,317
 r22   110 gates, 167f1d3          sign-off     +37.9     0         +4.2      0          0      13,317
 r23   110 gates, 8c08683          release      +37.9     0         +4.2      0          0      13,317
+r24   1.3, 5b03fbe                sign-off     +33.3     0         +4.0      0          0      13,325
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
