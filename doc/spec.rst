@@ -487,8 +487,9 @@ reaches 24 cycles with two connections. With eight connections in 1,460-byte
 segments the responses of several connections queue behind each other, and
 a beat reaches 25 cycles at some MAC phases. The bound of 24 cycles is not
 met for back-to-back data PDUs of about a hundred bytes (section 6.1),
-whose latency is then bounded only by the FIFO depth (273 cycles for
-96-byte PDUs on eight connections). Meeting it needs two runs a cycle
+whose latency is then bounded only by the FIFO depth (220 cycles for
+96-byte PDUs on eight connections in the bench run
+``+test=latency_data``). Meeting it needs two runs a cycle
 through the aligner, the header and digest units and the placement unit,
 and a link that carries more than one 32-byte beat a cycle.
 

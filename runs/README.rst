@@ -49,7 +49,12 @@ r21   112 gates, 0b4c8b9          final (t3)   +22.7     0         +5.1      1 e
 r21   110 gates, be11ecb          final (t4)   +32.0     0         +5.0      0          0      13,317
 r22   110 gates, 167f1d3          sign-off     +37.9     0         +4.2      0          0      13,317
 r23   110 gates, 8c08683          release      +37.9     0         +4.2      0          0      13,317
-r24   1.3, 5b03fbe                sign-off     +33.3     0         +4.0      0          0      13,325
+r24a  1.2 rebuilt, 393beb0        final        +32.0     0         +5.0      n/a        n/a    13,317
+r24b  1.2 with ad5b1ce tree       final        +35.0     0         +5.0      n/a        n/a    13,328
+r24c  1.2 with 14777f7 tree       final        +30.0     0         +5.1      n/a        0      13,367
+r24d  mended RTL, b951105         final        +19.8     0         +4.7      n/a        n/a    13,243
+r24e  r24d with tap fix           final        +21.4     0         +5.1      n/a        n/a    n/a
+r24   1.3, 5b03fbe                sign-off     +33.3     0         +4.0      2 edges    0      13,325
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -126,3 +131,12 @@ every project check passed, and the layout equal to t4's
 the lock is compared: SIGNOFF PASS, 29 checks passed with the lock and
 the record's 24 figures, every project check passed, and the views built
 and read back (runs/r22_release, runs/views_readback).
+
+r24a to r24e are the trial layouts of release 1.3 (runs/r24_release,
+section Trial layouts), each ``make final`` with the flow's final reports
+(hold at FF in func); their DRC column is the router's where it was read.
+r24 is the whole run of release 1.3 from a clean checkout of 5b03fbe with
+``--record``: SIGNOFF PASS, 28 checks passed, and every project check
+passed but check-utilization (runs/r24_release). Its overflow is the
+global route's, 2 tracks on 2 gcell edges, which detailed routing cleared
+with no violation.

@@ -58,7 +58,7 @@ Item  Defect and mend                             Run or case                   
       connection case; the FIFO's lower half                                    bench's rule for beats
       is read ahead of the synchronized                                         behind two header starts
       pointer (6051849)
-9b    96-byte data PDUs at line rate: 222         latency_data, a listed miss   fails before and after
+9b    96-byte data PDUs at line rate: 220         latency_data, a listed miss   fails before and after
       cycles; not mended
 ====  ==========================================  ============================  ===========================
 
@@ -78,6 +78,33 @@ taps: their first buffers stood at the SRAM pins on the west edge, so the
 wire back to the tree hung on two shared tree nets, and about 2,300
 core_clk flops came 40 ps after the rest. Each tap's first buffer now
 starts beside the tree buffer that drives it (b3a118d).
+
+Trial layouts
+=============
+
+Each trial is ``make final`` with 8 threads, judged by the flow's final
+reports and the clock check at SS with OCV. r24a to r24c were built from
+release 1.2's RTL to measure the new clock check and the tree changes;
+r24d and r24e from the mended RTL in the working folder.
+
+=====  ===============================  ==============  =======  ======  ============
+Run    Build                            core_clk skew   Setup    Hold    Hold buffers
+                                        / insertion
+=====  ===============================  ==============  =======  ======  ============
+r24a   393beb0 rebuilt (equal to r22)   95.3 / 342.8    +32.0    +5.0    1.73%
+r24b   r24a with ad5b1ce (tree bound    76.7 / 329.0    +35.0    +5.0    2,969 cells
+       20 ps, delay buffers checked)
+r24c   r24b with 14777f7 (gate copies   65.0 / 334.7    +30.0    +5.1    3,308 cells
+       split over 70 um)
+r24d   mended RTL, b951105              88.0 / 351.9    +19.8    +4.7    3.14%
+r24e   r24d with the tap placement of   52.8 / 334.2    +21.4    +5.1    2.04%
+       b3a118d
+=====  ===============================  ==============  =======  ======  ============
+
+r24d failed both clock limits; its latest flops all hung below
+clkbuf_3_4__f and clkbuf_2_1_0, whose nets carried ten SRAM taps. r24e
+is the layout that decided the tap change. Only r24c's router DRC was read
+(0 violations).
 
 r24 sign-off
 ============
@@ -126,7 +153,30 @@ check-hold-classes and check-scan passed in r24, each after failing on its
 bad input. check-vt and check-xprop did not run in r24; they passed on the
 equal layout in the working folder (SLVT 14.6%, every control output known
 after reset on the RTL and the netlist). ``make bench-misses`` printed both
-listed runs as failing.
+listed runs as failing: latency_data with 359 beats over 24 cycles and
+a worst of 220, and resync_bursts_digests with 12 of 12 losses not
+resumed (four each at 28, 33 and 64 bytes).
+
+Excerpts of the project's reports on the same layout (check-clocks at
+SS, the flow's area report, and ``make bench-misses`` run in the r24
+checkout after the sign-off):
+
+.. code-block:: text
+
+   domain         flops   early_ps    mean_ps    late_ps  spread_ps  credit_ps   skew_ps
+   core_clk       12725      248.6      284.5      327.4       78.9       24.1      54.8
+   fab_clk           88      267.6      292.9      319.5       51.9       31.8      20.1
+   mac_rx_clk      1659      194.1      219.8      244.1       50.0       21.8      28.2
+
+   standard cells              97281
+   standard-cell area        13324.7 um2
+   hold buffers                 3953
+   hold buffer share            2.25 %
+
+   FAIL  floorplan utilization 52.54% (target 54%, within 1 point)
+
+   miss  +test=resync_bursts_digests: BENCH FAIL 0 bench errors, 15 model errors, 0 latency violations
+   miss  +test=latency_data: BENCH FAIL 0 bench errors, 0 model errors, 359 latency violations
 
 Figures
 =======
@@ -167,7 +217,7 @@ Misses and weaknesses
 
 * ``+test=latency_data`` fails: back-to-back 96-byte data PDUs with both
   digests make 1.3 runs a cycle at line rate against the engine's one, so
-  the FIFO fills and beats wait up to 222 cycles (273 on a longer burst).
+  the FIFO fills and beats wait up to 220 cycles (273 on a longer burst).
   Meeting the bound needs two runs a cycle through the aligner, header,
   digest and placement units, and a link of more than one 32-byte beat a
   cycle for unaligned data. It is not mended.
