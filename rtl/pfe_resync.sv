@@ -852,9 +852,7 @@ module pfe_resync
   assign mark_offset   = mark_position - delay_base;
   assign mark_ahead     = (mark_offset[POSITION-1:6] == '0) && (mark_offset[5:0] < delay_beat.count);
 
-  // With header digests the start predicted now comes from a header whose
-  // digest may not be judged yet, so only the registered start can be marked
-  assign follow_valid  = mark_valid && result_valid && !candidate_failing[commit_index] && !owner_header_digest;
+  assign follow_valid  = mark_valid && result_valid && !candidate_failing[commit_index];
   assign follow_base   = {result_chunk + CHUNK'(1), 5'd0} - delay_base;
   assign follow_offset = follow_base + POSITION'(candidate_follow[commit_index]);
   assign mark_follow   = follow_valid && (follow_offset[POSITION-1:6] == '0)
