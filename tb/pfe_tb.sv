@@ -1607,6 +1607,8 @@ module pfe_tb;
       conns.push_back(FLAGS_CONN);
       test_resync_bursts(0);
       conns = {conns, joined_conns};
+      test_resync_bursts_digests(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2944,9 +2946,9 @@ module pfe_tb;
     endtask
 
     // Bursts whose header digest regions end in the chunk of the next start
-    task test_resync_bursts_digests();
+    task test_resync_bursts_digests(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       ahb_write(REG_RESYNC_CYCLES, 1200);
       conns = '{71, 72, 74};
       case_begin();
@@ -2958,7 +2960,8 @@ module pfe_tb;
       case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
