@@ -239,13 +239,8 @@ module pfe_resync_candidate
   logic        first_ends;
   logic [4:0]  first_last;
   logic        second_on;
-  logic        open_first;
-  logic        open_second;
-  logic        split;
   logic [31:0] lane_mask;
   logic [31:0] constant;
-  logic [31:0] open_mask;
-  logic [31:0] open_constant;
 
   assign carried_on   = (region_left != '0) & checked & ~start;
   assign carried_ends = carried_on & (region_left <= 8'd32);
@@ -254,13 +249,6 @@ module pfe_resync_candidate
   assign first_ends   = first_on & ~iscsi & (lane <= 5'd4);
   assign first_last   = lane + 5'd27;
   assign second_on    = chain & second_region;
-
-  // A region that opens in the chunk in which the one before it closes is
-  // kept apart, so that the closed one is judged at this chunk end. Without
-  // this, PDUs whose digest regions cover every chunk end are never judged.
-  assign open_first  = first_on & ~first_ends & carried_ends;
-  assign open_second = second_on & (carried_ends | first_ends);
-  assign split       = open_first | open_second;
 
   // Mask and constant terms
   always_comb begin
@@ -290,17 +278,6 @@ module pfe_resync_candidate
     if (start_ends) begin
       constant ^= end_term(start_lane + 5'd27);
     end
-    open_mask     = '0;
-    open_constant = '0;
-    if (open_second) begin
-      open_mask     = lanes_from(second_lane);
-      open_constant = start_term(second_lane);
-    end else if (open_first) begin
-      open_mask     = lanes_from(lane);
-      open_constant = start_term(lane);
-    end
-    lane_mask &= ~open_mask;
-    constant  ^= open_constant;
   end
 
   // --------------------------------------------------------------------------
@@ -339,30 +316,20 @@ module pfe_resync_candidate
 
   // No checked region open at the chunk end: every closed region must have
   // left zero in the remainder
-  assign check_point = (region_left_next == '0) | ~checked_next | split;
+  assign check_point = (region_left_next == '0) | ~checked_next;
 
-  // Remainders over the masked chunk, for the judged regions and for a
-  // region kept apart
+  // Remainder over the masked chunk
   logic [255:0] masked_data;
-  logic [255:0] open_data;
   logic [31:0]  crc_next;
-  logic [31:0]  open_next;
 
   always_comb begin
     for (int index = 0; index < 32; index++) begin
       masked_data[8*index +: 8] = chunk_data[8*index +: 8] & {8{lane_mask[index]}};
-      open_data[8*index +: 8]   = chunk_data[8*index +: 8] & {8{open_mask[index]}};
     end
     for (int row = 0; row < 32; row++) begin
-      crc_next[row]  = ^({masked_data, start ? 32'd0 : crc} & CHUNK_ROWS[row]) ^ constant[row];
-      open_next[row] = ^({open_data, 32'd0} & CHUNK_ROWS[row]) ^ open_constant[row];
+      crc_next[row] = ^({masked_data, start ? 32'd0 : crc} & CHUNK_ROWS[row]) ^ constant[row];
     end
   end
-
-  // The registered remainder is the open region's, so the judgement of a
-  // split chunk is kept as one bit
-  logic crc_wrong;
-  logic split_held;
 
   always_ff @(posedge step_clock) begin
     ahead       <= ahead_next;
@@ -370,9 +337,7 @@ module pfe_resync_candidate
     region_left <= region_left_next;
     checked     <= checked_next;
     accepted    <= accepted_next;
-    crc         <= split ? open_next : crc_next;
-    crc_wrong   <= crc_next != '0;
-    split_held  <= split;
+    crc         <= crc_next;
   end
 
   // --------------------------------------------------------------------------
@@ -384,7 +349,7 @@ module pfe_resync_candidate
   logic crc_fail;
   logic start_ok;
 
-  assign crc_fail = check_pending & crc_wrong;
+  assign crc_fail = check_pending & (crc != '0);
   assign start_ok = first_ok & ~(|(start_select & claimed)) & (first_ahead < reach);
 
   always_ff @(posedge control_clock) begin
@@ -396,9 +361,8 @@ module pfe_resync_candidate
       check_pending <= start_ok & check_point;
       verified      <= '0;
     end else begin
-      // The header of a region kept apart is not judged yet
       if (check_pending) begin
-        verified <= accepted - {2'd0, split_held};
+        verified <= accepted;
       end
       if (field_fail) begin
         active <= 1'b0;
