@@ -1607,8 +1607,6 @@ module pfe_tb;
       conns.push_back(FLAGS_CONN);
       test_resync_bursts(0);
       conns = {conns, joined_conns};
-      test_resync_bursts_digests(0);
-      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2934,21 +2932,24 @@ module pfe_tb;
       // An owner that never confirms is released soon, so that the next
       // loss finds the scanner free
       ahb_write(REG_RESYNC_CYCLES, 1200);
-      conns = '{70, 73};
+      conns = '{70, 73, 75};
       case_begin();
       burst_losses(70, 0, 0, NVME_CAPSULE_RESP, 70);
       case_end("24-byte responses and R2Ts");
       case_begin();
       burst_losses(73, 1, 1, ISCSI_RESPONSE, 73);
       case_end("52-byte SCSI Responses with header digests");
+      case_begin();
+      burst_losses(75, 0, 1, NVME_CAPSULE_RESP, 75);
+      case_end("28-byte responses and R2Ts with header digests");
       if (alone) final_checks(conns);
       else joined_conns = conns;
     endtask
 
     // Bursts whose header digest regions end in the chunk of the next start
-    task test_resync_bursts_digests(bit alone = 1);
+    task test_resync_bursts_digests();
       int conns [$];
-      if (alone) start_clocks_and_reset();
+      start_clocks_and_reset();
       ahb_write(REG_RESYNC_CYCLES, 1200);
       conns = '{71, 72, 74};
       case_begin();
@@ -2960,8 +2961,7 @@ module pfe_tb;
       case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
-      if (alone) final_checks(conns);
-      else joined_conns = conns;
+      final_checks(conns);
     endtask
 
     // ==========================================================================
