@@ -310,6 +310,9 @@ package pfe_model_pkg;
     int            timed_beats;
     bit            latency_check;
     bit            latency_measure;
+    // The bench's latency bound grows behind beats with two header starts.
+    // Set, only starts of PDUs shorter than 28 bytes count, as in spec 6.2.
+    bit            latency_short_only;
 
     int            errors;
     int            max_messages;
@@ -331,6 +334,7 @@ package pfe_model_pkg;
       timed_beats = 0;
       latency_check = 0;
       latency_measure = 0;
+      latency_short_only = 0;
       errors = 0;
       max_messages = 30;
     endfunction
@@ -880,7 +884,13 @@ package pfe_model_pkg;
         st.dropped = 0;
         st.crc = 32'hFFFF_FFFF;
         st.pdu_id++;
-        half_starts++;
+        if (latency_short_only) begin
+          int j;
+          j = find_pdu(c, seq);
+          if (j < pdus[c].size() && pdus[c][j].start == seq && pdus[c][j].length < 28) half_starts++;
+        end else begin
+          half_starts++;
+        end
         st.direct = 0;
         st.data_pdu = 0;
         lane.split_before = 1;

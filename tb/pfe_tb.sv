@@ -968,6 +968,10 @@ module pfe_tb;
         "resync_bursts_digests": test_resync_bursts_digests();
         "context_port":      test_context_port();
         "latency_responses": test_latency_responses();
+        "latency_responses_strict": begin
+          model.latency_short_only = 1;
+          test_latency_responses();
+        end
         "latency_data":      test_latency_data();
         default:             bench_fail($sformatf("unknown test %s", test));
       endcase
