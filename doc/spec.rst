@@ -388,9 +388,19 @@ checked while the candidate follows the next headers, so with header
 digests the resume point lies most often at the fifth or sixth PDU start.
 The mark goes on the first predicted PDU start whose beat has not yet
 passed the scanner, so bursts of PDUs shorter than a beat can move it
-later. The mark may pass a PDU whose header digest is wrong. Its bytes lie
-before the resume point, so they go to the ring as out-of-step bytes and it
-ends no PDU.
+later. A candidate judges its header digests at the chunk ends where no
+digest region is open, and the confirmed candidate goes on following
+headers until the mark lands, so the resume point can be predicted from a
+header whose digest is not judged yet. The mark may pass a PDU whose
+header digest is wrong. Its bytes lie before the resume point, so they go
+to the ring as out-of-step bytes and it ends no PDU.
+
+Back-to-back PDUs whose digest regions cover nearly every chunk end leave
+a candidate few or no points to judge at. Examples are 33-byte C2HData
+with header digests, and 64-byte Data-In with header digests whose
+headers start at lane 13 to 31 of the scanner's chunks. A loss followed by
+a burst of such PDUs is resumed late, or not before RESYNC_BEATS releases
+the owner.
 
 The scanner does not know where the PDUs of the out-of-step bytes lie, so a
 chain of valid PDUs carried inside another PDU's data (stored NVMe/TCP
@@ -867,7 +877,7 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 04e30ac, the last change of release
+The RTL in rtl/ is frozen at commit 4b18f2f, the last change of release
 1.3. Each change of release 1.3 names in its commit message the failing
 test that is its reason:
 
@@ -883,9 +893,8 @@ test that is its reason:
   connection after a loss;
 * 03e9484 and dfb0b7c, the context read and AHB accesses take the newest
   copy at once (section 5.3);
-* 2333db8 and 04e30ac, the resume mark also takes the start predicted from
-  the chunk being judged, for connections without header digests (section
-  5.2);
+* 2333db8, 04e30ac and 4b18f2f, the resume mark also takes the start
+  predicted from the chunk being judged (section 5.2);
 * 6051849, the FIFO's lower half is read ahead of the synchronized pointer
   (sections 5.1 and 6.2).
 
