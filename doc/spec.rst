@@ -494,8 +494,10 @@ back-to-back PDUs shorter than 28 bytes gives more than one header start a
 beat, and its latency is then bounded only by the FIFO depth. The review's
 case of a data PDU's end followed by eight 28-byte responses at line rate
 reaches 24 cycles with two connections. With eight connections in 1,460-byte
-segments the responses of several connections queue behind each other, and
-a beat reaches 25 cycles at some MAC phases. The bound of 24 cycles is not
+segments the responses of several connections queue behind each other,
+since a 28-byte response with a header digest can end in a beat that holds
+the next header, and a beat reaches 25 to 27 cycles at some MAC phases
+(``+test=latency_responses_strict``). The bound of 24 cycles is not
 met for back-to-back data PDUs of about a hundred bytes (section 6.1),
 whose latency is then bounded only by the FIFO depth (220 cycles for
 96-byte PDUs on eight connections in the bench run
