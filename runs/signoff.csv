@@ -11,16 +11,16 @@ pfe,bench_latency_cycles,19
 pfe,bench_latency_cycles_15_credits,19
 pfe,bench_latency_cycles_16_credits,19
 pfe,bench_tready_low_cycles,0
-pfe,cell_area_um2,13324.7
+pfe,cell_area_um2,13032.2
 pfe,core_area_um2,35159
 pfe,die_area_um2,36831.1
 pfe,excepted_endpoints,180
 pfe,exceptions,16
-pfe,hold_slack_ns,0.004035
+pfe,hold_slack_ns,0.004054
 pfe,max_delays_ns,1
 pfe,period_ns,1
-pfe,power_mw,130.655
-pfe,setup_slack_ns,0.033262
-pfe,synth_cells,82101
-pfe,timed_endpoints,61910
-pfe,wire_length_um,776773
+pfe,power_mw,130.204
+pfe,setup_slack_ns,0.026312
+pfe,synth_cells,81707
+pfe,timed_endpoints,61902
+pfe,wire_length_um,731262
