@@ -6,7 +6,7 @@
 .. |commit| replace:: 54f9295
 .. |run11| replace:: r17
 .. |run12| replace:: r22
-.. |run13| replace:: r24
+.. |run13| replace:: r25
 
 ==================================
 putrajaya-pfe integration notes
@@ -34,8 +34,9 @@ pins, modes and port budgets again; its figures that differ (insertion
 delay and skew, margins and power) come from run |run12|, its whole run
 from a clean checkout of 167f1d3, and the views' read-back from the
 release run r23 of the same layout. Release 1.3 keeps the outline, pins,
-modes and port budgets; its clock figures come from run |run13|, its whole
-run from a clean checkout of 5b03fbe, and its views were not rebuilt. Each figure of a run stands once, and
+modes and port budgets; its clock figures come from run |run13|, its
+whole run from a clean checkout of 84cb92f, and its views' read-back from
+the views of the same layout. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -122,8 +123,11 @@ either case, and the block's read-back times all 32 of them
 4.9 ps of the block. In the read-back of release 1.2's views of
 |run12|'s layout (built in the release run r23) the models came within 5.6
 ps of the block, and at five scan inputs the shift models' hold came out
-up to 2.8 ps below the block's (1.1 ps in release 1.1), so the chip keeps
-that much hold margin at scan_in in shift.
+up to 2.8 ps below the block's (1.1 ps in release 1.1). In the read-back
+of release 1.3's views of |run13|'s layout the models came within 5.2 ps
+of the block, and at seven scan inputs the shift models' hold at FF came
+out up to 2.4 ps below the block's. The chip keeps 2.8 ps of hold margin
+at scan_in in shift.
 
 2 Outline and pins
 ==================
@@ -266,12 +270,12 @@ run r14 and are not measured this way.
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,725  248.6     284.5     327.4     54.8      |run13|  the project's clock check
-core_clk     fast    12,725  153.3     177.5     204.4     36.8      |run13|  the project's clock check
-fab_clk      slow    88      267.6     292.9     319.5     20.1      |run13|  the project's clock check
-fab_clk      fast    88      159.9     175.7     190.9     12.4      |run13|  the project's clock check
-mac_rx_clk   slow    1,659   194.1     219.8     244.1     28.2      |run13|  the project's clock check
-mac_rx_clk   fast    1,659   117.4     134.0     149.7     19.7      |run13|  the project's clock check
+core_clk     slow    12,725  254.8     290.8     334.2     52.8      |run13|  the project's clock check
+core_clk     fast    12,725  156.5     181.8     209.1     35.9      |run13|  the project's clock check
+fab_clk      slow    88      258.5     282.4     310.5     19.4      |run13|  the project's clock check
+fab_clk      fast    88      154.4     169.1     184.8     11.3      |run13|  the project's clock check
+mac_rx_clk   slow    1,659   184.7     209.8     233.9     27.1      |run13|  the project's clock check
+mac_rx_clk   fast    1,659   111.4     127.5     142.6     18.5      |run13|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
