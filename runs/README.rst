@@ -55,6 +55,8 @@ r24c  1.2 with 14777f7 tree       final        +30.0     0         +5.1      n/a
 r24d  mended RTL, b951105         final        +19.8     0         +4.7      n/a        n/a    13,243
 r24e  r24d with tap fix           final        +21.4     0         +5.1      n/a        n/a    n/a
 r24   1.3, 5b03fbe                sign-off     +33.3     0         +4.0      2 edges    0      13,325
+r25s  1.3, 84cb92f                stopped      n/a       n/a       n/a       n/a        n/a    13,032
+r25a  one matrix a candidate      synthesis    n/a       n/a       n/a       n/a        n/a    11,075
 r25b  shared remainder matrix     final        +18.9     0         +5.1      n/a        n/a    13,717
 r25c  r25b, registered            final        +12.7     0         +5.0      n/a        n/a    13,721
 r25   1.3, 84cb92f                sign-off     +26.3     0         +4.1      1 edge     0      13,032
@@ -147,7 +149,11 @@ with no violation.
 r25b and r25c are trial layouts of mends of the resync candidates that
 passed the bench run they were made for and missed the cell ceiling and
 the cell-area goal (runs/r25_release, section Trials); their figures are
-the flow's final reports, and r25a, a third mend, stopped at synthesis.
+the flow's final reports. r25a, a third mend (83cb343), stopped at
+synthesis, which put it past both limits; its area is the standard cells
+of that netlist, without the macros. r25s is the first start of the whole
+run of 84cb92f, stopped in its sign-off part after the bench check had
+passed, to free the machine for r25b and r25c; its layout equalled r25's.
 r25 is the whole run of release 1.3 at its second freeze (4b18f2f) from a
 clean checkout of 84cb92f with ``--record``: SIGNOFF PASS, 28 checks
 passed, and every project check passed but check-utilization

@@ -11,7 +11,7 @@ r25 is the whole run of release 1.3 as frozen at 4b18f2f: ``make signoff``
 signoff/pfe.toml``, then every project check) from a clean checkout of
 84cb92f beside the working folder, from 22:37 to 23:33 UTC on 2026-12-23,
 on signoff 1.6d with 8 threads. It wrote runs/signoff.csv, committed in
-29661b2. A first start of the same run at 22:15 was stopped in its
+29661b2. A first start of the same run at 22:15 (r25s) was stopped in its
 sign-off part, after the bench check had passed, to free the machine for
 the trial layouts r25b and r25c; its layout was equal to r25's.
 
