@@ -338,7 +338,11 @@ Case                                       Outcome
 =========================================  ===================================
 AHB write to a context in use              merged into the newest copy,
                                            section 2.3
-AHB read of a context in use               returns the newest copy
+AHB read of a context in use               returns the newest copy, but the
+                                           producer offset of a connection
+                                           whose segments chain reads as at
+                                           its last write-back (section 5.3
+                                           of the specification)
 Tag post meeting a header that names it    either the old or the new entry
                                            is used, whole
 Two header starts in one 32-byte beat      both are decoded, in order; the

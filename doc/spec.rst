@@ -97,12 +97,12 @@ Type   Name         HLEN   Rule
 =====  ===========  =====  ====================================================
 
 C2HData also has CCCID (bytes 8 to 9), DATAO (bytes 12 to 15) and DATAL
-(bytes 16 to 19). DATAL must be at least 1. PLEN must be at most 2^20. The
-header digest, when HDGSTF is set, follows the HLEN header bytes and covers
-them. The bytes from the end of the header digest to PDO are padding. The
-data digest, when DDGSTF is set, covers the DATAL data bytes and follows
-them. In C2HTermReq the bytes after the header are ring bytes with no
-digest.
+(bytes 16 to 19). DATAL must be at least 1. PLEN must be at most 2^20. A
+CapsuleResp, C2HData or R2T with HDGSTF set has a header digest, which
+follows the HLEN header bytes and covers them. The bytes from the end of
+the header digest to PDO are padding. The data digest, when DDGSTF is set,
+covers the DATAL data bytes and follows them. In C2HTermReq the bytes
+after the header are ring bytes with no digest.
 
 2.3 iSCSI
 ---------
@@ -159,9 +159,15 @@ of the segment that follows the loss. A header that fails the field checks
 of section 2.2 or 2.3 ends no PDU: the connection goes out of step from the
 header's first byte, and the format_errors counter counts it. The field
 checks are judged once the header region and its header digest have
-arrived. A header that a loss or a reset cuts before then is a PDU in
-progress, so it ends truncated and is not counted in format_errors. A setup
-write starts the connection afresh and ends no PDU.
+arrived. For a header whose lengths fail the checks, the header region is
+the BHS where the iSCSI TotalAHSLength is above 32. For NVMe/TCP it is the
+HLEN that the table of section 2.2 gives the type, or 24 bytes for a type
+outside the table. An NVMe/TCP header digest is taken only behind a
+CapsuleResp, C2HData or R2T with HDGSTF set in the header, whatever the
+connection's setup. The header digest of a header that fails the field
+checks is not checked. A header that a loss or a reset cuts before then is
+a PDU in progress, so it ends truncated and is not counted in
+format_errors. A setup write starts the connection afresh and ends no PDU.
 
 Header bytes received before the field checks fail have already gone to the
 ring, and stay there as out-of-step bytes.
@@ -204,12 +210,8 @@ following places:
 * before each header start and after each PDU end, except where a joined
   run holds both;
 * after each header digest;
-* after the last byte of a header that fails its field checks, where the
-  connection goes out of step;
+* after a header that fails its field checks, with its header digest;
 * before the resume point of a resynchronized connection;
-* before and after the data bytes that the aligner takes while their tag
-  word is still being read, which are a run of their own even when the tag
-  proves invalid and they go to the ring;
 * at the start of a joined run;
 * at the end of the ring, where a run that crosses it leaves as two.
 
@@ -232,6 +234,14 @@ ring has less than 128 bytes of free space, or of room before its end, the
 two parts are taken as two runs, so that each is placed or dropped on its
 own. Without this, a burst of short responses behind a data PDU needs more
 than one cycle a beat and overruns the latency bound.
+
+A C2HData or Data-In PDU with data and a tag number below 1,024 has run
+ends that depend on when its tag word is read, and these are free. A run
+may or may not end before its first data byte, after the last data byte of
+the beat in which its data begin, and before its last field where that
+field can begin a joined run. With a nearly full ring, those data bytes and
+that last field can therefore be placed or dropped apart from the ring
+bytes next to them.
 
 3.3 Digests
 -----------
