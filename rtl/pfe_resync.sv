@@ -687,6 +687,11 @@ module pfe_resync
   logic [CHECKERS-1:0][31:0] candidate_select;
   logic [CHECKERS-1:0]       candidate_kill;
   logic [CHECKERS-1:0][31:0] candidate_claim;
+  logic [CHECKERS-1:0]       candidate_reserve;
+  logic [CHECKERS-1:0]       candidate_split;
+  logic [CHECKERS-1:0][4:0]  candidate_split_lane;
+  logic [CHECKERS-1:0][31:0] candidate_remainder;
+  logic [CHECKERS-1:0]       lender_free;
   logic [31:0]               claimed;
   logic                      allow_start;
   logic [15:0]               beats_left;
@@ -713,6 +718,15 @@ module pfe_resync
     end
   end
 
+  // Each candidate lends its matrix to the one below it in a ring, and
+  // starts no chain while that one may need it
+  always_comb begin
+    for (int candidate = 0; candidate < CHECKERS; candidate++) begin
+      lender_free[candidate] = !candidate_active[candidate]
+                               && candidate_reserve[(candidate + CHECKERS - 1) % CHECKERS];
+    end
+  end
+
   // Free candidates take the plausible lanes in order of rank
   always_comb begin
     int slot;
@@ -720,7 +734,7 @@ module pfe_resync
     for (int candidate = 0; candidate < CHECKERS; candidate++) begin
       candidate_start[candidate]  = 1'b0;
       candidate_select[candidate] = '0;
-      if (!candidate_active[candidate]) begin
+      if (!candidate_active[candidate] && !lender_free[candidate]) begin
         candidate_start[candidate] = allow_start && total_code[slot + 1];
         for (int lane = 0; lane < 32; lane++) begin
           candidate_select[candidate][lane] = rank_is[lane][slot];
@@ -753,13 +767,21 @@ module pfe_resync
       .claimed       (claimed),
       .reach         (reach),
       .kill          (candidate_kill[candidate]),
+      .partner_free      (lender_free[(candidate + 1) % CHECKERS]),
+      .partner_remainder (candidate_remainder[(candidate + 1) % CHECKERS]),
+      .lend              (candidate_split[(candidate + CHECKERS - 1) % CHECKERS]),
+      .lend_lane         (candidate_split_lane[(candidate + CHECKERS - 1) % CHECKERS]),
       .active        (candidate_active[candidate]),
       .claim         (candidate_claim[candidate]),
       .confirmed     (candidate_confirmed[candidate]),
       .ahead         (candidate_ahead[candidate]),
       .follow        (candidate_follow[candidate]),
       .failing       (candidate_failing[candidate]),
-      .accepted      (candidate_accepted[candidate])
+      .accepted      (candidate_accepted[candidate]),
+      .reserve       (candidate_reserve[candidate]),
+      .split         (candidate_split[candidate]),
+      .split_lane    (candidate_split_lane[candidate]),
+      .remainder     (candidate_remainder[candidate])
     );
   end
 

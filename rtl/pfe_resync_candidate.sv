@@ -26,13 +26,22 @@ module pfe_resync_candidate
   input  logic [21:0]       reach,
   input  logic              kill,
 
+  input  logic              partner_free,
+  input  logic [31:0]       partner_remainder,
+  input  logic              lend,
+  input  logic [4:0]        lend_lane,
+
   output logic              active,
   output logic [31:0]       claim,
   output logic              confirmed,
   output logic [21:0]       ahead,
   output logic [21:0]       follow,
   output logic              failing,
-  output logic [2:0]        accepted
+  output logic [2:0]        accepted,
+  output logic              reserve,
+  output logic              split,
+  output logic [4:0]        split_lane,
+  output logic [31:0]       remainder
 );
 
   // --------------------------------------------------------------------------
@@ -128,7 +137,7 @@ module pfe_resync_candidate
 
   pfe_clock_gate u_step_clock_gate (
     .clock       (clock),
-    .enable      (start | step),
+    .enable      (start | step | lend),
     .test_enable (scan_en),
     .gated_clock (step_clock)
   );
@@ -245,10 +254,24 @@ module pfe_resync_candidate
   assign carried_on   = (region_left != '0) & checked & ~start;
   assign carried_ends = carried_on & (region_left <= 8'd32);
   assign carried_last = region_left[4:0] - 5'd1;
-  assign first_on     = hit & first_region;
-  assign first_ends   = first_on & ~iscsi & (lane <= 5'd4);
+  assign first_ends   = hit & first_region & ~iscsi & (lane <= 5'd4);
   assign first_last   = lane + 5'd27;
-  assign second_on    = chain & second_region;
+
+  // A region that opens in the chunk where the checked region closes, and
+  // stays open past its end, goes to the free partner's matrix, so that
+  // this remainder holds the closed region alone and is judged. The partner
+  // returns the new region's remainder for the next chunk.
+  logic first_split;
+  logic second_split;
+  logic borrowed;
+  logic header_near;
+
+  assign first_split  = hit & ~chain & first_region & ~first_ends & carried_ends;
+  assign second_split = chain & second_region & (carried_ends | first_ends);
+  assign split        = partner_free & (first_split | second_split);
+  assign split_lane   = chain ? second_lane : lane;
+  assign first_on     = hit & first_region & ~(split & first_split);
+  assign second_on    = chain & second_region & ~(split & second_split);
 
   // Mask and constant terms
   always_comb begin
@@ -277,6 +300,10 @@ module pfe_resync_candidate
     end
     if (start_ends) begin
       constant ^= end_term(start_lane + 5'd27);
+    end
+    if (lend) begin
+      lane_mask = lanes_from(lend_lane);
+      constant  = start_term(lend_lane);
     end
   end
 
@@ -316,18 +343,21 @@ module pfe_resync_candidate
 
   // No checked region open at the chunk end: every closed region must have
   // left zero in the remainder
-  assign check_point = (region_left_next == '0) | ~checked_next;
+  assign check_point = (region_left_next == '0) | ~checked_next | split;
 
   // Remainder over the masked chunk
   logic [255:0] masked_data;
+  logic [31:0]  crc_in;
   logic [31:0]  crc_next;
+
+  assign crc_in = (start || lend) ? 32'd0 : (borrowed ? partner_remainder : crc);
 
   always_comb begin
     for (int index = 0; index < 32; index++) begin
       masked_data[8*index +: 8] = chunk_data[8*index +: 8] & {8{lane_mask[index]}};
     end
     for (int row = 0; row < 32; row++) begin
-      crc_next[row] = ^({masked_data, start ? 32'd0 : crc} & CHUNK_ROWS[row]) ^ constant[row];
+      crc_next[row] = ^({masked_data, crc_in} & CHUNK_ROWS[row]) ^ constant[row];
     end
   end
 
@@ -338,6 +368,8 @@ module pfe_resync_candidate
     checked     <= checked_next;
     accepted    <= accepted_next;
     crc         <= crc_next;
+    borrowed    <= split;
+    header_near <= header_digest & near_next;
   end
 
   // --------------------------------------------------------------------------
@@ -361,8 +393,9 @@ module pfe_resync_candidate
       check_pending <= start_ok & check_point;
       verified      <= '0;
     end else begin
+      // The header whose region went to the partner is not judged yet
       if (check_pending) begin
-        verified <= accepted;
+        verified <= accepted - {2'd0, borrowed};
       end
       if (field_fail) begin
         active <= 1'b0;
@@ -376,5 +409,10 @@ module pfe_resync_candidate
   // Prediction after this chunk, for the mark of a committed candidate
   assign follow  = ahead_next;
   assign failing = crc_fail | field_fail;
+
+  // The partner stays free while the next chunk can split, and until the
+  // remainder that it returned has been taken
+  assign remainder = crc;
+  assign reserve   = active & (header_near | borrowed);
 
 endmodule
