@@ -688,8 +688,7 @@ module pfe_resync
   logic [CHECKERS-1:0]       candidate_kill;
   logic [CHECKERS-1:0][31:0] candidate_claim;
   logic [CHECKERS-1:0]       candidate_reserve;
-  logic [CHECKERS-1:0]       candidate_split;
-  logic [CHECKERS-1:0][4:0]  candidate_split_lane;
+  logic [CHECKERS-1:0][4:0]  candidate_split_next;
   logic [CHECKERS-1:0][31:0] candidate_remainder;
   logic [CHECKERS-1:0]       lender_free;
   logic [31:0]               claimed;
@@ -769,8 +768,8 @@ module pfe_resync
       .kill          (candidate_kill[candidate]),
       .partner_free      (lender_free[(candidate + 1) % CHECKERS]),
       .partner_remainder (candidate_remainder[(candidate + 1) % CHECKERS]),
-      .lend              (candidate_split[(candidate + CHECKERS - 1) % CHECKERS]),
-      .lend_lane         (candidate_split_lane[(candidate + CHECKERS - 1) % CHECKERS]),
+      .lend              (lender_free[candidate] && result_valid),
+      .lend_lane         (candidate_split_next[(candidate + CHECKERS - 1) % CHECKERS]),
       .active        (candidate_active[candidate]),
       .claim         (candidate_claim[candidate]),
       .confirmed     (candidate_confirmed[candidate]),
@@ -779,8 +778,7 @@ module pfe_resync
       .failing       (candidate_failing[candidate]),
       .accepted      (candidate_accepted[candidate]),
       .reserve       (candidate_reserve[candidate]),
-      .split         (candidate_split[candidate]),
-      .split_lane    (candidate_split_lane[candidate]),
+      .split_next    (candidate_split_next[candidate]),
       .remainder     (candidate_remainder[candidate])
     );
   end

@@ -39,8 +39,7 @@ module pfe_resync_candidate
   output logic              failing,
   output logic [2:0]        accepted,
   output logic              reserve,
-  output logic              split,
-  output logic [4:0]        split_lane,
+  output logic [4:0]        split_next,
   output logic [31:0]       remainder
 );
 
@@ -263,13 +262,13 @@ module pfe_resync_candidate
   // returns the new region's remainder for the next chunk.
   logic first_split;
   logic second_split;
+  logic split;
   logic borrowed;
   logic header_near;
 
   assign first_split  = hit & ~chain & first_region & ~first_ends & carried_ends;
   assign second_split = chain & second_region & (carried_ends | first_ends);
   assign split        = partner_free & (first_split | second_split);
-  assign split_lane   = chain ? second_lane : lane;
   assign first_on     = hit & first_region & ~(split & first_split);
   assign second_on    = chain & second_region & ~(split & second_split);
 
@@ -411,8 +410,11 @@ module pfe_resync_candidate
   assign failing = crc_fail | field_fail;
 
   // The partner stays free while the next chunk can split, and until the
-  // remainder that it returned has been taken
-  assign remainder = crc;
-  assign reserve   = active & (header_near | borrowed);
+  // remainder that it returned has been taken. It works out the remainder
+  // of a region at the split lane in every chunk of this candidate, so that
+  // the split decision stays off its matrix inputs.
+  assign remainder  = crc;
+  assign reserve    = active & (header_near | borrowed);
+  assign split_next = chain ? second_lane : lane;
 
 endmodule
