@@ -388,19 +388,25 @@ checked while the candidate follows the next headers, so with header
 digests the resume point lies most often at the fifth or sixth PDU start.
 The mark goes on the first predicted PDU start whose beat has not yet
 passed the scanner, so bursts of PDUs shorter than a beat can move it
-later. A candidate judges its header digests at the chunk ends where no
-digest region is open, and the confirmed candidate goes on following
-headers until the mark lands, so the resume point can be predicted from a
-header whose digest is not judged yet. The mark may pass a PDU whose
-header digest is wrong. Its bytes lie before the resume point, so they go
-to the ring as out-of-step bytes and it ends no PDU.
+later.
 
-Back-to-back PDUs whose digest regions cover nearly every chunk end leave
-a candidate few or no points to judge at. Examples are 33-byte C2HData
-with header digests, and 64-byte Data-In with header digests whose
-headers start at lane 13 to 31 of the scanner's chunks. A loss followed by
-a burst of such PDUs is resumed late, or not before RESYNC_BEATS releases
-the owner.
+A candidate keeps one CRC32C remainder over the digest regions of the
+headers that it follows, and judges it at each chunk end where no region
+is open. Where a chunk closes one region and opens the next, which stays
+open past the chunk end, the new region goes to the matrix of the
+candidate's partner. The candidates form a ring in which each is the
+partner of the one before it. The candidate then judges the closed region
+at that chunk and continues from the partner's remainder in the next
+chunk, so every header digest of a burst of back-to-back PDUs is judged.
+A free partner starts no chain of its own while the candidate's next chunk
+holds a header, or while the candidate has still to take its remainder.
+When the partner is busy, both regions stay in the candidate's remainder
+and are judged at the next chunk end where no region is open. The confirmed
+candidate goes on following headers until the mark lands, so the resume
+point can be predicted from a header whose digest is not judged yet. The
+mark may pass a PDU whose header digest is wrong. Its bytes lie before the
+resume point, so they go to the ring as out-of-step bytes and it ends no
+PDU.
 
 The scanner does not know where the PDUs of the out-of-step bytes lie, so a
 chain of valid PDUs carried inside another PDU's data (stored NVMe/TCP
