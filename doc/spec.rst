@@ -373,9 +373,10 @@ send before the RESYNC_BEATS release, since it could never be confirmed. A
 candidate checks the header digest, if the connection has header digests,
 and then follows its predicted next headers. A candidate fails at the first
 implausible header or wrong header digest. The first that passes three PDUs
-in a row is confirmed, and the scanner marks the start of the next PDU,
-which is the resume point, in the beat that holds it. Without header
-digests a candidate is confirmed on the field checks alone.
+in a row, its first header among them, is confirmed, and the scanner marks
+the start of the next PDU, which is the resume point, in the beat that
+holds it. Without header digests a candidate is confirmed on the field
+checks alone.
 
 The aligner resumes the connection in step at the marked lane. Its bytes
 before that point went to the ring as out-of-step bytes. Because a
@@ -383,9 +384,9 @@ candidate starts only in a beat that it scans, direct placement resumes at
 the fourth to the tenth PDU start after the scanner is taken, when at most
 RESYNC_CHECKERS offsets of a beat are plausible, the scanner is free and
 its checkers are not held by earlier false candidates. A
-new candidate's first header is judged on its fields, and its digest is
-checked while the candidate follows the next headers, so with header
-digests the resume point lies most often at the fifth or sixth PDU start.
+new candidate's first header is judged on its fields at once, and with
+header digests the three PDUs count once the digest region of the third
+has been judged.
 The mark goes on the first predicted PDU start whose beat has not yet
 passed the scanner, so bursts of PDUs shorter than a beat can move it
 later.

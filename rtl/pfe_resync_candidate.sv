@@ -323,7 +323,7 @@ module pfe_resync_candidate
       near_next        = first_near;
       region_left_next = start_on ? region_past(start_lane, start_ahs, iscsi) : 8'd0;
       checked_next     = start_on;
-      accepted_next    = header_digest ? 3'd0 : 3'd1;
+      accepted_next    = 3'd1;
     end else if (hit) begin
       ahead_next       = final_ahead;
       near_next        = final_ahead[21:5] == '0;
