@@ -424,6 +424,15 @@ as they arrive. A run of one-beat segments of different connections
 therefore takes two cycles a segment, because each needs a read and a write
 of the single-port SRAMs.
 
+The read of the next context is requested when the first beat of its
+segment is in the aligner's input register, in the scanner's output
+register, or next in line behind that register. A segment that ends with a
+one-run beat is then followed by the next segment's first run in the
+following cycle. The beat behind the scanner's output register asks only
+for a connection other than the one in the stage, since a segment of the
+stage's own connection either chains or waits for its write-back, and its
+request would hold the SRAMs from AHB accesses meanwhile.
+
 AHB accesses use cycles in which the stage does not, and never wait for a
 segment or a credit. A read is answered from the newest write-back entry of
 its connection, else from the SRAMs. A consumer offset write merges into
@@ -496,7 +505,8 @@ case of a data PDU's end followed by eight 28-byte responses at line rate
 reaches 24 cycles with two connections. With eight connections in 1,460-byte
 segments the responses of several connections queue behind each other,
 since a 28-byte response with a header digest can end in a beat that holds
-the next header, and a beat reaches 25 to 27 cycles at some MAC phases
+the next header. The engine then takes up to three runs a beat without a
+gap between segments (section 5.3), and the worst beat reaches 24 cycles
 (``+test=latency_responses_strict``). The bound of 24 cycles is not
 met for back-to-back data PDUs of about a hundred bytes (section 6.1),
 whose latency is then bounded only by the FIFO depth (220 cycles for

@@ -199,6 +199,9 @@ module pfe
   logic         marked_ready;
   marked_beat_t marked_beat;
   logic         marked_holding;
+  logic         queued_valid;
+  logic         queued_first;
+  logic [7:0]   queued_conn;
   logic         want_valid;
   logic [7:0]   want_conn;
   logic         want_iscsi;
@@ -228,6 +231,9 @@ module pfe
     .out_ready          (marked_ready),
     .out_beat           (marked_beat),
     .holding            (marked_holding),
+    .queued_valid       (queued_valid),
+    .queued_first       (queued_first),
+    .queued_conn        (queued_conn),
     .want_valid         (want_valid),
     .want_conn          (want_conn),
     .want_iscsi         (want_iscsi),
@@ -278,6 +284,9 @@ module pfe
     .in_ready            (marked_ready),
     .in_beat             (marked_beat),
     .in_holding          (marked_holding),
+    .queued_valid        (queued_valid),
+    .queued_first        (queued_first),
+    .queued_conn         (queued_conn),
     .out_valid           (run_valid),
     .out_ready           (run_ready),
     .out_run             (run),

@@ -14,6 +14,9 @@ module pfe_aligner
   output logic         in_ready,
   input  marked_beat_t in_beat,
   input  logic         in_holding,
+  input  logic         queued_valid,
+  input  logic         queued_first,
+  input  logic [7:0]   queued_conn,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -347,7 +350,10 @@ module pfe_aligner
 
   assign skid = marked_beat_t'({skid_upper, skid_mark, skid_lower});
 
-  // The context read goes out as soon as a segment's first beat is seen
+  // The context read goes out as soon as a segment's first beat is seen, as
+  // far back as the beat behind the scanner's output register. That beat asks
+  // only for another connection. A segment of the open one chains or waits
+  // for its write-back, and its request would hold the SRAMs from the fabric.
   always_comb begin
     read_request = 1'b0;
     read_conn    = source.beat.conn;
@@ -356,6 +362,9 @@ module pfe_aligner
     end else if (in_valid && in_beat.beat.first) begin
       read_request = !requested;
       read_conn    = in_beat.beat.conn;
+    end else if (queued_valid && queued_first && !(busy && queued_conn == conn)) begin
+      read_request = !requested;
+      read_conn    = queued_conn;
     end
   end
 

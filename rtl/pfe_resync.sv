@@ -20,6 +20,9 @@ module pfe_resync
   input  logic         out_ready,
   output marked_beat_t out_beat,
   output logic         holding,
+  output logic         queued_valid,
+  output logic         queued_first,
+  output logic [7:0]   queued_conn,
 
   input  logic         want_valid,
   input  logic [7:0]   want_conn,
@@ -284,6 +287,11 @@ module pfe_resync
   end
 
   assign out_valid = output_valid;
+
+  // Beat next in line behind the output register
+  assign queued_valid = skid_valid || delay_valid;
+  assign queued_first = skid_valid ? skid_beat.beat.first : delay_beat.first;
+  assign queued_conn  = skid_valid ? skid_beat.beat.conn : delay_beat.conn;
 
   // --------------------------------------------------------------------------
   // Ownership and queue
