@@ -966,6 +966,7 @@ module pfe_tb;
         "framing_corners":   test_framing_corners();
         "resync_bursts":     test_resync_bursts();
         "resync_bursts_digests": test_resync_bursts_digests();
+        "resync_phases":     test_resync_phases();
         "context_port":      test_context_port();
         "latency_responses": test_latency_responses();
         "latency_responses_strict": begin
@@ -2965,6 +2966,74 @@ module pfe_tb;
       case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Resync after one loss before a burst, at each PDU phase
+    // ==========================================================================
+
+    // Four PDUs of one kind in step, then a lost segment of the first bytes
+    // of the fifth, then forty more in 1,460-byte segments at line rate. The
+    // scanner is free and the RESYNC registers keep their reset values, so
+    // the loss is bounded and must be confirmed once, after which the owner
+    // leaves STATUS. A setup write at the end gives the scanner up for the
+    // next case whatever the outcome.
+    task phase_loss(int c, bit iscsi, int kind, int tag, int lost);
+      int     j0;
+      int     owner;
+      int     queued;
+      longint after;
+      setup_conn(c, 1, iscsi, 1, 0, 16);
+      wait_scanner_free(4000);
+      clear_counters(16'h0100);
+      j0 = model.pdus[c].size();
+      for (int k = 0; k < 45; k++) add_burst_pdu(c, kind, tag, k);
+      send(streams[c].cut(int'(model.pdus[c][j0 + 4].start - streams[c].vnext)));
+      void'(streams[c].cut(lost, 1));
+      after = streams[c].vnext;
+      streams[c].bounded = 1;
+      streams[c].extra = 0;
+      while (streams[c].available() > 0) send(streams[c].cut(1460));
+      streams[c].bounded = 0;
+      drain(100);
+
+      if (model.track[c].st.in_step && model.track[c].st.resumed >= after) begin
+        $display("BENCH conn %0d resumed at PDU start %0d after %0d bytes lost", c,
+                 model.find_pdu(c, model.track[c].st.resumed) - model.find_pdu(c, after) + 1, lost);
+      end else begin
+        $display("BENCH conn %0d still out of step after %0d bytes lost", c, lost);
+      end
+      expect_counter(COUNT_RESYNC_CONFIRMED, 1, $sformatf("resync_confirmed after %0d bytes lost on conn %0d", lost, c));
+      scanner_owner(owner, queued);
+      if (owner >= 0 || queued != 0) begin
+        bench_fail($sformatf("scanner owner %0d with %0d queued after %0d bytes lost on conn %0d", owner, queued, lost, c));
+      end
+      settle(c);
+      setup_conn(c, 1, iscsi, 1, 0, 16);
+    endtask
+
+    task test_resync_phases();
+      int conns [$];
+      int lost [4] = '{4, 6, 8, 10};
+      start_clocks_and_reset();
+      conns = '{76, 77, 78};
+      post_tag(78, 1, 65536, buffer_of(78));
+      foreach (lost[i]) begin
+        case_begin();
+        phase_loss(76, 0, NVME_CAPSULE_RESP, 0, lost[i]);
+        case_end($sformatf("28-byte responses and R2Ts, %0d bytes lost", lost[i]));
+      end
+      foreach (lost[i]) begin
+        case_begin();
+        phase_loss(77, 1, ISCSI_RESPONSE, 0, lost[i]);
+        case_end($sformatf("52-byte SCSI Responses, %0d bytes lost", lost[i]));
+      end
+      foreach (lost[i]) begin
+        case_begin();
+        phase_loss(78, 1, ISCSI_DATA_IN, 78, lost[i]);
+        case_end($sformatf("64-byte Data-In, %0d bytes lost", lost[i]));
+      end
       final_checks(conns);
     endtask
 
