@@ -302,7 +302,7 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.hash
 # signoff/pending. The target prints each miss's last verdict line, and
 # fails when a miss passes, so that the run goes back into the bench.
 BENCH_MISSES ?= +test=resync_bursts_digests +test=latency_data +test=latency_responses_strict \
-                +test=resync_phases
+                +test=resync_phases +test=context_reset
 
 .PHONY: bench-misses
 

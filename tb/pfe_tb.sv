@@ -190,6 +190,7 @@ module pfe_tb;
   bit       count_tready = 0;
   longint   mac_tready_low_run = 0;
   longint   stream_position [256];
+  longint   segment_ends [256][$];
   real      server_finish = 0;
   real      short_burst_finish = 0;
 
@@ -286,7 +287,10 @@ module pfe_tb;
     if (arrival < short_burst_finish && excess > 3.0) model.beats[index].bound = 24 + int'($ceil(excess - 3.0));
 
     mac_offset += 64;
-    if (last) mac_segment = null;
+    if (last) begin
+      segment_ends[mac_segment.conn].push_back(mac_segment.vstart + mac_segment.data.size());
+      mac_segment = null;
+    end
   endtask
 
   always @(posedge mac_rx_clk) begin
@@ -337,6 +341,9 @@ module pfe_tb;
   longint   credit_low_cycles = 0;
   longint   credit_noise_until = 0;
   longint   last_link_edge = 0;
+  int       last_link_conn = -1;
+  longint   last_link_seq = -1;
+  bit [23:0] ring_seen [256];
   longint   link_beats = 0;
   longint   link_edges[$];
   bit       log_link_edges = 0;
@@ -479,6 +486,8 @@ module pfe_tb;
         if (!dma_strb[i]) continue;
         if (dma_ring) void'(model.take_ring(conn, {line, 5'(i)}, dma_data[8 * i +: 8], seq));
         else void'(model.take_direct(conn, dma_tag, {line, 5'(i)}, dma_data[8 * i +: 8], seq));
+        if (dma_ring) ring_seen[conn] = 24'({line, 5'(i)} - {setup_word1[conn][27:0], 12'd0}) + 24'd1;
+        last_link_seq = seq;
         for (int k = 0; k < 2; k++) begin
           if (endv[k] && lane[k] == i) void'(model.take_end(conn, status[k], seq, line, dma_ring));
         end
@@ -495,6 +504,7 @@ module pfe_tb;
       end
       if (dma_valid === 1'b1) begin
         last_link_edge = core_cycle;
+        last_link_conn = int'(dma_conn);
         link_beats++;
         if (log_link_edges) link_edges.push_back(core_cycle);
         link_beat();
@@ -967,6 +977,7 @@ module pfe_tb;
         "resync_bursts":     test_resync_bursts();
         "resync_bursts_digests": test_resync_bursts_digests();
         "resync_phases":     test_resync_phases();
+        "context_reset":     test_context_reset();
         "context_port":      test_context_port();
         "latency_responses": test_latency_responses();
         "latency_responses_strict": begin
@@ -3242,6 +3253,164 @@ module pfe_tb;
       case_end("one-beat segments of two connections in turn");
       if (alone) final_checks(conns);
       else joined_conns = conns;
+    endtask
+
+    // ==========================================================================
+    // Consumer offset writes held in the stage, the next-context register and
+    // write-back entries across a core reset
+    // ==========================================================================
+
+    // The write must end OKAY within the wait states of a busy stage and
+    // read back at once
+    task held_consumer_write(int c, bit [23:0] value);
+      bit [31:0] data;
+      bit        error;
+      bit        abandoned;
+      ahb_access(1, context_addr(c, 2), {8'd0, value}, 2, data, error, abandoned);
+      if (error) bench_fail($sformatf("consumer offset write of conn %0d ended with ERROR", c));
+      if (ahb_got_waits > BUSY_ACCESS_WAITS) begin
+        bench_fail($sformatf("consumer offset write of conn %0d took %0d wait states", c, ahb_got_waits));
+      end
+      consumer_word[c] = {8'd0, value};
+      model.context_write(c, 2, {8'd0, value});
+      ahb_expect(context_addr(c, 2), 32'h00FF_FFFF, {8'd0, value}, $sformatf("conn %0d consumer offset before the reset", c));
+    endtask
+
+    // Core reset of 11 to 15 ns. The DMA engine frees its places while the
+    // link is down and grants them afresh when dma_link_up rises.
+    task short_core_reset();
+      core_rst_n = 0;
+      #(11.0 + r.range(0, 4000) * 0.001);
+      core_rst_n = 1;
+      dma_hold = 0;
+      while (dma_link_up !== 1'b1) @(posedge core_clk);
+      wait_cycles(20);
+      drop_queued();
+      for (int c = 0; c < 256; c++) model.reset_barrier(c, model.track[c].st.producer, 0, 1);
+      clear_counters(16'hFFFF);
+    endtask
+
+    // A setup write ends the reset's effect, so the next segment of each
+    // connection follows in step
+    task restart_conns(int conns [$]);
+      foreach (conns[i]) begin
+        setup_conn(conns[i], 1, model.track[conns[i]].st.iscsi, model.track[conns[i]].st.header_digest,
+                   model.track[conns[i]].st.data_digest, 16);
+        streams[conns[i]].gap = 0;
+        ring_seen[conns[i]] = 0;
+      end
+    endtask
+
+    // One 1,460-byte segment of ring bytes waits in the stage for credits
+    task offset_in_stage(int c);
+      int group [$];
+      group = '{c};
+      setup_conn(c, 1, 0, 0, 0, 16);
+      dma_hold = 1;
+      add_tagged(c, 2000, 0, 1460 - 24);
+      send(streams[c].cut(1460));
+      while (!mac_idle()) @(posedge core_clk);
+      wait_cycles(200);
+      held_consumer_write(c, 24'h000100);
+      short_core_reset();
+      ahb_expect(context_addr(c, 2), 32'h00FF_FFFF, 32'h0000_0100, $sformatf("conn %0d consumer offset after a core reset", c));
+      restart_conns(group);
+    endtask
+
+    // One-beat segments of five connections in turn behind stopped credits.
+    // Where the pipeline stops, one connection is in the stage, the next in
+    // the next-context register, and the three before it in write-back
+    // entries whose last runs have not left the aligner.
+    task offsets_in_flight(int conns [$]);
+      foreach (conns[i]) begin
+        setup_conn(conns[i], 1, 0, 0, 0, 16);
+        add_tagged(conns[i], 2000, 0, 32 * 12 - 24);
+      end
+      dma_hold = 1;
+      for (int k = 0; k < 12; k++) foreach (conns[i]) send(streams[conns[i]].cut(32));
+      while (!mac_idle()) @(posedge core_clk);
+      wait_cycles(200);
+      foreach (conns[i]) held_consumer_write(conns[i], 24'h000040 + 24'(i));
+      short_core_reset();
+      foreach (conns[i]) begin
+        ahb_expect(context_addr(conns[i], 2), 32'h00FF_FFFF, consumer_word[conns[i]],
+                   $sformatf("conn %0d consumer offset after a core reset", conns[i]));
+      end
+      restart_conns(conns);
+    endtask
+
+    // Bytes of connection c's segment that follow stream byte seq, or -1
+    function longint segment_rest(int c, longint seq);
+      foreach (segment_ends[c][i]) if (segment_ends[c][i] > seq) return segment_ends[c][i] - seq - 1;
+      return -1;
+    endfunction
+
+    // Mixed traffic of 1,460-byte segments against a DMA engine that frees
+    // a place 80 cycles after it takes a beat, so that the link carries 0.2
+    // beats a cycle and the FIFO stays full. The MAC stops between segments.
+    // The write goes to the connection of a link beat with 900 bytes of its
+    // segment still to come, so the stage still holds that segment when the
+    // core reset comes 70 ns after the write ended. It returns the ring
+    // bytes that the link has carried, as software would.
+    task offsets_in_traffic(int conns [$], int rounds);
+      dma_delay = 80;
+      foreach (conns[i]) begin
+        setup_conn(conns[i], 1, i % 2, i % 3 != 0, i % 4 != 0, 16);
+        ring_seen[conns[i]] = 0;
+      end
+      for (int round = 0; round < rounds; round++) begin
+        int c;
+        foreach (conns[i]) add_mixed(conns[i], 8000);
+        send_interleaved(conns, 1460);
+        wait_cycles(r.range(1200, 2400));
+        mac_hold_segments = 1;
+        while (mac_segment != null || mac_presenting) @(posedge core_clk);
+
+        c = -1;
+        for (int guard = 0; c < 0 && guard < 4000; guard++) begin
+          @(posedge core_clk);
+          if (last_link_conn inside {conns} && segment_rest(last_link_conn, last_link_seq) >= 900 &&
+              ring_seen[last_link_conn] != consumer_word[last_link_conn][23:0]) begin
+            c = last_link_conn;
+          end
+        end
+        if (c < 0) begin
+          bench_fail($sformatf("no link beat with 900 bytes of its segment to come before core reset %0d", round));
+        end else begin
+          held_consumer_write(c, ring_seen[c]);
+          #70.0;
+          $display("BENCH core reset %0d: conn %0d consumer offset %06h", round, c, consumer_word[c][23:0]);
+        end
+        short_core_reset();
+        foreach (conns[i]) begin
+          ahb_expect(context_addr(conns[i], 2), 32'h00FF_FFFF, consumer_word[conns[i]],
+                     $sformatf("conn %0d consumer offset after core reset %0d", conns[i], round));
+        end
+        restart_conns(conns);
+        mac_hold_segments = 0;
+      end
+      dma_delay = 0;
+      drain(100);
+    endtask
+
+    task test_context_reset();
+      int conns [$];
+      int turn [$];
+      int traffic [$];
+      start_clocks_and_reset();
+      turn = '{31, 32, 33, 34, 35};
+      traffic = '{40, 41, 42, 43, 44, 45, 46, 47};
+      conns = {30, turn, traffic};
+      case_begin();
+      offset_in_stage(30);
+      case_end("consumer offset held in the stage");
+      case_begin();
+      offsets_in_flight(turn);
+      case_end("consumer offsets held in the next-context register and write-back entries");
+      case_begin();
+      offsets_in_traffic(traffic, 6);
+      case_end("consumer offsets written 70 ns before a core reset in traffic");
+      final_checks(conns);
     endtask
 
     // ==========================================================================
