@@ -171,7 +171,6 @@ module pfe_context (
   logic         setup;
   logic [255:0] port_context;
   logic [255:0] merged;
-  logic [255:0] entry_merged;
   next_state_e  next_state;
   logic         next_busy;
   logic [7:0]   next_conn;
@@ -182,6 +181,14 @@ module pfe_context (
   logic         stage_patched;
   logic         stage_stale;
   logic [23:0]  stage_consumer;
+  logic         pending_valid;
+  logic         pending_read;
+  logic [7:0]   pending_conn;
+  logic [23:0]  pending_consumer;
+  logic         pending_load;
+  logic         pending_other;
+  logic         pending_free;
+  logic         pending_go;
 
   // An access that has waited 32 cycles holds off new segments until it is done. A
   // consumer offset that the stage has not seen ends its segment at the next boundary,
@@ -202,7 +209,7 @@ module pfe_context (
   assign drain_first  = drain_ready && (occupancy == 3'(ENTRIES));
   assign engine_first = read_request && !urgent;
 
-  assign read_grant = engine_first && !drain_first && !next_busy && (port_state != PORT_WRITE)
+  assign read_grant = engine_first && !drain_first && !next_busy && (port_state != PORT_WRITE) && !pending_read
                       && !(active_valid && active_conn == read_conn)
                       && !((port_state == PORT_READ) && context_write && port_conn == read_conn);
 
@@ -220,11 +227,11 @@ module pfe_context (
   assign head_hit     = drain_ready && (port_hit[1:0] == head);
 
   assign port_start = (port_state == PORT_IDLE) && context_request && !ignored
-                      && (live ? !port_hazard : !setup_busy);
-  assign port_quick = port_start && ((port_hit[2] && !(context_write && head_hit)) || held_write);
+                      && (live ? !port_hazard : !setup_busy) && !pending_other;
+  assign port_quick = port_start && ((port_hit[2] && !setup && !(context_write && head_hit)) || held_write);
 
-  assign drain     = drain_ready && (port_state != PORT_WRITE) && (drain_first || !engine_first);
-  assign port_sram = port_start && !port_hit[2] && !held_write && !engine_first && !drain_ready;
+  assign drain     = drain_ready && (port_state != PORT_WRITE) && !pending_read && (drain_first || !engine_first);
+  assign port_sram = port_start && !port_hit[2] && !held_write && !engine_first && !drain_ready && !pending_valid;
 
   assign stage_commit = port_start && context_write && stage_target;
   assign next_commit  = port_start && context_write && next_target && !stage_target;
@@ -257,22 +264,32 @@ module pfe_context (
     return result;
   endfunction
 
-  assign merged       = merge(port_context, setup, word, context_write_data[27:0]);
-  assign entry_merged = merge(entry_context[port_hit[1:0]], setup, word, context_write_data[27:0]);
+  assign merged = merge(port_context, setup, word, context_write_data[27:0]);
 
   always_comb begin
-    sram_write_data = (port_state == PORT_WRITE) ? merged : entry_context[head];
-    sram_write      = (port_state == PORT_WRITE) || drain;
-    sram_enable     = (port_state == PORT_WRITE) || drain_ready || engine_first
-                      || ((port_state == PORT_IDLE) && context_request);
+    sram_write_data = entry_context[head];
+    if (pending_read) begin
+      sram_write_data        = sram_read_data;
+      sram_write_data[87:64] = pending_consumer;
+    end
+    if (port_state == PORT_WRITE) begin
+      sram_write_data = merged;
+    end
+    sram_write  = (port_state == PORT_WRITE) || pending_read || drain;
+    sram_enable = (port_state == PORT_WRITE) || pending_read || drain_ready || engine_first
+                  || ((port_state == PORT_IDLE) && context_request) || pending_valid;
     if (port_state == PORT_WRITE) begin
       sram_address = port_conn;
+    end else if (pending_read) begin
+      sram_address = pending_conn;
     end else if (drain_first) begin
       sram_address = entry_conn[head];
     end else if (engine_first) begin
       sram_address = read_conn;
     end else if (drain_ready) begin
       sram_address = entry_conn[head];
+    end else if (pending_valid) begin
+      sram_address = pending_conn;
     end else begin
       sram_address = port_conn;
     end
@@ -378,6 +395,38 @@ module pfe_context (
   assign context_read_data   = reply;
 
   // --------------------------------------------------------------------------
+  // Consumer offset store
+  // --------------------------------------------------------------------------
+
+  // A consumer offset write answered from a copy in flight is also stored in the SRAMs by a
+  // read-modify-write of its own, in the first cycle that the engine and the drain leave
+  // free. The write takes the read data in the next cycle, so no other write can come
+  // between them. A write of another connection waits until the store is done.
+  assign pending_load  = port_quick && context_write && !reset;
+  assign pending_other = context_write && pending_valid && (pending_conn != port_conn);
+  assign pending_free  = !engine_first && !drain_ready;
+  assign pending_go    = pending_valid && !pending_read && pending_free;
+
+  // The store must survive a core reset. In reset the valid bit clears only in a cycle in
+  // which the read goes out or the write is done, and every other requester is idle from the
+  // second cycle of a reset, which also gives the bit a value at power-up.
+  always_ff @(posedge clock) begin
+    pending_read <= pending_go;
+    if (pending_load) begin
+      pending_valid <= 1'b1;
+    end else if (pending_read || (reset && pending_free)) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (pending_load) begin
+      pending_conn     <= port_conn;
+      pending_consumer <= context_write_data[23:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
 
@@ -459,9 +508,11 @@ module pfe_context (
   // Each entry has two gates. The late fields (producer at 119:96, remainder and drop flag
   // at 160:128) also load at completion; the rest loads only at the write-back and the AHB
   // merge. The out-of-step flag at 161 is a bank of its own and keeps the ungated clock.
+  // A consumer offset write merges into every entry of its connection, not only the newest,
+  // so that no older entry can return an earlier offset to the SRAMs after the store.
   logic port_merge;
 
-  assign port_merge = port_start && context_write && port_hit[2] && !head_hit;
+  assign port_merge = port_quick && context_write;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic         tail_write;
@@ -480,7 +531,7 @@ module pfe_context (
 
     assign tail_write   = writeback_valid && writeback_ready && (tail == 2'(index));
     assign finish_write = complete_valid && (finish == 2'(index));
-    assign port_write   = port_merge && (port_hit[1:0] == 2'(index));
+    assign port_write   = port_merge && entry_valid[index] && (conn == port_conn);
 
     assign entry_select      = tail_write || port_write;
     assign entry_late_select = tail_write || finish_write || port_write;
@@ -488,7 +539,11 @@ module pfe_context (
 
     // Value of a load: the write-back or the AHB merge, then the completion's late fields
     always_comb begin
-      written = port_write ? entry_merged : writeback_patched;
+      written = writeback_patched;
+      if (port_write) begin
+        written        = entry_context[index];
+        written[87:64] = context_write_data[23:0];
+      end
       if (finish_write) begin
         written[119:96]  = complete_producer;
         written[159:128] = complete_remainder;
