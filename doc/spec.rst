@@ -453,12 +453,20 @@ request would hold the SRAMs from AHB accesses meanwhile.
 AHB accesses use cycles in which the stage does not, and never wait for a
 segment or a credit. A read is answered from the newest write-back entry of
 its connection, else from the SRAMs. A consumer offset write merges into
-the newest entry and into the next-context register. When the stage holds
-the connection, the write is kept beside it and merged into its write-back,
-and that segment ends at its last beat instead of chaining into the next
-segment of the connection, which then loads the new offset. A producer
-offset read of a connection whose segments chain returns its value at the
-last write-back.
+every entry of its connection and into the next-context register. When the
+stage holds the connection, the write is kept beside it and merged into its
+write-back, and that segment ends at its last beat instead of chaining into
+the next segment of the connection, which then loads the new offset. A
+producer offset read of a connection whose segments chain returns its value
+at the last write-back.
+
+A consumer offset write that is answered from such a copy is also stored in
+the SRAMs, by a read and a write of its own in the first cycle that the
+stage and the write-back buffer leave free. A core reset does not cancel a
+pending store, which ends within the first three cycles of the reset, so a
+write that has ended OKAY is never lost. A consumer offset write of another
+connection waits until the store is done, and a setup write of a connection
+with a write-back entry waits until the entry has drained.
 
 5.4 Placement
 -------------
