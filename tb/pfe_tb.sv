@@ -1623,6 +1623,10 @@ module pfe_tb;
       conns.push_back(FLAGS_CONN);
       test_resync_bursts(0);
       conns = {conns, joined_conns};
+      test_resync_bursts_digests(0);
+      conns = {conns, joined_conns};
+      test_resync_phases(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -2963,9 +2967,9 @@ module pfe_tb;
     endtask
 
     // Bursts whose header digest regions end in the chunk of the next start
-    task test_resync_bursts_digests();
+    task test_resync_bursts_digests(bit alone = 1);
       int conns [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       ahb_write(REG_RESYNC_CYCLES, 1200);
       conns = '{71, 72, 74};
       case_begin();
@@ -2977,7 +2981,8 @@ module pfe_tb;
       case_begin();
       burst_losses(74, 1, 1, ISCSI_DATA_IN, 74);
       case_end("64-byte Data-In with header digests");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
@@ -3024,10 +3029,17 @@ module pfe_tb;
       setup_conn(c, 1, iscsi, 1, 0, 16);
     endtask
 
-    task test_resync_phases();
+    task test_resync_phases(bit alone = 1);
       int conns [$];
       int lost [4] = '{4, 6, 8, 10};
-      start_clocks_and_reset();
+      if (alone) begin
+        start_clocks_and_reset();
+      end else begin
+        // The burst parts before this one shorten RESYNC_CYCLES
+        wait_scanner_free(4000);
+        ahb_write(REG_RESYNC_BEATS, 32'h0000_0400);
+        ahb_write(REG_RESYNC_CYCLES, 32'h0001_0000);
+      end
       conns = '{76, 77, 78};
       post_tag(78, 1, 65536, buffer_of(78));
       foreach (lost[i]) begin
@@ -3045,7 +3057,8 @@ module pfe_tb;
         phase_loss(78, 1, ISCSI_DATA_IN, 78, lost[i]);
         case_end($sformatf("64-byte Data-In, %0d bytes lost", lost[i]));
       end
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
