@@ -2566,6 +2566,7 @@ module pfe_tb;
     endtask
 
     task test_resets();
+      int conns [$];
       start_clocks_and_reset();
       reset_traffic_setup();
       ahb_responses();
@@ -2585,7 +2586,12 @@ module pfe_tb;
       end
       fab_reset_in_access();
       idle_access_times();
-      final_checks(reset_conns);
+
+      // The context reset part's core resets clear the counters
+      check_counters();
+      test_context_reset(0);
+      conns = {reset_conns, joined_conns};
+      final_checks(conns);
       shift_mode_resets();
     endtask
 
@@ -3406,11 +3412,11 @@ module pfe_tb;
       drain(100);
     endtask
 
-    task test_context_reset();
+    task test_context_reset(bit alone = 1);
       int conns [$];
       int turn [$];
       int traffic [$];
-      start_clocks_and_reset();
+      if (alone) start_clocks_and_reset();
       turn = '{31, 32, 33, 34, 35};
       traffic = '{40, 41, 42, 43, 44, 45, 46, 47};
       conns = {30, turn, traffic};
@@ -3423,7 +3429,8 @@ module pfe_tb;
       case_begin();
       offsets_in_traffic(traffic, 6);
       case_end("consumer offsets written 70 ns before a core reset in traffic");
-      final_checks(conns);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
     // ==========================================================================
