@@ -312,9 +312,6 @@ package pfe_model_pkg;
     int            timed_beats;
     bit            latency_check;
     bit            latency_measure;
-    // The bench's latency bound grows behind beats with two header starts.
-    // Set, only starts of PDUs shorter than 28 bytes count, as in spec 6.2.
-    bit            latency_short_only;
 
     int            errors;
     int            max_messages;
@@ -336,7 +333,6 @@ package pfe_model_pkg;
       timed_beats = 0;
       latency_check = 0;
       latency_measure = 0;
-      latency_short_only = 0;
       errors = 0;
       max_messages = 30;
     endfunction
@@ -500,6 +496,8 @@ package pfe_model_pkg;
       return e.beat;
     endfunction
 
+    // Header starts in each half of the last beat, of PDUs shorter than
+    // 28 bytes alone, since only these may extend the latency bound
     int last_runs [2];
     int last_starts [2];
     int half_starts;
@@ -875,6 +873,7 @@ package pfe_model_pkg;
                             ref lane_t lane, ref end_item_t ends [4], ref int end_count);
       conn_state st;
       bit [7:0]  b;
+      int        j;
       st = tr.st;
       b = lane.value;
       if (!st.in_pdu) begin
@@ -887,13 +886,8 @@ package pfe_model_pkg;
         st.dropped = 0;
         st.crc = 32'hFFFF_FFFF;
         st.pdu_id++;
-        if (latency_short_only) begin
-          int j;
-          j = find_pdu(c, seq);
-          if (j < pdus[c].size() && pdus[c][j].start == seq && pdus[c][j].length < 28) half_starts++;
-        end else begin
-          half_starts++;
-        end
+        j = find_pdu(c, seq);
+        if (j < pdus[c].size() && pdus[c][j].start == seq && pdus[c][j].length < 28) half_starts++;
         st.direct = 0;
         st.data_pdu = 0;
         lane.split_before = 1;

@@ -274,10 +274,10 @@ module pfe_tb;
       accept_edge.push_back(edge_index);
     end
 
-    // Spec 6.2 holds a beat to 24 cycles, except behind bursts of short
-    // PDUs with two header starts in a 256-bit beat. Such a backlog is
-    // measured on an ideal engine of one run a cycle (spec 3.2), and the
-    // bound of a beat that waits behind it grows by the wait.
+    // A beat is held to 24 cycles, except behind a 256-bit beat with two
+    // header starts of PDUs shorter than 28 bytes. Such a backlog is
+    // measured on an ideal engine of one run a cycle, and the bound of a
+    // beat that waits behind it grows by the wait.
     arrival = real'(edge_index);
     if (server_finish < arrival) server_finish = arrival;
     server_finish += runs0 + (first ? 1 : 0);
@@ -979,11 +979,8 @@ module pfe_tb;
         "resync_phases":     test_resync_phases();
         "context_reset":     test_context_reset();
         "context_port":      test_context_port();
-        "latency_responses": test_latency_responses();
-        "latency_responses_strict": begin
-          model.latency_short_only = 1;
-          test_latency_responses();
-        end
+        "latency_responses",
+        "latency_responses_strict": test_latency_responses();
         "latency_data":      test_latency_data();
         default:             bench_fail($sformatf("unknown test %s", test));
       endcase
