@@ -491,11 +491,13 @@ more. A 4 KiB PDU has about 128 beats and adds two cycles, so the engine
 keeps up with 0.78 beats a cycle with margin.
 
 Short data PDUs back to back do not keep up. A C2HData of 64 data bytes
-with both digests (96 bytes) makes five runs in three beats, which is 1.3
+with both digests (96 bytes) makes five runs in three beats, which is 1.31
 runs a cycle at line rate. The engine then takes 0.60 beats a cycle, the
-FIFO fills and mac_rx_tready falls. Such traffic also needs more than one
-link beat a cycle where the data or the ring bytes are not aligned to 32
-bytes (four to five beats for each PDU, which arrives every 3.84 cycles).
+FIFO fills and mac_rx_tready falls. Such a PDU, which arrives every 3.84
+cycles, also needs four link beats where its data and ring bytes are
+aligned to 32 bytes, since its header and its data digest leave as two
+partial ring beats on either side of its data, and five where its data
+are not aligned. That is 1.05 and 1.30 link beats a cycle.
 
 The workload uses 1,460-byte segments. Their last MAC beat holds 52 bytes,
 so every MAC beat gives two 256-bit beats, and a MAC offering one beat a
@@ -532,13 +534,18 @@ segments the responses of several connections queue behind each other,
 since a 28-byte response with a header digest can end in a beat that holds
 the next header. The engine then takes up to three runs a beat without a
 gap between segments (section 5.3), and the worst beat reaches 24 cycles
-(``+test=latency_responses_strict``). The bound of 24 cycles is not
-met for back-to-back data PDUs of about a hundred bytes (section 6.1),
-whose latency is then bounded only by the FIFO depth (220 cycles for
-96-byte PDUs on eight connections in the bench run
-``+test=latency_data``). Meeting it needs two runs a cycle
-through the aligner, the header and digest units and the placement unit,
-and a link that carries more than one 32-byte beat a cycle.
+(``+test=latency_responses_strict``).
+
+The bound of 24 cycles is not met for back-to-back data PDUs of about a
+hundred bytes (section 6.1), whose latency is then bounded only by the
+FIFO depth (220 cycles for 96-byte PDUs on eight connections in the bench
+run ``+test=latency_data``). Meeting it needs two runs a cycle through the
+aligner, the header and digest units and the placement unit, a second
+partial link beat in the placement unit so that ring and direct bytes are
+merged apart, and for data not aligned to 32 bytes a link of more than one
+beat a cycle. The first two are estimated at 5,000 to 9,000 cells, which
+would take the block past the ceiling of 100,000 cells (section 9), and the
+third changes the link of the interface.
 
 6.3 Credit loop
 ---------------
@@ -914,9 +921,20 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 4b18f2f, the last change of release
-1.3. Each change of release 1.3 names in its commit message the failing
+The RTL in rtl/ is frozen at commit 68633da, the last change of release
+1.4. Each change of release 1.4 names in its commit message the failing
 test that is its reason:
+
+* 785a391, e5aea09 and 994e39a, a candidate judges every header digest of
+  back-to-back PDUs through its partner's matrix, and counts its first
+  header among its three PDUs (section 5.2);
+* 96b2845, the next context is read from the beat behind the scanner's
+  output register (sections 5.3 and 6.2);
+* 7174dc4, a consumer offset write answered from a copy in flight is also
+  stored in the SRAMs, so that a core reset keeps it (sections 4.2 and
+  5.3).
+
+Release 1.3 was frozen at 4b18f2f. Its changes were:
 
 * d3f6f20, a header error judged in the cycle of a segment's write-back
   is packed into the written-back context;
