@@ -1874,7 +1874,77 @@ module pfe_tb;
         check_counters();
       end
       scanner_queue_order(conns);
+      case_begin();
+      second_checker(12);
+      case_end("true start on the second checker behind a long false header");
+      conns.push_back(12);
       final_checks(conns);
+    endtask
+
+    // A loss inside a data PDU of 1,200 bytes, on a connection without
+    // digests. The scanned chunk that holds the first true header after the
+    // loss, at lane 24, also holds a plausible false C2HData at lane 2 whose
+    // PLEN reaches a bad type byte 2,400 bytes or more later. The false
+    // chain therefore holds the first checker well past the bound, and the
+    // true chain must be confirmed on the second.
+    task second_checker(int c);
+      int     first;
+      int     stop;
+      int     owner;
+      int     queued;
+      longint truth;
+      longint fake;
+      longint after;
+      longint plen;
+      setup_conn(c, 1, 0, 0, 0, 16);
+      wait_scanner_free(4000);
+      ahb_write(REG_RESYNC_BEATS, 32'h0000_0400);
+      ahb_write(REG_RESYNC_CYCLES, 32'h0001_0000);
+      clear_counters(16'h0100);
+      add_resync_traffic(c, 3, FILL_RANDOM);
+      send_until(c, streams[c].vend);
+
+      // Traffic, then the false header written into the data it covers
+      first = model.pdus[c].size();
+      add_data_pdu(c, 1200);
+      for (int k = 0; k < 40; k++) begin
+        if (k % 3 == 2) add_response(c);
+        else add_data_pdu(c, r.range(60, 200));
+      end
+      truth = model.pdus[c][first + 1].start;
+      fake = truth - 22;
+      stop = first + 2;
+      while (model.pdus[c][stop].start < truth + 2400 || model.pdus[c][stop].length < 64) stop++;
+      plen = model.pdus[c][stop].start + 32 - fake;
+      begin
+        bytes_t h;
+        h = {8'h07, 8'h00, 8'd24, 8'd24};
+        for (int i = 0; i < 4; i++) h.push_back(8'(plen >> (8 * i)));
+        foreach (h[i]) streams[c].pending[fake - streams[c].vnext + i] = h[i];
+        for (int i = 0; i < 4; i++) streams[c].pending[fake - streams[c].vnext + 16 + i] = 8'((plen - 24) >> (8 * i));
+        streams[c].pending[model.pdus[c][stop].start + 32 - streams[c].vnext] = 8'hFF;
+      end
+
+      // The segment after the loss puts the true header at lane 24 of its
+      // thirteenth chunk, past the beats that go by before the take
+      send_until(c, model.pdus[c][first].start + 300);
+      after = truth - 32 * 12 - 24;
+      lose_until(c, after);
+      streams[c].bounded = 1;
+      streams[c].extra = 0;
+      while (streams[c].available() > 0) send(streams[c].cut(1440));
+      streams[c].bounded = 0;
+      drain(100);
+
+      if (model.track[c].st.in_step && model.track[c].st.resumed >= after) begin
+        $display("BENCH conn %0d resumed at PDU start %0d after the loss, the false chain ends at PDU start %0d", c,
+                 model.find_pdu(c, model.track[c].st.resumed) - first, stop - first);
+      end else begin
+        $display("BENCH conn %0d still out of step after the loss", c);
+      end
+      expect_counter(COUNT_RESYNC_CONFIRMED, 1, $sformatf("resync_confirmed after the loss on conn %0d", c));
+      scanner_owner(owner, queued);
+      if (owner >= 0 || queued != 0) bench_fail($sformatf("scanner owner %0d with %0d queued after the loss on conn %0d", owner, queued, c));
     endtask
 
     // Eighteen connections go out of step one after the other while the
