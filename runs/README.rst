@@ -60,6 +60,9 @@ r25a  one matrix a candidate      synthesis    n/a       n/a       n/a       n/a
 r25b  shared remainder matrix     final        +18.9     0         +5.1      n/a        n/a    13,717
 r25c  r25b, registered            final        +12.7     0         +5.0      n/a        n/a    13,721
 r25   1.3, 84cb92f                sign-off     +26.3     0         +4.1      1 edge     0      13,032
+r26a  partner matrix, e5aea09     final        +6.8      0         +5.1      3 edges    0      13,270
+r26b  1.4, 68633da                final        +15.9     0         +5.1      3 edges    0      13,216
+r26   1.4, 5efd990                sign-off     +20.5     0         +3.7      3 edges    0      13,216
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -159,3 +162,10 @@ clean checkout of 84cb92f with ``--record``: SIGNOFF PASS, 28 checks
 passed, and every project check passed but check-utilization
 (runs/r25_release). Its overflow is the global route's, on one gcell edge,
 which detailed routing cleared with no violation.
+
+r26a and r26b are ``make final`` layouts of release 1.4 in working
+folders, with the flow's final reports (hold at FF in func): r26a with the
+resync mend alone (runs/r26_release, section Changes), r26b with all three
+mends at the freeze. Their overflow is the global route's, which detailed
+routing cleared with no violation. r26 is the whole run of release 1.4 from
+a clean checkout of 5efd990 with ``--record`` (runs/r26_release).
