@@ -7,6 +7,7 @@
 .. |run11| replace:: r17
 .. |run12| replace:: r22
 .. |run13| replace:: r25
+.. |run14| replace:: r26
 
 ==================================
 putrajaya-pfe integration notes
@@ -33,10 +34,11 @@ those runs. Release 1.2 gates most register banks and keeps the outline,
 pins, modes and port budgets again; its figures that differ (insertion
 delay and skew, margins and power) come from run |run12|, its whole run
 from a clean checkout of 167f1d3, and the views' read-back from the
-release run r23 of the same layout. Release 1.3 keeps the outline, pins,
-modes and port budgets; its clock figures come from run |run13|, its
-whole run from a clean checkout of 84cb92f, and its views' read-back from
-the views of the same layout. Each figure of a run stands once, and
+release run r23 of the same layout. Releases 1.3 and 1.4 keep the
+outline, pins, modes and port budgets. The clock figures come from run
+|run14|, the whole run of release 1.4 from a clean checkout of 5efd990,
+and its views' read-back from the views of the same layout; release 1.3's
+came from |run13|, from 84cb92f. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -126,7 +128,10 @@ ps of the block, and at five scan inputs the shift models' hold came out
 up to 2.8 ps below the block's (1.1 ps in release 1.1). In the read-back
 of release 1.3's views of |run13|'s layout the models came within 5.2 ps
 of the block, and at seven scan inputs the shift models' hold at FF came
-out up to 2.4 ps below the block's. The chip keeps 2.8 ps of hold margin
+out up to 2.4 ps below the block's. In the read-back of release 1.4's views of
+|run14|'s layout the models came within 5.3 ps of the block, and at two
+scan inputs the shift models' hold at FF came out up to 0.8 ps below the
+block's. The chip keeps 2.8 ps of hold margin
 at scan_in in shift.
 
 2 Outline and pins
@@ -270,12 +275,12 @@ run r14 and are not measured this way.
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,725  254.8     290.8     334.2     52.8      |run13|  the project's clock check
-core_clk     fast    12,725  156.5     181.8     209.1     35.9      |run13|  the project's clock check
-fab_clk      slow    88      258.5     282.4     310.5     19.4      |run13|  the project's clock check
-fab_clk      fast    88      154.4     169.1     184.8     11.3      |run13|  the project's clock check
-mac_rx_clk   slow    1,659   184.7     209.8     233.9     27.1      |run13|  the project's clock check
-mac_rx_clk   fast    1,659   111.4     127.5     142.6     18.5      |run13|  the project's clock check
+core_clk     slow    12,763  254.8     290.5     328.8     49.5      |run14|  the project's clock check
+core_clk     fast    12,763  158.1     182.8     207.5     34.8      |run14|  the project's clock check
+fab_clk      slow    88      271.4     297.1     321.5     14.4      |run14|  the project's clock check
+fab_clk      fast    88      161.5     178.1     193.7     11.3      |run14|  the project's clock check
+mac_rx_clk   slow    1,659   182.0     207.4     232.3     28.2      |run14|  the project's clock check
+mac_rx_clk   fast    1,659   111.2     126.7     142.8     19.1      |run14|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
