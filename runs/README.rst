@@ -63,6 +63,7 @@ r25   1.3, 84cb92f                sign-off     +26.3     0         +4.1      1 e
 r26a  partner matrix, e5aea09     final        +6.8      0         +5.1      3 edges    0      13,270
 r26b  1.4, 68633da                final        +15.9     0         +5.1      3 edges    0      13,216
 r26   1.4, 5efd990                sign-off     +20.5     0         +3.7      3 edges    0      13,216
+r27   1.4, a391a3b                sign-off     +20.5     0         +3.7      3 edges    0      13,216
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -168,4 +169,7 @@ folders, with the flow's final reports (hold at FF in func): r26a with the
 resync mend alone (runs/r26_release, section Changes), r26b with all three
 mends at the freeze. Their overflow is the global route's, which detailed
 routing cleared with no violation. r26 is the whole run of release 1.4 from
-a clean checkout of 5efd990 with ``--record`` (runs/r26_release).
+a clean checkout of 5efd990 with ``--record``: SIGNOFF PASS, 28 checks
+passed, and every project check passed but check-utilization. r27 repeats
+it from a391a3b, whose bench adds a case against a mutant that survived
+r26, with the same verdict and a byte-equal layout (runs/r26_release).

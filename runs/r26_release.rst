@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r26_release.rst : whole run of release 1.4
+.. r26_release.rst : whole runs of release 1.4
 .. ===========================================================================
 
-=============================
-r26 Whole run of release 1.4
-=============================
+=======================================
+r26 and r27 Whole runs of release 1.4
+=======================================
 
 r26 is the whole run of release 1.4 as frozen at 68633da: ``make signoff``
 (layout rebuilt from scratch, ``signoff run -j 8 --record
@@ -210,13 +210,16 @@ Lines / branches covered               97.67 / 96.60%  97.85 / 97.06%
 Mutants
 =======
 
-Four mutants of the whole draw survive. Three are those argued in
-runs/r08 (a header bound bit, a counter's high bit and an aligner
-condition). The fourth stops candidate 0 from being freed as a duplicate
-of a chain that a candidate with more accepted headers follows. Both then
-follow the same chain, so the resume point is one of those that the model
-allows either way. The mutant shows only where the held candidate is
-needed for a third offset, a case that the bench does not build. Four of
+In r26 four mutants of the whole draw survived. Three are those argued
+in runs/r08 (a header bound bit, a counter's high bit and an aligner
+condition). The fourth stopped candidate 0 from being freed as a duplicate
+of a chain that a candidate with more accepted headers follows, so that
+both follow the same chain. It shows only where the held candidate is
+needed for a true header, and the scanner run now ends with such a case
+(334f0c4): a false header on candidate 0 joins the longer false chain of
+candidate 1, and the true chain must take candidate 0 once it is freed.
+With the mutant the connection resumes at the 29th PDU start after the
+loss, past the bound, and r27 catches it (section r27). Four of
 the control draw survive: the context flag of the control unit's local
 read, a severed-connection term of the aligner's chained segment and the
 scanner's pending-gate term, as in r25, and one that lets the consumer
@@ -225,6 +228,62 @@ same context a second time, because the SRAMs' output holds the read data
 over a write, so it changes nothing at the ports but one SRAM cycle. The
 AHB slave's write flag, a survivor of r25, is caught by the context-reset
 part.
+
+r27
+===
+
+r27 is the run of record of release 1.4: ``make signoff`` from a clean
+checkout of a391a3b, whose bench adds the duplicate-chain case of the
+scanner run (334f0c4), from 02:53 to 03:46 UTC, on signoff 1.6d with 8
+threads. It wrote a runs/signoff.csv equal to r26's, committed in 723b66a. Its synthesized
+netlist and its final DEF are byte-equal to r26's, so every layout figure
+of r26 holds for it.
+
+The command's lines:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  bench        17 of 17 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 245 s
+   PASS  lvs          7 of 7 items passed, 316 s
+   PASS  crossings    7 of 7 items passed, 348 s
+   PASS  macros       15 of 15 items passed, 532 s
+   PASS  power        6 of 6 items passed, 604 s
+   PASS  parasitics   3 of 3 items passed, 654 s
+   PASS  electrical   13 of 13 items passed, 654 s
+   PASS  slack        36 of 36 items passed, 658 s
+   PASS  corners      11 of 11 items passed, 658 s
+   PASS  ir           2 of 2 items passed, 873 s
+   PASS  routing      5 of 5 items passed, 920 s
+   PASS  gatesim      22 of 22 items passed, 1004 s
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  drc          3 of 3 items passed, 1105 s
+   PASS  mutants      2 of 2 items passed, 1288 s
+   PASS  clocks       16 of 16 items passed, 2674 s
+   PASS  constrained  19 of 19 items passed, 2674 s
+   PASS  exceptions   3 of 3 items passed, 2674 s
+   PASS  sdc          25 of 25 items passed, 2675 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 27 of 30 of the whole draw, the duplicate mutant
+among them (by ``+test=scanner``), and 16 of 20 of the control draw, with
+the other survivors of r26. Coverage was 97.85% of lines and 97.06% of
+branches. After the command, ``make -k`` ran every project check, with
+the same results as r26 (all passed, each after failing on its bad input,
+but check-utilization at 52.62%), and ``make bench-misses`` printed:
+
+.. code-block:: text
+
+   bench: 11 passed, 0 failed
+   miss  +test=latency_data: BENCH FAIL 0 bench errors, 0 model errors, 358 latency violations
 
 Misses and weaknesses
 =====================
