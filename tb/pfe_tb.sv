@@ -1885,72 +1885,6 @@ module pfe_tb;
       final_checks(conns);
     endtask
 
-    // A loss inside a data PDU of 1,200 bytes, on a connection without
-    // digests. The scanned chunk that holds the first true header after the
-    // loss, at lane 24, also holds a plausible false C2HData at lane 2 whose
-    // PLEN reaches a bad type byte 2,400 bytes or more later. The false
-    // chain therefore holds the first checker well past the bound, and the
-    // true chain must be confirmed on the second.
-    task second_checker(int c);
-      int     first;
-      int     stop;
-      int     owner;
-      int     queued;
-      longint truth;
-      longint fake;
-      longint after;
-      longint plen;
-      setup_conn(c, 1, 0, 0, 0, 16);
-      wait_scanner_free(4000);
-      ahb_write(REG_RESYNC_BEATS, 32'h0000_0400);
-      ahb_write(REG_RESYNC_CYCLES, 32'h0001_0000);
-      clear_counters(16'h0100);
-      add_resync_traffic(c, 3, FILL_RANDOM);
-      send_until(c, streams[c].vend);
-
-      // Traffic, then the false header written into the data it covers
-      first = model.pdus[c].size();
-      add_data_pdu(c, 1200);
-      for (int k = 0; k < 40; k++) begin
-        if (k % 3 == 2) add_response(c);
-        else add_data_pdu(c, r.range(60, 200));
-      end
-      truth = model.pdus[c][first + 1].start;
-      fake = truth - 22;
-      stop = first + 2;
-      while (model.pdus[c][stop].start < truth + 2400 || model.pdus[c][stop].length < 64) stop++;
-      plen = model.pdus[c][stop].start + 32 - fake;
-      begin
-        bytes_t h;
-        h = {8'h07, 8'h00, 8'd24, 8'd24};
-        for (int i = 0; i < 4; i++) h.push_back(8'(plen >> (8 * i)));
-        foreach (h[i]) streams[c].pending[fake - streams[c].vnext + i] = h[i];
-        for (int i = 0; i < 4; i++) streams[c].pending[fake - streams[c].vnext + 16 + i] = 8'((plen - 24) >> (8 * i));
-        streams[c].pending[model.pdus[c][stop].start + 32 - streams[c].vnext] = 8'hFF;
-      end
-
-      // The segment after the loss puts the true header at lane 24 of its
-      // thirteenth chunk, past the beats that go by before the take
-      send_until(c, model.pdus[c][first].start + 300);
-      after = truth - 32 * 12 - 24;
-      lose_until(c, after);
-      streams[c].bounded = 1;
-      streams[c].extra = 0;
-      while (streams[c].available() > 0) send(streams[c].cut(1440));
-      streams[c].bounded = 0;
-      drain(100);
-
-      if (model.track[c].st.in_step && model.track[c].st.resumed >= after) begin
-        $display("BENCH conn %0d resumed at PDU start %0d after the loss, the false chain ends at PDU start %0d", c,
-                 model.find_pdu(c, model.track[c].st.resumed) - first, stop - first);
-      end else begin
-        $display("BENCH conn %0d still out of step after the loss", c);
-      end
-      expect_counter(COUNT_RESYNC_CONFIRMED, 1, $sformatf("resync_confirmed after the loss on conn %0d", c));
-      scanner_owner(owner, queued);
-      if (owner >= 0 || queued != 0) bench_fail($sformatf("scanner owner %0d with %0d queued after the loss on conn %0d", owner, queued, c));
-    endtask
-
     // False C2HData header planted at a stream position of connection c
     function void plant_header(int c, longint at, longint plen);
       bytes_t h;
@@ -1960,25 +1894,12 @@ module pfe_tb;
       for (int i = 0; i < 4; i++) streams[c].pending[at - streams[c].vnext + 16 + i] = 8'((plen - 24) >> (8 * i));
     endfunction
 
-    // A loss inside a data PDU of 1,200 bytes, on a connection without
-    // digests, with false headers planted in the data that follows it.
-    // Chunks count from the segment after the loss, and about five go by
-    // before the take. Chunk 8 holds E at lane 2, which dies on a bad type
-    // byte in chunk 9, and F at lane 22, which goes on to F2 at lane 4 of
-    // chunk 10. F2 points to a bad type byte 2,400 bytes or more past the
-    // first true header, at lane 24 of chunk 14. G at lane 8 of chunk 12
-    // points to that same byte, so it takes the first checker with one
-    // accepted header against the second's two and must be freed at once.
-    // The first checker then takes the true chain, which must resume within
-    // the bound.
-    task duplicate_chain(int c);
-      int     first;
-      int     stop;
-      int     owner;
-      int     queued;
-      longint truth;
-      longint after;
-      longint far;
+    // A connection without digests, three PDUs sent in step, then a data
+    // PDU of 1,200 bytes and forty more PDUs queued. first is the index of
+    // the long PDU, truth the start of the first true header after it, and
+    // stop the first PDU of 64 bytes or more that starts 2,400 bytes or more
+    // past truth, where the false chains end.
+    task false_chain_traffic(int c, output int first, output longint truth, output int stop);
       setup_conn(c, 1, 0, 0, 0, 16);
       wait_scanner_free(4000);
       ahb_write(REG_RESYNC_BEATS, 32'h0000_0400);
@@ -1986,8 +1907,6 @@ module pfe_tb;
       clear_counters(16'h0100);
       add_resync_traffic(c, 3, FILL_RANDOM);
       send_until(c, streams[c].vend);
-
-      // Traffic, then the false chains written into the data it covers
       first = model.pdus[c].size();
       add_data_pdu(c, 1200);
       for (int k = 0; k < 40; k++) begin
@@ -1995,17 +1914,15 @@ module pfe_tb;
         else add_data_pdu(c, r.range(60, 200));
       end
       truth = model.pdus[c][first + 1].start;
-      after = truth - 32 * 14 - 24;
       stop = first + 2;
       while (model.pdus[c][stop].start < truth + 2400 || model.pdus[c][stop].length < 64) stop++;
-      far = model.pdus[c][stop].start + 32;
-      plant_header(c, after + 32 * 8 + 2, 46);
-      streams[c].pending[after + 32 * 9 + 16 - streams[c].vnext] = 8'hFF;
-      plant_header(c, after + 32 * 8 + 22, 46);
-      plant_header(c, after + 32 * 10 + 4, far - (after + 32 * 10 + 4));
-      plant_header(c, after + 32 * 12 + 8, far - (after + 32 * 12 + 8));
-      streams[c].pending[far - streams[c].vnext] = 8'hFF;
+    endtask
 
+    // The loss ends at after, and the rest goes in bounded segments. The
+    // connection must then be confirmed once and give up the scanner.
+    task false_chain_loss(int c, int first, longint after, int stop);
+      int owner;
+      int queued;
       send_until(c, model.pdus[c][first].start + 300);
       lose_until(c, after);
       streams[c].bounded = 1;
@@ -2023,6 +1940,50 @@ module pfe_tb;
       expect_counter(COUNT_RESYNC_CONFIRMED, 1, $sformatf("resync_confirmed after the loss on conn %0d", c));
       scanner_owner(owner, queued);
       if (owner >= 0 || queued != 0) bench_fail($sformatf("scanner owner %0d with %0d queued after the loss on conn %0d", owner, queued, c));
+    endtask
+
+    // The scanned chunk that holds the first true header after the loss, at
+    // lane 24 of the thirteenth chunk of the segment after the loss, past
+    // the beats that go by before the take, also holds a plausible false
+    // C2HData at lane 2 whose PLEN reaches a bad type byte at stop. The
+    // false chain therefore holds the first checker well past the bound,
+    // and the true chain must be confirmed on the second.
+    task second_checker(int c);
+      int     first;
+      int     stop;
+      longint truth;
+      longint fake;
+      false_chain_traffic(c, first, truth, stop);
+      fake = truth - 22;
+      plant_header(c, fake, model.pdus[c][stop].start + 32 - fake);
+      streams[c].pending[model.pdus[c][stop].start + 32 - streams[c].vnext] = 8'hFF;
+      false_chain_loss(c, first, truth - 32 * 12 - 24, stop);
+    endtask
+
+    // Chunks count from the segment after the loss, and about five go by
+    // before the take. Chunk 8 holds E at lane 2, which dies on a bad type
+    // byte in chunk 9, and F at lane 22, which goes on to F2 at lane 4 of
+    // chunk 10. F2 points to a bad type byte at stop, past the first true
+    // header at lane 24 of chunk 14. G at lane 8 of chunk 12 points to that
+    // same byte, so it takes the first checker with one accepted header
+    // against the second's two and must be freed at once. The first checker
+    // then takes the true chain, which must resume within the bound.
+    task duplicate_chain(int c);
+      int     first;
+      int     stop;
+      longint truth;
+      longint after;
+      longint far;
+      false_chain_traffic(c, first, truth, stop);
+      after = truth - 32 * 14 - 24;
+      far = model.pdus[c][stop].start + 32;
+      plant_header(c, after + 32 * 8 + 2, 46);
+      streams[c].pending[after + 32 * 9 + 16 - streams[c].vnext] = 8'hFF;
+      plant_header(c, after + 32 * 8 + 22, 46);
+      plant_header(c, after + 32 * 10 + 4, far - (after + 32 * 10 + 4));
+      plant_header(c, after + 32 * 12 + 8, far - (after + 32 * 12 + 8));
+      streams[c].pending[far - streams[c].vnext] = 8'hFF;
+      false_chain_loss(c, first, after, stop);
     endtask
 
     // Eighteen connections go out of step one after the other while the
