@@ -237,7 +237,10 @@ checkout of a391a3b, whose bench adds the duplicate-chain case of the
 scanner run (334f0c4), from 02:53 to 03:46 UTC, on signoff 1.6d with 8
 threads. It wrote a runs/signoff.csv equal to r26's, committed in 723b66a. Its synthesized
 netlist and its final DEF are byte-equal to r26's, so every layout figure
-of r26 holds for it.
+of r26 holds for it. After r27, ba4257c moved the code that the two false-chain
+cases of the scanner run share into two tasks; the run gives the same
+traffic and results at seeds 1 to 3, and both mutants of the candidate
+frees still fail it.
 
 The command's lines:
 
