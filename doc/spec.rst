@@ -165,9 +165,9 @@ HLEN that the table of section 2.2 gives the type, or 24 bytes for a type
 outside the table. An NVMe/TCP header digest is taken only behind a
 CapsuleResp, C2HData or R2T with HDGSTF set in the header, whatever the
 connection's setup. The header digest of a header that fails the field
-checks is not checked. A header that a loss or a reset cuts before then is
-a PDU in progress, so it ends truncated and is not counted in
-format_errors. A setup write starts the connection afresh and ends no PDU.
+checks is not checked. A header that a loss or a reset cuts before its
+header region and header digest have arrived is a PDU in progress, so it
+ends truncated and is not counted in format_errors. A setup write starts the connection afresh and ends no PDU.
 
 Header bytes received before the field checks fail have already gone to the
 ring, and stay there as out-of-step bytes.
@@ -923,7 +923,7 @@ outline.
 
 The RTL in rtl/ is frozen at commit 68633da, the last change of release
 1.4. Each change of release 1.4 names in its commit message the failing
-test that is its reason:
+test or the report that is its reason:
 
 * 785a391, e5aea09 and 994e39a, a candidate judges every header digest of
   back-to-back PDUs through its partner's matrix, and counts its first
