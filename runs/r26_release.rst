@@ -85,9 +85,12 @@ rule of 6.2)
 ``+test=workload`` latency         19 cycles                            19 cycles
 =================================  ===================================  =====================
 
-In the phase part, the 28-byte responses resumed 172 to 226 bytes after
-the first scanned byte, which is their 7th to 9th PDU start after the
-scanner was taken (a probe of the scanner's mark, not committed).
+The phase probe, the phase part run at seed 1 with RESYNC_CHECKERS 2 on
+the RTL of 68633da with a print of the scanner's mark added (not
+committed), put the resume point 172 to 226 bytes after the first scanned
+byte for the 28-byte responses, 278 to 336 for the 52-byte SCSI Responses
+and 342 to 348 for the 64-byte Data-In. That is their 7th to 9th, 6th to
+7th and 6th PDU start after the scanner was taken.
 
 Layouts
 =======
