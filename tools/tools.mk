@@ -20,6 +20,10 @@ PNR_TOOL ?= laypnr
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
 
+# One unit alone, for trials (TRIAL_TOP, TRIAL_OUT, TRIAL_SDC, LIBERTY_FILES,
+# LEF_FILES, RTL_FILES, THREADS)
+TRIAL_SYNTH_RUN = $(SYNTH) tools/trial_synth.tcl
+
 # The equivalence reference is the RTL as read, flat, with the macros and
 # kit cells as boxes.
 SYNTH_REF    = $(SYNTH) ref --top $(TOP) --threads $(THREADS)
