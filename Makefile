@@ -732,3 +732,34 @@ power-classes-bad:
 	if [ $$status -ne 1 ] || ! tail -1 $(POWER_DIR)/bad.log | grep -q ": [0-9]* failed$$"; then \
 	  cat $(POWER_DIR)/bad.log; echo "power_classes.py did not fail on its bad input (exit $$status)"; exit 1; fi
 	@echo "bad input power_cell_unknown:" && head -1 $(POWER_DIR)/bad.log
+
+# ----------------------------------------------------------------------------
+# Trial of a second host-alignment path
+# ----------------------------------------------------------------------------
+
+# The placement unit as it is, one of its paths alone, and a unit of two
+# paths whose queue takes two of their four offers a cycle, each synthesized
+# alone against a clock. runs/r28_second_path.rst records the figures. The
+# generator cuts rtl/pfe_place.sv by its section titles and stops when one
+# is missing.
+.PHONY: trial-second-path
+
+TRIAL_DIR   := $(BUILD)/trial_second_path
+TRIAL_UNITS := pfe_place pfe_place_path pfe_place_two
+
+trial-second-path:
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/rtl
+	@python3 runs/r28_second_path.py rtl/pfe_place.sv $(TRIAL_DIR)/rtl
+	@cp rtl/pfe_place.sv $(TRIAL_DIR)/rtl/
+	@for unit in $(TRIAL_UNITS); do \
+	  TRIAL_TOP=$$unit TRIAL_OUT=$(TRIAL_DIR)/$$unit TRIAL_SDC=runs/r28_unit.sdc THREADS=$(THREADS) \
+	    LIBERTY_FILES="$(LIBERTY)" LEF_FILES="$(LEF)" \
+	    RTL_FILES="rtl/pfe_pkg.sv rtl/pfe_clock_gate.sv $(TRIAL_DIR)/rtl/$$unit.sv" \
+	    $(TRIAL_SYNTH_RUN) > $(TRIAL_DIR)/$$unit.log 2>&1 || { tail -20 $(TRIAL_DIR)/$$unit.log; exit 1; }; \
+	done
+	@printf "%-16s %8s %10s %10s\n" unit cells registers "area um2"
+	@for unit in $(TRIAL_UNITS); do \
+	  awk -v unit=$$unit '$$1 == "cells" {c = $$2} $$1 == "registers" {r = $$2} $$1 == "area" {a = $$2} \
+	    END {if (c == "" || r == "" || a == "") {print "trial: no figures for " unit; exit 1} \
+	         printf "%-16s %8d %10d %10.1f\n", unit, c, r, a}' $(TRIAL_DIR)/$$unit/results.txt || exit 1; \
+	done

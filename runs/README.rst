@@ -64,6 +64,7 @@ r26a  partner matrix, e5aea09     final        +6.8      0         +5.1      3 e
 r26b  1.4, 68633da                final        +15.9     0         +5.1      3 edges    0      13,216
 r26   1.4, 5efd990                sign-off     +20.5     0         +3.7      3 edges    0      13,216
 r27   1.4, a391a3b                sign-off     +20.5     0         +3.7      3 edges    0      13,216
+r28   placement unit alone        synthesis    n/a       n/a       n/a       n/a        n/a    n/a
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -173,3 +174,9 @@ a clean checkout of 5efd990 with ``--record``: SIGNOFF PASS, 28 checks
 passed, and every project check passed but check-utilization. r27 repeats
 it from a391a3b, whose bench adds a case against a mutant that survived
 r26, with the same verdict and a byte-equal layout (runs/r26_release).
+
+r28 is ``make trial-second-path``: the placement unit of 68633da, one of
+its host-alignment paths, and a unit of two paths, each synthesized alone
+(runs/r28_second_path). The second path alone, scaled by r27's growth from
+synthesis to layout, is past the cell ceiling and the cell-area goal, so the
+engine of two runs a cycle that ``+test=latency_data`` needs was not made.
