@@ -187,3 +187,20 @@ R18   About a hundred new copies and an upper          medium    a trial tree of
                                                                   the top is shortened (SLVT port buffer and clock
                                                                   mux, BUFx16f root); no upper scanner gate
 ====  ===============================================  ========  ==================================================  ===================================
+
+7 Reading of release 1.4
+========================
+
+A change of the engine's rate, which the latency bound for short data
+PDUs would need, was costed against the limits before any RTL was written.
+The following table gives the case.
+
+====  ===============================================  ========  ==================================================  ===================================
+ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
+====  ===============================================  ========  ==================================================  ===================================
+C3    Back-to-back 96-byte C2HData PDUs with both      serious   none: two runs a cycle need a second host-          test=latency_data under make
+      digests at line rate on eight connections                  alignment path, 3,231 cells and 337.9 um2 alone     bench-misses (358 beats over 24);
+      offer 1.31 runs a cycle to an engine of one,               in synthesis, more than r27 leaves below the cell   make trial-second-path (r28)
+      so beats wait up to 220 cycles against the                 ceiling and the cell-area goal; unaligned data
+      bound of 24 (R7)                                           need more than one link beat a cycle
+====  ===============================================  ========  ==================================================  ===================================

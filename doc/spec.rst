@@ -543,9 +543,11 @@ run ``+test=latency_data``). Meeting it needs two runs a cycle through the
 aligner, the header and digest units and the placement unit, a second
 partial link beat in the placement unit so that ring and direct bytes are
 merged apart, and for data not aligned to 32 bytes a link of more than one
-beat a cycle. The first two are estimated at 5,000 to 9,000 cells, which
-would take the block past the ceiling of 100,000 cells (section 9), and the
-third changes the link of the interface.
+beat a cycle. A second host-alignment path alone synthesizes to 3,231 cells
+and 337.9 um2, about 3,800 cells and 420 um2 in the layout, which is more
+than the block has left below the ceiling of 100,000 cells (section 9) and
+below its cell-area goal of 13,500 um2. The third changes the link of the
+interface.
 
 6.3 Credit loop
 ---------------

@@ -10,8 +10,8 @@ r28 measures the least hardware that the latency bound of specification
 6.2 would need for back-to-back 96-byte data PDUs, the case that
 ``+test=latency_data`` runs and misses (358 beats over 24 cycles, the worst
 220, in r26 and r27). It is ``make trial-second-path`` in the working
-folder at the commit that adds it, with 4 threads, on the placement unit of
-the RTL freeze 68633da, on 2026-12-24. No layout was made from it.
+folder at bce0295, with 4 threads, on the placement unit of the RTL freeze
+68633da, on 2026-12-24. No layout was made from it.
 
 Cause and what a mend needs
 ===========================
