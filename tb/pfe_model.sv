@@ -129,6 +129,8 @@ package pfe_model_pkg;
     int     bound;
     int     conn;
     int     halves;
+    longint vstart;
+    int     count;
   } beat_record_t;
 
 
@@ -308,6 +310,7 @@ package pfe_model_pkg;
     // Latency bookkeeping
     longint        now_cycles;
     int            worst_latency;
+    int            worst_beat;
     int            latency_violations;
     int            timed_beats;
     bit            latency_check;
@@ -329,6 +332,7 @@ package pfe_model_pkg;
       released_exact = 0;
       now_cycles = 0;
       worst_latency = 0;
+      worst_beat = -1;
       latency_violations = 0;
       timed_beats = 0;
       latency_check = 0;
@@ -472,6 +476,8 @@ package pfe_model_pkg;
       b.bound = 24;
       b.conn = c;
       b.halves = (count + 31) / 32;
+      b.vstart = vstart;
+      b.count = count;
       beats.push_back(b);
       e.kind = INPUT_BEAT;
       e.first = first;
@@ -1180,7 +1186,10 @@ package pfe_model_pkg;
       beats[b].finished = now_cycles;
       if (!beats[b].measure) return;
       timed_beats++;
-      if (latency > worst_latency) worst_latency = latency;
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_beat = b;
+      end
       if (beats[b].enforce && latency > beats[b].bound) begin
         latency_violations++;
         if (latency_violations <= 5) begin

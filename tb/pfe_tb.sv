@@ -981,6 +981,7 @@ module pfe_tb;
         "context_port":      test_context_port();
         "latency_responses",
         "latency_responses_strict": test_latency_responses();
+        "latency_bursts":    test_latency_bursts();
         "latency_data":      test_latency_data();
         default:             bench_fail($sformatf("unknown test %s", test));
       endcase
@@ -2139,6 +2140,8 @@ module pfe_tb;
       test_latency_responses(0);
       conns = {conns, joined_conns};
       test_short_pdus(0);
+      conns = {conns, joined_conns};
+      test_latency_bursts(0);
       conns = {conns, joined_conns};
       final_checks(conns);
     endtask
@@ -3584,6 +3587,120 @@ module pfe_tb;
       model.latency_check = 0;
       $display("FIGURE latency_cycles %0d", model.worst_latency);
       final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Latency behind response bursts of two connections back to back
+    // ==========================================================================
+
+    // MAC edges moved so that the edge that takes the first beat queued
+    // from now on comes the given time after a core rising edge
+    task mac_align(real phase);
+      real at;
+      real shift;
+      mac_hold_segments = 1;
+      @(posedge mac_rx_clk);
+      // The driver presents that beat at the next edge, which the stretch
+      // moves, and the beat is taken one MAC period later
+      at = $realtime + 2.0 * MAC_PERIOD_NS - period_ns / 2.0;
+      shift = phase - (at - period_ns * $floor(at / period_ns));
+      while (shift < 0.01) shift += period_ns;
+      mac_stretch_ns = shift;
+      @(negedge mac_rx_clk);
+      mac_hold_segments = 0;
+    endtask
+
+    // Bytes of the worst beat, counted from the start of its segment
+    longint burst_first [2];
+    int     burst_conn [2];
+
+    function string worst_beat_place();
+      beat_record_t b;
+      b = model.beats[model.worst_beat];
+      for (int k = 0; k < 2; k++) begin
+        if (b.conn == burst_conn[k] && b.vstart >= burst_first[k] && b.vstart < burst_first[k] + 1460) begin
+          return $sformatf("conn %0d, bytes %0d to %0d of its segment", b.conn, b.vstart - burst_first[k],
+                           b.vstart - burst_first[k] + b.count - 1);
+        end
+      end
+      return $sformatf("conn %0d, stream bytes %0d to %0d", b.conn, b.vstart, b.vstart + b.count - 1);
+    endfunction
+
+    // Connection a sends a 1,460-byte segment whose last 269 bytes hold
+    // eight 28-byte responses, then the header and 17 data bytes of the next
+    // C2HData. Connection b's segment follows at once. It starts with the
+    // last tail bytes of a response and holds four more responses before a
+    // C2HData. Both streams repeat a C2HData followed by eight responses, so
+    // every burst starts at the same place in its ring's host lines.
+    task burst_pair(int a, int b, int tail, real phase);
+      setup_conn(a, 1, 0, 1, 1, 16);
+      setup_conn(b, 1, 0, 1, 1, 16);
+      add_tagged(a, 1000, 0, 1284);
+      for (int k = 0; k < 8; k++) add_kind(a, NVME_CAPSULE_RESP);
+      add_tagged(a, 1001, 0, 1300);
+      add_tagged(b, 1002, 0, 1000);
+      for (int k = 0; k < 8; k++) add_kind(b, NVME_CAPSULE_RESP);
+      add_tagged(b, 1003, 0, 1300);
+
+      // a's segment starts 97 bytes into the first C2HData's data
+      mac_hold_segments = 1;
+      send(streams[a].cut(28 + 97));
+      send(streams[b].cut(28 + 1000 + 4 + 4 * 28 - tail));
+      burst_conn = '{a, b};
+      burst_first = '{streams[a].vnext, streams[b].vnext};
+      send(streams[a].cut(1460));
+      send(streams[b].cut(1460));
+      send(streams[a].cut(streams[a].available()));
+      send(streams[b].cut(streams[b].available()));
+      mac_align(phase);
+      drain(60);
+    endtask
+
+    // The pairs at thirteen MAC phases spread over one core period, for
+    // four lengths of b's first tail, with credits returned at once from a
+    // DMA buffer of 32 places
+    task test_latency_bursts(bit alone = 1);
+      int tails [4] = '{7, 11, 15, 19};
+      int conns [$];
+      int worst;
+      if (alone) start_clocks_and_reset();
+      conns = '{70, 74};
+      for (int t = 1000; t < 1004; t++) post_tag(t, 1, 4096, buffer_of(t));
+      dma_buffer = 32;
+      dma_to_grant += 16;
+      model.latency_check = 1;
+      worst = 0;
+      foreach (tails[i]) begin
+        int    over;
+        int    tail_worst;
+        real   tail_phase;
+        string tail_place;
+        case_begin();
+        over = model.latency_violations;
+        tail_worst = 0;
+        for (int p = 0; p < 25; p += 2) begin
+          real phase;
+          phase = period_ns * (p + 0.5) / 25.0;
+          model.worst_latency = 0;
+          burst_pair(70, 74, tails[i], phase);
+          if (model.worst_latency > tail_worst) begin
+            tail_worst = model.worst_latency;
+            tail_phase = phase;
+            tail_place = worst_beat_place();
+          end
+        end
+        settle(70);
+        settle(74);
+        $display("BENCH case response bursts, %0d-byte tail: %0d model errors, %0d bench errors, %0d beats over the bound, worst %0d cycles at MAC phase %0.2f ns (%s)",
+                 tails[i], model.errors - case_model_errors, bench_errors - case_bench_errors,
+                 model.latency_violations - over, tail_worst, tail_phase, tail_place);
+        if (tail_worst > worst) worst = tail_worst;
+      end
+      model.latency_check = 0;
+      model.worst_latency = worst;
+      $display("FIGURE latency_cycles %0d", worst);
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
     endtask
 
 
