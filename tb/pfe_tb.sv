@@ -974,6 +974,7 @@ module pfe_tb;
         "resync":            test_resync();
         "errors":            test_errors();
         "framing_corners":   test_framing_corners();
+        "lost_step_pairs":   test_lost_step_pairs();
         "resync_bursts":     test_resync_bursts();
         "resync_bursts_digests": test_resync_bursts_digests();
         "resync_phases":     test_resync_phases();
@@ -2259,6 +2260,8 @@ module pfe_tb;
       drain();
       test_framing_corners(0);
       conns = {conns, joined_conns};
+      test_lost_step_pairs(0);
+      conns = {conns, joined_conns};
       final_checks(conns);
     endtask
 
@@ -3022,6 +3025,124 @@ module pfe_tb;
       case_begin();
       full_large_ring(65);
       case_end("full ring of 2^24 bytes");
+      if (alone) final_checks(conns);
+      else joined_conns = conns;
+    endtask
+
+    // ==========================================================================
+    // Two connections out of step in one cycle
+    // ==========================================================================
+
+    localparam int PAIR_FIELD_LOSS   = 0;
+    localparam int PAIR_DIGEST_LOSS  = 1;
+    localparam int PAIR_DIGEST_FIELD = 2;
+
+    function string pair_name(int kind);
+      case (kind)
+        PAIR_FIELD_LOSS:  return "field check and loss";
+        PAIR_DIGEST_LOSS: return "header digest and loss";
+        default:          return "header digest and field check";
+      endcase
+    endfunction
+
+    // An iSCSI basic header with opcode 0x05, outside the table, and four
+    // digest bytes
+    function void add_bad_opcode(int c);
+      bytes_t    q;
+      pdu_spec_t s;
+      s = spec(1, 1, 0, ISCSI_RESPONSE);
+      s.fill = FILL_QUIET;
+      void'(build_pdu(r, s, q));
+      q[0] = 8'h05;
+      add_bytes(c, q, 0, 1);
+    endfunction
+
+    // Connection a's header fails and connection b goes out of step: a's
+    // field checks against b's segment after a loss, a's header digest
+    // against b's segment after a loss, or a's header digest against b's
+    // field checks at b's first header. a's segment ends the given number
+    // of bytes after the failing header, and b's follows it. Credits are
+    // held until the filler's segment and both others wait in the FIFO, so
+    // that b's segment opens as soon as a's ends, whatever the MAC phase.
+    // Returns the lost_step value read, which the caller checks.
+    task lost_step_pair(int kind, int a, int b, int filler, int after, output bit [31:0] lost);
+      longint cut_at;
+      string  what;
+      setup_conn(a, 1, 1, 1, 0, 16);
+      setup_conn(b, 1, 1, 1, 0, 16);
+      clear_counters((16'd1 << COUNT_LOST_STEP) | (16'd1 << COUNT_FORMAT_ERRORS) | (16'd1 << COUNT_HEADER_ERRORS));
+      add_tagged(filler, 980, 0, 1400);
+      if (kind == PAIR_FIELD_LOSS) add_bad_opcode(a);
+      else add_kind(a, ISCSI_RESPONSE, CORRUPT_HEADER_DIGEST);
+      cut_at = streams[a].vend + after;
+      add_kind(a, ISCSI_RESPONSE);
+      add_kind(a, ISCSI_RESPONSE);
+      if (kind == PAIR_DIGEST_FIELD) add_bad_opcode(b);
+      add_kind(b, ISCSI_RESPONSE);
+      add_kind(b, ISCSI_RESPONSE);
+
+      dma_hold = 1;
+      send(streams[filler].cut(streams[filler].available()));
+      send(streams[a].cut(int'(cut_at - streams[a].vnext)));
+      if (kind != PAIR_DIGEST_FIELD) streams[b].gap = 1;
+      send(streams[b].cut(streams[b].available()));
+      while (!mac_idle()) @(posedge core_clk);
+      wait_cycles(20);
+      dma_hold = 0;
+      drain(40);
+
+      what = $sformatf("%s with %0d bytes after the header", pair_name(kind), after);
+      ahb_read(REG_COUNTER + 4 * COUNT_LOST_STEP, lost);
+      expect_counter(COUNT_FORMAT_ERRORS, (kind == PAIR_DIGEST_LOSS) ? 0 : 1, $sformatf("format_errors, %s", what));
+      expect_counter(COUNT_HEADER_ERRORS, (kind == PAIR_FIELD_LOSS) ? 0 : 1, $sformatf("header_errors, %s", what));
+      settle(a);
+      settle(b);
+    endtask
+
+    // Every value of the bytes after the header, up to past the point where
+    // the judgement of a's header and the opening of b's segment fall in one
+    // cycle. A header digest is judged later than the field checks, so a's
+    // digest failure against b's loss needs more bytes.
+    task test_lost_step_pairs(bit alone = 1);
+      int    last [3] = '{40, 104, 40};
+      int    step [3] = '{1, 4, 1};
+      int    conns [$];
+      if (alone) start_clocks_and_reset();
+      conns = '{66, 67, 68};
+      setup_conn(68, 1, 1, 1, 0, 16);
+      post_tag(980, 1, 4096, buffer_of(980));
+      // The values that fail are listed in one error, since the bench
+      // prints only its first 20 and the run's final checks come after
+      for (int kind = 0; kind < 3; kind++) begin
+        string     wrong;
+        int        count;
+        int        values;
+        bit [31:0] low;
+        bit [31:0] high;
+        wrong = "";
+        count = 0;
+        values = 0;
+        low = 32'hFFFF_FFFF;
+        high = 0;
+        case_begin();
+        for (int after = 0; after <= last[kind]; after += step[kind]) begin
+          bit [31:0] lost;
+          lost_step_pair(kind, 66, 67, 68, after, lost);
+          values++;
+          if (lost != 2) begin
+            wrong = {wrong, $sformatf(" %0d", after)};
+            count++;
+            if (lost < low) low = lost;
+            if (lost > high) high = lost;
+          end
+        end
+        if (count > 0) begin
+          bench_fail($sformatf("lost_step pairs, %s: lost_step read %0s, expected 2, at %0d of %0d values of the bytes after the header:%s",
+                               pair_name(kind), (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high),
+                               count, values, wrong));
+        end
+        case_end($sformatf("lost_step pairs, %s", pair_name(kind)));
+      end
       if (alone) final_checks(conns);
       else joined_conns = conns;
     endtask
