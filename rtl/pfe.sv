@@ -271,7 +271,7 @@ module pfe
   logic [31:0]  tag_read_data;
   logic         event_segment;
   logic         event_ring_drop;
-  logic         event_lost_step;
+  logic [1:0]   event_lost_step;
   logic         event_format_error;
   logic         event_disabled_drop;
 
@@ -441,7 +441,7 @@ module pfe
   assign counter_add[COUNT_TAG_INVALID]      = event_tag_invalid;
   assign counter_add[COUNT_BUFFER_OVERRUNS]  = event_buffer_overruns;
   assign counter_add[COUNT_RING_DROPS]       = {1'b0, event_ring_drop};
-  assign counter_add[COUNT_LOST_STEP]        = {1'b0, event_lost_step};
+  assign counter_add[COUNT_LOST_STEP]        = event_lost_step;
   assign counter_add[COUNT_RESYNC_CONFIRMED] = {1'b0, event_confirmed};
   assign counter_add[COUNT_RESYNC_RELEASED]  = {1'b0, event_released};
   assign counter_add[COUNT_FORMAT_ERRORS]    = {1'b0, event_format_error};

@@ -103,7 +103,7 @@ module pfe_aligner
 
   output logic         event_segment,
   output logic         event_ring_drop,
-  output logic         event_lost_step,
+  output logic [1:0]   event_lost_step,
   output logic         event_format_error,
   output logic         event_disabled_drop
 );
@@ -588,6 +588,11 @@ module pfe_aligner
   // A header of the open segment's connection found bad this cycle
   assign killed = busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn));
 
+  // A header of the connection that opens a segment this cycle found bad in it
+  logic opened_killed;
+
+  assign opened_killed = (field_kill && stage1.conn == source.beat.conn) || (digest_kill && stage3.conn == source.beat.conn);
+
   always_comb begin
     logic        can_continue;
     logic        can_open;
@@ -895,9 +900,6 @@ module pfe_aligner
       end
     endcase
 
-    if (field_kill || digest_kill) begin
-      lost = 1'b1;
-    end
     if (field_kill) begin
       format_error = 1'b1;
     end
@@ -962,7 +964,7 @@ module pfe_aligner
         truncate_status_next[STATUS_TAG_INVALID]    = body_next.invalid;
         truncate_status_next[STATUS_BUFFER_OVERRUN] = body_next.overrun;
       end
-      lost = lost || (loss && !out_of_step_next);
+      lost = loss && !out_of_step_next;
       want = (out_of_step_next || loss) && !source.resume;
       step_next = (loss && started) ? STEP_TRUNCATE : STEP_RUN;
       out_of_step_next = out_of_step_next || loss;
@@ -1021,7 +1023,7 @@ module pfe_aligner
         disabled  = 1'b1;
         step_next = STEP_DROP;
       end else begin
-        lost = lost || (loss && !state_out);
+        lost = loss && !state_out && !opened_killed;
         want = out_of_step_next && !source.resume;
         step_next = (loss && started) ? STEP_TRUNCATE : STEP_RUN;
         if (out_of_step_next && source.resume && source.resume_lane == 5'd0) begin
@@ -1678,18 +1680,27 @@ module pfe_aligner
   // Events and scanner requests
   // --------------------------------------------------------------------------
 
+  // Connections put out of step this cycle: two headers judged bad in
+  // stages 1 and 3, and a segment opened or chained after a loss, each on
+  // its own connection. Two headers of one connection count once, since the
+  // later one lies in the bytes that the earlier one left out of step.
+  logic [1:0] lost_count;
+
+  assign lost_count = 2'(field_kill || digest_kill) + 2'(field_kill && digest_kill && stage1.conn != stage3.conn)
+                      + 2'(lost);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       event_segment       <= 1'b0;
       event_ring_drop     <= 1'b0;
-      event_lost_step     <= 1'b0;
+      event_lost_step     <= 2'd0;
       event_format_error  <= 1'b0;
       event_disabled_drop <= 1'b0;
       want_valid          <= 1'b0;
     end else begin
       event_segment       <= open || chained;
       event_ring_drop     <= stage2_fire && drop;
-      event_lost_step     <= lost;
+      event_lost_step     <= lost_count;
       event_format_error  <= format_error;
       event_disabled_drop <= disabled;
       want_valid          <= want;

@@ -46,7 +46,7 @@ module pfe_framer
 
   output logic         event_segment,
   output logic         event_ring_drop,
-  output logic         event_lost_step,
+  output logic [1:0]   event_lost_step,
   output logic         event_format_error,
   output logic         event_disabled_drop
 );
