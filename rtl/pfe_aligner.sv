@@ -573,13 +573,32 @@ module pfe_aligner
   assign join_upper   = {1'b0, available} - (iscsi ? 7'd5 : 7'd2);
   assign join_lower   = iscsi ? 7'd0 : ({1'b0, available} - 7'd23);
 
+  // An NVMe/TCP header of 28 or 128 bytes cannot end in the beat either when
+  // it starts at lane 5 to 8, so its first 24 to 27 bytes join too. Its type
+  // and digest flag are then among the bytes at lanes 5 to 9.
+  logic [8:5] long_start;
+  logic [5:0] join_split;
+  logic       join_long;
+
+  always_comb begin
+    for (int lane = 5; lane <= 8; lane++) begin
+      logic [7:0] kind;
+      kind             = beat_data[8*lane +: 8];
+      long_start[lane] = (kind == 8'h01) || ((kind == 8'h05 || kind == 8'h07 || kind == 8'h09) && beat_data[8*lane + 8]);
+    end
+  end
+
+  assign join_split = lo + remaining[5:0];
+  assign join_long  = !iscsi && (((join_split == 6'd5) && long_start[5]) || ((join_split == 6'd6) && long_start[6])
+                                 || ((join_split == 6'd7) && long_start[7]) || ((join_split == 6'd8) && long_start[8]));
+
   always_comb begin
     if (join_learned) begin
       join_candidate = join_static && (lo == 6'd0) && !iscsi && (fields[98:91] != 8'h01);
     end else begin
       join_candidate = join_static && (remaining[19:6] == 14'd0) && !join_upper[6]
                        && ({1'b0, remaining[5:0]} <= join_upper)
-                       && (join_lower[6] || ({1'b0, remaining[5:0]} >= join_lower));
+                       && (join_lower[6] || ({1'b0, remaining[5:0]} >= join_lower) || join_long);
     end
   end
 
