@@ -103,7 +103,7 @@ module pfe_aligner
 
   output logic         event_segment,
   output logic         event_ring_drop,
-  output logic         event_lost_step,
+  output logic [1:0]   event_lost_step,
   output logic         event_format_error,
   output logic         event_disabled_drop
 );
@@ -573,13 +573,32 @@ module pfe_aligner
   assign join_upper   = {1'b0, available} - (iscsi ? 7'd5 : 7'd2);
   assign join_lower   = iscsi ? 7'd0 : ({1'b0, available} - 7'd23);
 
+  // An NVMe/TCP header of 28 or 128 bytes cannot end in the beat either when
+  // it starts at lane 5 to 8, so its first 24 to 27 bytes join too. Its type
+  // and digest flag are then among the bytes at lanes 5 to 9.
+  logic [8:5] long_start;
+  logic [5:0] join_split;
+  logic       join_long;
+
+  always_comb begin
+    for (int lane = 5; lane <= 8; lane++) begin
+      logic [7:0] kind;
+      kind             = beat_data[8*lane +: 8];
+      long_start[lane] = (kind == 8'h01) || ((kind == 8'h05 || kind == 8'h07 || kind == 8'h09) && beat_data[8*lane + 8]);
+    end
+  end
+
+  assign join_split = lo + remaining[5:0];
+  assign join_long  = !iscsi && (((join_split == 6'd5) && long_start[5]) || ((join_split == 6'd6) && long_start[6])
+                                 || ((join_split == 6'd7) && long_start[7]) || ((join_split == 6'd8) && long_start[8]));
+
   always_comb begin
     if (join_learned) begin
       join_candidate = join_static && (lo == 6'd0) && !iscsi && (fields[98:91] != 8'h01);
     end else begin
       join_candidate = join_static && (remaining[19:6] == 14'd0) && !join_upper[6]
                        && ({1'b0, remaining[5:0]} <= join_upper)
-                       && (join_lower[6] || ({1'b0, remaining[5:0]} >= join_lower));
+                       && (join_lower[6] || ({1'b0, remaining[5:0]} >= join_lower) || join_long);
     end
   end
 
@@ -587,6 +606,11 @@ module pfe_aligner
 
   // A header of the open segment's connection found bad this cycle
   assign killed = busy && ((field_kill && stage1.conn == conn) || (digest_kill && stage3.conn == conn));
+
+  // A header of the connection that opens a segment this cycle found bad in it
+  logic opened_killed;
+
+  assign opened_killed = (field_kill && stage1.conn == source.beat.conn) || (digest_kill && stage3.conn == source.beat.conn);
 
   always_comb begin
     logic        can_continue;
@@ -895,9 +919,6 @@ module pfe_aligner
       end
     endcase
 
-    if (field_kill || digest_kill) begin
-      lost = 1'b1;
-    end
     if (field_kill) begin
       format_error = 1'b1;
     end
@@ -962,7 +983,7 @@ module pfe_aligner
         truncate_status_next[STATUS_TAG_INVALID]    = body_next.invalid;
         truncate_status_next[STATUS_BUFFER_OVERRUN] = body_next.overrun;
       end
-      lost = lost || (loss && !out_of_step_next);
+      lost = loss && !out_of_step_next;
       want = (out_of_step_next || loss) && !source.resume;
       step_next = (loss && started) ? STEP_TRUNCATE : STEP_RUN;
       out_of_step_next = out_of_step_next || loss;
@@ -1021,7 +1042,7 @@ module pfe_aligner
         disabled  = 1'b1;
         step_next = STEP_DROP;
       end else begin
-        lost = lost || (loss && !state_out);
+        lost = loss && !state_out && !opened_killed;
         want = out_of_step_next && !source.resume;
         step_next = (loss && started) ? STEP_TRUNCATE : STEP_RUN;
         if (out_of_step_next && source.resume && source.resume_lane == 5'd0) begin
@@ -1678,18 +1699,27 @@ module pfe_aligner
   // Events and scanner requests
   // --------------------------------------------------------------------------
 
+  // Connections put out of step this cycle: two headers judged bad in
+  // stages 1 and 3, and a segment opened or chained after a loss, each on
+  // its own connection. Two headers of one connection count once, since the
+  // later one lies in the bytes that the earlier one left out of step.
+  logic [1:0] lost_count;
+
+  assign lost_count = 2'(field_kill || digest_kill) + 2'(field_kill && digest_kill && stage1.conn != stage3.conn)
+                      + 2'(lost);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       event_segment       <= 1'b0;
       event_ring_drop     <= 1'b0;
-      event_lost_step     <= 1'b0;
+      event_lost_step     <= 2'd0;
       event_format_error  <= 1'b0;
       event_disabled_drop <= 1'b0;
       want_valid          <= 1'b0;
     end else begin
       event_segment       <= open || chained;
       event_ring_drop     <= stage2_fire && drop;
-      event_lost_step     <= lost;
+      event_lost_step     <= lost_count;
       event_format_error  <= format_error;
       event_disabled_drop <= disabled;
       want_valid          <= want;
