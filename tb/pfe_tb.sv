@@ -984,6 +984,7 @@ module pfe_tb;
         "latency_responses_strict": test_latency_responses();
         "latency_bursts":    test_latency_bursts();
         "latency_data":      test_latency_data();
+        "latency_random":    test_latency_random();
         default:             bench_fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -3824,6 +3825,97 @@ module pfe_tb;
       else joined_conns = conns;
     endtask
 
+    // ==========================================================================
+    // Latency of random traffic on eight connections
+    // ==========================================================================
+
+    localparam int RANDOM_FIRST_CONN = 100;
+    localparam int RANDOM_FIRST_TAG  = 400;
+    localparam int RANDOM_TAGS       = 4;
+    localparam int RANDOM_CYCLES     = 20000;
+
+    // A C2HData of 1,000 to 4,096 bytes on one of the connection's tags,
+    // then eight responses
+    function void add_random_round(int c);
+      int tag;
+      tag = RANDOM_FIRST_TAG + RANDOM_TAGS * (c - RANDOM_FIRST_CONN) + r.range(0, RANDOM_TAGS - 1);
+      add_tagged(c, tag, 0, r.range(1000, 4096));
+      for (int k = 0; k < 8; k++) add_kind(c, NVME_CAPSULE_RESP);
+    endfunction
+
+    // Bytes of a beat, counted from the start of its segment
+    function string beat_place(int index);
+      beat_record_t b;
+      longint       first;
+      b = model.beats[index];
+      first = 0;
+      foreach (segment_ends[b.conn][i]) if (segment_ends[b.conn][i] <= b.vstart) first = segment_ends[b.conn][i];
+      return $sformatf("conn %0d, bytes %0d to %0d of the segment at stream byte %0d", b.conn, b.vstart - first,
+                       b.vstart - first + b.count - 1, first);
+    endfunction
+
+    // Each 1,460-byte segment comes from a connection drawn at random. Two
+    // segments stay queued, so the MAC never drops mac_rx_tvalid. After
+    // RANDOM_CYCLES the streams' last rounds are sent the same way, so that
+    // every byte can be checked at the end.
+    task test_latency_random();
+      int     conns [$];
+      int     unsent [$];
+      int     segments;
+      int     idle_edges;
+      bit     started;
+      longint start;
+      dma_buffer = 32;
+      start_clocks_and_reset();
+      for (int i = 0; i < 8; i++) begin
+        conns.push_back(RANDOM_FIRST_CONN + i);
+        setup_conn(conns[i], 1, 0, 1, 1, 16);
+        for (int k = 0; k < RANDOM_TAGS; k++) begin
+          int tag;
+          tag = RANDOM_FIRST_TAG + RANDOM_TAGS * i + k;
+          post_tag(tag, 1, 4096, buffer_of(tag));
+        end
+      end
+      clear_counters(16'hFFFF);
+      model.latency_check = 1;
+
+      // Segments drawn until the run's length
+      segments = 0;
+      idle_edges = 0;
+      started = 0;
+      start = core_cycle;
+      while (core_cycle - start < RANDOM_CYCLES) begin
+        while (mac_queue.size() < 2) begin
+          int c;
+          c = conns[r.range(0, conns.size() - 1)];
+          while (streams[c].available() < 1460) add_random_round(c);
+          send(streams[c].cut(1460));
+          segments++;
+        end
+        @(posedge mac_rx_clk);
+        if (mac_rx_tvalid === 1'b1) started = 1;
+        else if (started) idle_edges++;
+      end
+      if (idle_edges > 0) bench_fail($sformatf("mac_rx_tvalid low at %0d MAC edges in full-rate traffic", idle_edges));
+
+      // Rest of every stream
+      forever begin
+        int c;
+        unsent = conns.find(x) with (streams[x].available() > 0);
+        if (unsent.size() == 0) break;
+        c = unsent[r.range(0, unsent.size() - 1)];
+        send(streams[c].cut(1460));
+        segments++;
+      end
+      drain(100);
+      model.latency_check = 0;
+
+      $display("BENCH %0d segments in %0d cycles, %0d beats of latency checked, %0d over the bound", segments,
+               core_cycle - start, model.timed_beats, model.latency_violations);
+      if (model.worst_beat >= 0) $display("BENCH worst beat %s", beat_place(model.worst_beat));
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      final_checks(conns);
+    endtask
 
   endclass
 
