@@ -314,6 +314,39 @@ bench-misses: $(BENCH_DIR)/passed
 	  else echo "miss  $$run: $$(grep -h 'BENCH FAIL' $$log | tail -1)"; fi; \
 	done; exit $$status
 
+# Random latency sweep: +test=latency_random once for each seed from 1 to
+# LATENCY_SWEEP_SEEDS, THREADS at a time. Each line of latency_sweep.txt
+# holds a seed, its worst latency in core cycles and its verdict. A run
+# that fails, or that prints no latency figure because it could not run or
+# crashed, fails the target. LATENCY_SWEEP_BENCH may name a bench built
+# elsewhere, from an older RTL for instance, and the sign-off bench is then
+# neither built nor run.
+LATENCY_SWEEP_SEEDS ?= 200
+LATENCY_SWEEP_BENCH ?= $(BENCH_DIR)/obj/bench
+LATENCY_SWEEP_DIR   := $(BENCH_DIR)/latency_sweep
+
+.PHONY: latency-sweep
+
+latency-sweep: $(if $(filter $(BENCH_DIR)/obj/bench,$(LATENCY_SWEEP_BENCH)),$(BENCH_DIR)/passed)
+	@rm -rf $(LATENCY_SWEEP_DIR) && mkdir -p $(LATENCY_SWEEP_DIR)
+	@echo "latency-sweep: seeds 1 to $(LATENCY_SWEEP_SEEDS) of $(LATENCY_SWEEP_BENCH), $(THREADS) at a time"
+	@for seed in $$(seq 1 $(LATENCY_SWEEP_SEEDS)); do \
+	  while [ $$(jobs -pr | wc -l) -ge $(THREADS) ]; do wait -n || true; done; \
+	  { log=$(LATENCY_SWEEP_DIR)/seed$$seed.log; verdict=FAIL; \
+	    if timeout $(BENCH_TIMEOUT) $(LATENCY_SWEEP_BENCH) +verilator+seed+1 +test=latency_random +seed=$$seed \
+	         +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && $(bench_verdict) $$log; then verdict=pass; fi; \
+	    worst=$$(awk '/^FIGURE latency_cycles [0-9]+$$/ { worst = $$3 } END { print (worst == "" ? "none" : worst) }' $$log); \
+	    printf "%5d %5s  %s\n" $$seed $$worst $$verdict > $(LATENCY_SWEEP_DIR)/seed$$seed.txt; } & \
+	done; wait
+	@for seed in $$(seq 1 $(LATENCY_SWEEP_SEEDS)); do cat $(LATENCY_SWEEP_DIR)/seed$$seed.txt; done \
+	  > $(BENCH_DIR)/latency_sweep.txt
+	@echo "worst latency  seeds" && awk '{ print $$2 }' $(BENCH_DIR)/latency_sweep.txt | sort -n | uniq -c \
+	  | awk '{ printf "%13s  %5d\n", $$2, $$1 }'
+	@awk -v seeds=$(LATENCY_SWEEP_SEEDS) '$$3 != "pass" || $$2 == "none" { failed++ } \
+	     END { printf "latency-sweep: %d passed, %d failed\n", NR - failed, failed; exit NR == 0 || NR != seeds || failed > 0 }' \
+	  $(BENCH_DIR)/latency_sweep.txt \
+	  || { awk '$$3 != "pass" || $$2 == "none"' $(BENCH_DIR)/latency_sweep.txt | head -20; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
