@@ -231,8 +231,9 @@ Offset             Name             Access  Content
 
 Each counter is 32 bits wide, counts in the core domain, stops at
 0xFFFF_FFFF and is cleared by a core reset and through COUNTER_CLEAR. A read
-returns the value at the moment the core carries out the access. The
-following table lists the counters.
+returns the value at the moment the core carries out the access. Every
+event of a cycle is counted, so two connections that go out of step in the
+same cycle add two to lost_step. The following table lists the counters.
 
 ===  ====================  ===================================================
 k    Name                  Counts

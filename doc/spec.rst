@@ -222,12 +222,13 @@ start of its direct data takes three.
 One case is joined to save a cycle. A ring run that ends its PDU inside a
 full beat of a continuing segment also takes the next header's first bytes
 up to the end of the beat, when those bytes give the header's length (at
-least 2 bytes for NVMe/TCP, 5 for iSCSI) and cannot hold the whole header
-(at most 23 bytes for NVMe/TCP). The joined run carries the end of the
-first PDU at its own lane. It begins at the last field of that PDU, which
-is its data digest, its iSCSI padding, or its data where the data goes to
-the ring and nothing follows it, and for a PDU without data the rest of its
-header from lane 0. The data of a type that never places data directly (a
+least 2 bytes for NVMe/TCP, 5 for iSCSI) and cannot hold the whole header.
+For NVMe/TCP that is at most 23 bytes, or at most 27 where the header's
+type and digest flag give 28 or 128 bytes. The joined run carries the end
+of the first PDU at its own lane. It begins at the last field of that PDU,
+which is its data digest, its iSCSI padding, or its data where the data
+goes to the ring and nothing follows it, and for a PDU without data the
+rest of its header from lane 0. The data of a type that never places data directly (a
 C2HTermReq, for example) counts as one field with its padding and digest.
 The PDU's earlier ring bytes in the beat form a run of their own. Where the
 ring has less than 128 bytes of free space, or of room before its end, the
@@ -527,14 +528,18 @@ Total                                                          20
 
 Four cycles remain for a beat that waits behind extra runs. A stream of
 back-to-back PDUs shorter than 28 bytes gives more than one header start a
-beat, and its latency is then bounded only by the FIFO depth. The review's
-case of a data PDU's end followed by eight 28-byte responses at line rate
-reaches 24 cycles with two connections. With eight connections in 1,460-byte
-segments the responses of several connections queue behind each other,
-since a 28-byte response with a header digest can end in a beat that holds
-the next header. The engine then takes up to three runs a beat without a
-gap between segments (section 5.3), and the worst beat reaches 24 cycles
-(``+test=latency_responses_strict``).
+beat, and its latency is then bounded only by the FIFO depth. A data PDU's
+end followed by 28-byte responses with header digests takes up to three
+runs a beat, and in 1,460-byte segments the responses at the end of one
+connection's segment queue with those at the start of the next, without a
+gap between segments (section 5.3). The join of section 3.2 takes most of
+those beats in one run. The worst beat reaches 23 cycles in the bench's
+cases of eight responses behind a data PDU's end on two and on eight
+connections (``+test=latency_responses_strict``) and of two connections'
+bursts back to back at 13 MAC phases (``+test=latency_bursts``).
+Random traffic of that kind on eight connections, with segments of
+connections drawn at random (``make latency-sweep``), reaches 24 cycles in
+3 of 1,000 draws and at most 23 in the others.
 
 The bound of 24 cycles is not met for back-to-back data PDUs of about a
 hundred bytes (section 6.1), whose latency is then bounded only by the
@@ -923,9 +928,16 @@ outline.
 10 RTL freeze
 =============
 
-The RTL in rtl/ is frozen at commit 68633da, the last change of release
-1.4. Each change of release 1.4 names in its commit message the failing
-test or the report that is its reason:
+The RTL in rtl/ is frozen at commit b9516ef, the last change of release
+1.5. Each change of release 1.5 names in its commit message the failing
+test that is its reason:
+
+* e0ba2cd, lost_step counts every connection put out of step in a cycle,
+  up to three (interface section 2.2);
+* 38f47cc, a ring run that ends its PDU also joins the first 24 to 27
+  bytes of an NVMe/TCP header of 28 or 128 bytes (sections 3.2 and 6.2).
+
+Release 1.4 was frozen at 68633da. Its changes were:
 
 * 785a391, e5aea09 and 994e39a, a candidate judges every header digest of
   back-to-back PDUs through its partner's matrix, and counts its first
