@@ -1,5 +1,5 @@
 name,figure,value
-pfe,bench_backlog_beats_per_cycle,1
+pfe,bench_backlog_beats_per_cycle,0.9932
 pfe,bench_backlog_beats_per_cycle_reads,0.9932
 pfe,bench_beats_per_cycle,0.7812
 pfe,bench_beats_per_cycle_15_credits,0.7813
@@ -11,16 +11,16 @@ pfe,bench_latency_cycles,19
 pfe,bench_latency_cycles_15_credits,19
 pfe,bench_latency_cycles_16_credits,19
 pfe,bench_tready_low_cycles,0
-pfe,cell_area_um2,13216.2
+pfe,cell_area_um2,13338.1
 pfe,core_area_um2,35159
 pfe,die_area_um2,36831.1
 pfe,excepted_endpoints,180
 pfe,exceptions,16
-pfe,hold_slack_ns,0.003679
+pfe,hold_slack_ns,0.00399
 pfe,max_delays_ns,1
 pfe,period_ns,1
-pfe,power_mw,130.905
-pfe,setup_slack_ns,0.020545
-pfe,synth_cells,82307
-pfe,timed_endpoints,62098
-pfe,wire_length_um,781963
+pfe,power_mw,130.917
+pfe,setup_slack_ns,0.019791
+pfe,synth_cells,82330
+pfe,timed_endpoints,62096
+pfe,wire_length_um,786572
