@@ -65,6 +65,9 @@ r26b  1.4, 68633da                final        +15.9     0         +5.1      3 e
 r26   1.4, 5efd990                sign-off     +20.5     0         +3.7      3 edges    0      13,216
 r27   1.4, a391a3b                sign-off     +20.5     0         +3.7      3 edges    0      13,216
 r28   placement unit alone        synthesis    n/a       n/a       n/a       n/a        n/a    n/a
+r29a  join of 28-byte headers     final        +21.3     0         +5.0      4 edges    0      13,214
+r29b  r29a, whole-response join   final        +12.2     0         +5.1      3 edges    0      13,330
+r29   1.5, b9516ef                sign-off     +19.8     0         +4.0      5 edges    0      13,338
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -180,3 +183,12 @@ its host-alignment paths, and a unit of two paths, each synthesized alone
 (runs/r28_second_path). The second path alone, scaled by r27's growth from
 synthesis to layout, is past the cell ceiling and the cell-area goal, so the
 engine of two runs a cycle that ``+test=latency_data`` needs was not made.
+
+r29a and r29b are ``make final`` layouts of release 1.5 in working
+folders, with the flow's final reports (hold at FF in func): r29a with the
+join of 28-byte headers alone, r29b with a second join of whole responses,
+which was left out (runs/r29_release, section Layouts). Their overflow is
+the global route's, which detailed routing cleared with no violation. r29
+is the whole run of release 1.5 from a clean checkout of b9516ef with
+``--record``: SIGNOFF PASS, 28 checks passed, and every project check
+passed but check-utilization (runs/r29_release).
