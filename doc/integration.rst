@@ -8,6 +8,7 @@
 .. |run12| replace:: r22
 .. |run13| replace:: r25
 .. |run14| replace:: r26
+.. |run15| replace:: r29
 
 ==================================
 putrajaya-pfe integration notes
@@ -34,11 +35,12 @@ those runs. Release 1.2 gates most register banks and keeps the outline,
 pins, modes and port budgets again; its figures that differ (insertion
 delay and skew, margins and power) come from run |run12|, its whole run
 from a clean checkout of 167f1d3, and the views' read-back from the
-release run r23 of the same layout. Releases 1.3 and 1.4 keep the
+release run r23 of the same layout. Releases 1.3 to 1.5 keep the
 outline, pins, modes and port budgets. The clock figures come from run
-|run14|, the whole run of release 1.4 from a clean checkout of 5efd990,
-and its views' read-back from the views of the same layout; release 1.3's
-came from |run13|, from 84cb92f. Each figure of a run stands once, and
+|run15|, the whole run of release 1.5 from a clean checkout of b9516ef,
+and its views' read-back from the views of the same layout; release 1.4's
+came from |run14|, from 5efd990, and release 1.3's from |run13|, from
+84cb92f. Each figure of a run stands once, and
 its table or sentence names the run. The SRAMs have
 timing and power models at the typical corner only, and the figures that
 rest on them are marked as estimates.
@@ -131,8 +133,10 @@ of the block, and at seven scan inputs the shift models' hold at FF came
 out up to 2.4 ps below the block's. In the read-back of release 1.4's views of
 |run14|'s layout the models came within 5.3 ps of the block, and at two
 scan inputs the shift models' hold at FF came out up to 0.8 ps below the
-block's. The chip keeps 2.8 ps of hold margin
-at scan_in in shift.
+block's. In the read-back of release 1.5's views of |run15|'s layout the
+models came within 5.0 ps of the block, and at two scan inputs the shift
+models' hold at FF came out up to 0.5 ps below the block's. The chip keeps
+2.8 ps of hold margin at scan_in in shift.
 
 2 Outline and pins
 ==================
@@ -275,12 +279,12 @@ run r14 and are not measured this way.
 Clock        Corner  Flops   Earliest  Mean      Latest    Skew      Run      Source
                              (ps)      (ps)      (ps)      (ps)
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
-core_clk     slow    12,763  254.8     290.5     328.8     49.5      |run14|  the project's clock check
-core_clk     fast    12,763  158.1     182.8     207.5     34.8      |run14|  the project's clock check
-fab_clk      slow    88      271.4     297.1     321.5     14.4      |run14|  the project's clock check
-fab_clk      fast    88      161.5     178.1     193.7     11.3      |run14|  the project's clock check
-mac_rx_clk   slow    1,659   182.0     207.4     232.3     28.2      |run14|  the project's clock check
-mac_rx_clk   fast    1,659   111.2     126.7     142.8     19.1      |run14|  the project's clock check
+core_clk     slow    12,764  250.3     288.0     332.9     58.4      |run15|  the project's clock check
+core_clk     fast    12,764  154.3     179.1     210.0     41.3      |run15|  the project's clock check
+fab_clk      slow    88      270.1     297.3     322.4     19.0      |run15|  the project's clock check
+fab_clk      fast    88      162.5     179.1     194.1     11.7      |run15|  the project's clock check
+mac_rx_clk   slow    1,659   186.9     212.2     235.4     26.0      |run15|  the project's clock check
+mac_rx_clk   fast    1,659   112.9     129.4     144.6     18.7      |run15|  the project's clock check
 scan_clk     slow    14,447  339.2     365.5     385.3     46.1      r14      the flow's final report
 scan_clk     fast    14,447  203.0     220.4     234.4     31.4      r14      the flow's final report
 ===========  ======  ======  ========  ========  ========  ========  =======  ==========================
