@@ -195,7 +195,12 @@ Lines / branches covered               97.85 / 97.06%  97.86 / 97.05%
 Not run
 =======
 
-The trial layouts were not signed off. The latency of r29a and r29b at
-1,000 seeds comes from a working copy of the random run, whose traffic the
-committed run repeats but whose code differs. The whole-response join was
-not simulated beyond that traffic and the eleven sign-off runs.
+The bench's model accepts one or two lost steps where a header of a
+connection fails in the cycle in which that connection's next segment
+opens after a loss. The RTL counts one, and no case checks that pairing
+exactly. The latency bound holds with no cycle to spare in 3 of the 1,000
+random draws. The trial layouts were not signed off. The latency of r29a
+and r29b at 1,000 seeds comes from a working copy of the random run, whose
+traffic the committed run repeats but whose code differs. The
+whole-response join was not simulated beyond that traffic and the eleven
+sign-off runs.
