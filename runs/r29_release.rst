@@ -60,7 +60,11 @@ Case                                 68633da                            b9516ef
 ``+test=workload`` latency           19 cycles                          19 cycles
 ===================================  =================================  ======================
 
-The latency, errors, bursts and pairs runs also pass at seeds 2 and 3 with
+The 1,000-seed sweep is ``make latency-sweep LATENCY_SWEEP_SEEDS=1000``
+with 6 threads in the working folder at 0bc5369, whose RTL is b9516ef's.
+The 200 seeds on 68633da ran the same target's bench command on a bench
+built from that commit's RTL (LATENCY_SWEEP_BENCH). The latency, errors,
+bursts and pairs runs also pass at seeds 2 and 3 with
 RESYNC_CHECKERS 2, and at seeds 1 and 2 with RESYNC_CHECKERS 6, together
 with the resync run.
 
