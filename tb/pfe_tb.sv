@@ -984,6 +984,8 @@ module pfe_tb;
         "latency_responses_strict": test_latency_responses();
         "latency_bursts":    test_latency_bursts();
         "latency_data":      test_latency_data();
+        "latency_data_aligned":   test_latency_data_offsets(1);
+        "latency_data_unaligned": test_latency_data_offsets(0);
         "latency_random":    test_latency_random();
         default:             bench_fail($sformatf("unknown test %s", test));
       endcase
@@ -3913,6 +3915,84 @@ module pfe_tb;
       $display("BENCH %0d segments in %0d cycles, %0d beats of latency checked, %0d over the bound", segments,
                core_cycle - start, model.timed_beats, model.latency_violations);
       if (model.worst_beat >= 0) $display("BENCH worst beat %s", beat_place(model.worst_beat));
+      $display("FIGURE latency_cycles %0d", model.worst_latency);
+      final_checks(conns);
+    endtask
+
+    // ==========================================================================
+    // Latency of 96-byte data PDUs at random buffer offsets
+    // ==========================================================================
+
+    localparam int OFFSETS_FIRST_CONN = 110;
+    localparam int OFFSETS_CYCLES     = 6000;
+
+    // A C2HData of 64 bytes on the connection's tag, at an offset on a
+    // 32-byte boundary or at any byte of the 4 KiB buffer
+    function void add_offset_pdu(int c, bit aligned);
+      add_tagged(c, c, aligned ? 32 * r.range(0, 124) : r.range(0, 3999), 64);
+    endfunction
+
+    // Segments sent as in test_latency_random for OFFSETS_CYCLES, with
+    // 96-byte C2HData back to back in place of its rounds
+    task test_latency_data_offsets(bit aligned);
+      int     conns [$];
+      int     unsent [$];
+      int     pdus;
+      int     segments;
+      int     idle_edges;
+      bit     started;
+      longint start;
+      dma_buffer = 32;
+      start_clocks_and_reset();
+      for (int i = 0; i < 8; i++) begin
+        conns.push_back(OFFSETS_FIRST_CONN + i);
+        setup_conn(conns[i], 1, 0, 1, 1, 20);
+        post_tag(conns[i], 1, 4096, buffer_of(conns[i]));
+      end
+      clear_counters(16'hFFFF);
+      model.latency_check = 1;
+      count_tready = 1;
+
+      // Segments drawn until the run's length
+      pdus = 0;
+      segments = 0;
+      idle_edges = 0;
+      started = 0;
+      start = core_cycle;
+      while (core_cycle - start < OFFSETS_CYCLES) begin
+        while (mac_queue.size() < 2) begin
+          int c;
+          c = conns[r.range(0, conns.size() - 1)];
+          while (streams[c].available() < 1460) begin
+            add_offset_pdu(c, aligned);
+            pdus++;
+          end
+          send(streams[c].cut(1460));
+          segments++;
+        end
+        @(posedge mac_rx_clk);
+        if (mac_rx_tvalid === 1'b1) started = 1;
+        else if (started) idle_edges++;
+      end
+      if (idle_edges > 0) bench_fail($sformatf("mac_rx_tvalid low at %0d MAC edges in full-rate traffic", idle_edges));
+
+      // Rest of every stream
+      forever begin
+        int c;
+        unsent = conns.find(x) with (streams[x].available() > 0);
+        if (unsent.size() == 0) break;
+        c = unsent[r.range(0, unsent.size() - 1)];
+        send(streams[c].cut(1460));
+        segments++;
+      end
+      drain(100);
+      count_tready = 0;
+      model.latency_check = 0;
+
+      $display("BENCH %0d PDUs in %0d segments in %0d cycles, %0d beats of latency checked, %0d over the bound",
+               pdus, segments, core_cycle - start, model.timed_beats, model.latency_violations);
+      if (model.worst_beat >= 0) $display("BENCH worst beat %s", beat_place(model.worst_beat));
+      $display("FIGURE tready_low_cycles %0d", tready_low_cycles);
       $display("FIGURE latency_cycles %0d", model.worst_latency);
       final_checks(conns);
     endtask
