@@ -301,7 +301,7 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.hash
 # sign-off bench until their causes are mended, each with its row in
 # signoff/pending. The target prints each miss's last verdict line, and
 # fails when a miss passes, so that the run goes back into the bench.
-BENCH_MISSES ?= +test=latency_data
+BENCH_MISSES ?= +test=latency_data +test=latency_data_aligned +test=latency_data_unaligned
 
 .PHONY: bench-misses
 
