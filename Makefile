@@ -796,3 +796,31 @@ trial-second-path:
 	    END {if (c == "" || r == "" || a == "") {print "trial: no figures for " unit; exit 1} \
 	         printf "%-16s %8d %10d %10.1f\n", unit, c, r, a}' $(TRIAL_DIR)/$$unit/results.txt || exit 1; \
 	done
+
+# Trial of two runs a cycle: the least second path of the placement unit,
+# which takes a beat's last 12 lanes, beside the present units that such an
+# engine would change, each synthesized alone against a clock.
+# runs/r30_two_runs.rst records the figures.
+.PHONY: trial-two-runs
+
+TWO_RUNS_DIR   := $(BUILD)/trial_two_runs
+TWO_RUNS_UNITS := pfe_place_short:runs/r30_short_path.sv pfe_place:rtl/pfe_place.sv \
+                  pfe_aligner:rtl/pfe_aligner.sv pfe_header:rtl/pfe_header.sv \
+                  pfe_data_digest:rtl/pfe_data_digest.sv
+
+trial-two-runs:
+	@rm -rf $(TWO_RUNS_DIR) && mkdir -p $(TWO_RUNS_DIR)
+	@for entry in $(TWO_RUNS_UNITS); do \
+	  unit=$${entry%%:*}; source=$${entry#*:}; \
+	  TRIAL_TOP=$$unit TRIAL_OUT=$(TWO_RUNS_DIR)/$$unit TRIAL_SDC=runs/r28_unit.sdc THREADS=$(THREADS) \
+	    LIBERTY_FILES="$(LIBERTY)" LEF_FILES="$(LEF)" \
+	    RTL_FILES="rtl/pfe_pkg.sv rtl/pfe_crc_pkg.sv rtl/pfe_clock_gate.sv $$source" \
+	    $(TRIAL_SYNTH_RUN) > $(TWO_RUNS_DIR)/$$unit.log 2>&1 || { tail -20 $(TWO_RUNS_DIR)/$$unit.log; exit 1; }; \
+	done
+	@printf "%-16s %8s %10s %10s\n" unit cells registers "area um2"
+	@for entry in $(TWO_RUNS_UNITS); do \
+	  unit=$${entry%%:*}; \
+	  awk -v unit=$$unit '$$1 == "cells" {c = $$2} $$1 == "registers" {r = $$2} $$1 == "area" {a = $$2} \
+	    END {if (c == "" || r == "" || a == "") {print "trial: no figures for " unit; exit 1} \
+	         printf "%-16s %8d %10d %10.1f\n", unit, c, r, a}' $(TWO_RUNS_DIR)/$$unit/results.txt || exit 1; \
+	done
