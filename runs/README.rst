@@ -68,6 +68,7 @@ r28   placement unit alone        synthesis    n/a       n/a       n/a       n/a
 r29a  join of 28-byte headers     final        +21.3     0         +5.0      4 edges    0      13,214
 r29b  r29a, whole-response join   final        +12.2     0         +5.1      3 edges    0      13,330
 r29   1.5, b9516ef                sign-off     +19.8     0         +4.0      5 edges    0      13,338
+r30   least second path alone     synthesis    n/a       n/a       n/a       n/a        n/a    n/a
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -192,3 +193,11 @@ the global route's, which detailed routing cleared with no violation. r29
 is the whole run of release 1.5 from a clean checkout of b9516ef with
 ``--record``: SIGNOFF PASS, 28 checks passed, and every project check
 passed but check-utilization (runs/r29_release).
+
+r30 is ``make trial-two-runs`` at d738960 on the RTL of b9516ef: a trial
+unit with a rotator of a beat's last 12 lanes and a second partial line,
+less than the second path that back-to-back 96-byte data PDUs need,
+synthesized alone beside the present units (runs/r30_two_runs). Scaled by
+the growth from b9516ef's synthesis to r29's layout, it is past the room
+that r29 leaves below the cell ceiling and the cell-area goal, so the
+engine of two runs a cycle was again not made.
