@@ -198,9 +198,11 @@ The following table gives the case.
 ====  ===============================================  ========  ==================================================  ===================================
 ID    Failing case                                     Severity  Fix, or reason for none                             Test or run
 ====  ===============================================  ========  ==================================================  ===================================
-C3    Back-to-back 96-byte C2HData PDUs with both      serious   none: two runs a cycle need a second host-          test=latency_data under make
-      digests at line rate on eight connections                  alignment path, 3,231 cells and 337.9 um2 alone     bench-misses (358 beats over 24);
-      offer 1.31 runs a cycle to an engine of one,               in synthesis, more than r27 leaves below the cell   make trial-second-path (r28)
-      so beats wait up to 220 cycles against the                 ceiling and the cell-area goal; unaligned data
-      bound of 24 (R7)                                           need more than one link beat a cycle
+C3    Back-to-back 96-byte C2HData PDUs with both      serious   none: two runs a cycle need a second host-          test=latency_data,
+      digests at line rate on eight connections                  alignment path; one cut down to a beat's last       test=latency_data_aligned and
+      offer 1.31 runs a cycle to an engine of one,               12 lanes with a second partial line is 2,502        test=latency_data_unaligned
+      so beats wait up to 220 to 231 cycles against              cells and 275.1 um2 in synthesis, more than r29     under make bench-misses (worst
+      the bound of 24 (R7)                                       leaves below the cell ceiling and the cell-area     220, 228, 231); make
+                                                                 goal; unaligned data need more than one link        trial-second-path (r28) and
+                                                                 beat a cycle                                        make trial-two-runs (r30)
 ====  ===============================================  ========  ==================================================  ===================================

@@ -549,17 +549,34 @@ connections drawn at random (``make latency-sweep``), reaches 24 cycles in
 3 of 1,000 draws and at most 23 in the others.
 
 The bound of 24 cycles is not met for back-to-back data PDUs of about a
-hundred bytes (section 6.1), whose latency is then bounded only by the
-FIFO depth (220 cycles for 96-byte PDUs on eight connections in the bench
-run ``+test=latency_data``). Meeting it needs two runs a cycle through the
-aligner, the header and digest units and the placement unit, a second
-partial link beat in the placement unit so that ring and direct bytes are
-merged apart, and for data not aligned to 32 bytes a link of more than one
-beat a cycle. A second host-alignment path alone synthesizes to 3,231 cells
-and 337.9 um2, about 3,800 cells and 420 um2 in the layout, which is more
-than the block has left below the ceiling of 100,000 cells (section 9) and
-below its cell-area goal of 13,500 um2. The third changes the link of the
-interface.
+hundred bytes (section 6.1), whose latency is then bounded only by the FIFO
+depth. The following table gives the bench runs of 96-byte C2HData PDUs
+with both digests at line rate on eight connections, on the RTL of section
+10.
+
+=================================  ==========================  =========  ===========
+Run                                Data offsets, segments      Worst      Beats
+                                                               (cycles)   over 24
+=================================  ==========================  =========  ===========
+``+test=latency_data``             consecutive, in turn        220        358
+``+test=latency_data_aligned``     multiples of 32, random     228        1,956
+``+test=latency_data_unaligned``   any byte, random            230-231    1,910-1,913
+=================================  ==========================  =========  ===========
+
+The last two rows hold seeds 1 to 3. With buffers aligned to 32 bytes,
+meeting the bound needs two runs a cycle through the aligner, the header,
+digest and tag units and the placement unit, and a second partial link
+beat that holds a PDU's header in its ring window while its data leave, so
+that the data digest completes that window and a PDU takes three link
+beats. Even a second placement path cut down to a beat's last 12 lanes
+and a second partial line synthesizes to 2,502 cells and 275.1 um2, about
+2,950 cells and 347 um2 in the layout, which is
+more than the block has left below the ceiling of 100,000 cells (section
+9) and below its cell-area goal of 13,500 um2, so the engine takes one run
+a cycle. With buffers not aligned to 32 bytes, a PDU's 64 data bytes touch
+three 32-byte windows, and its four link beats every 3.84 cycles exceed a
+link of one aligned window a beat (interface section 1.3) whatever the
+engine does.
 
 6.3 Credit loop
 ---------------
