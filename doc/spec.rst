@@ -211,9 +211,9 @@ following places:
   run holds both;
 * after each header digest;
 * after a header that fails its field checks, with its header digest;
-* behind a header digest that fails, at the end of each of the pieces,
-  at most two, that the aligner has cut behind it, framed as if the digest
-  had passed, by the time it judges the digest; a piece ends at the end of
+* behind a header digest that fails, at the end of each stretch of bytes,
+  at most two, that the aligner has already cut behind it as if the digest
+  had passed when it judges the digest; such a stretch ends at the end of
   a run, of the beat, or of a part of a PDU (a header with its AHS and
   header digest, padding, data or a digest), and these ends are free, so
   that with a nearly full ring they decide which of the bytes out of step
