@@ -209,15 +209,19 @@ following places:
   direct buffer;
 * before each header start and after each PDU end, except where a joined
   run holds both;
-* after each header digest;
+* after each header digest, except where a joined run holds it;
 * after a header that fails its field checks, with its header digest;
-* behind a header digest that fails, at the end of each stretch of bytes,
-  at most two, that the aligner has already cut behind it as if the digest
-  had passed when it judges the digest; such a stretch ends at the end of
-  a run, of the beat, or of a part of a PDU (a header with its AHS and
-  header digest, padding, data or a digest), and these ends are free, so
-  that with a nearly full ring they decide which of the bytes out of step
-  are placed and which are dropped;
+* behind a header digest that fails, where the aligner has already cut
+  the bytes as if the digest had passed when it judges the digest. These
+  are the ends of at most two stretches of bytes behind the digest, each at
+  the end of a run, of the beat, or of a part of a PDU (a header with its
+  AHS and header digest, padding, data or a digest). A stretch that is a
+  joined run leaves as two, split at its PDU end, where the ring has less
+  than 128 bytes of free space or of room before its end. A joined run
+  that carries the failed digest keeps the next header's first bytes in
+  the same run, up to the end of the beat. These ends are free, and with a
+  nearly full ring they decide which bytes out of step are placed and
+  which are dropped;
 * before the resume point of a resynchronized connection;
 * at the start of a joined run;
 * at the end of the ring, where a run that crosses it leaves as two.
