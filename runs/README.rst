@@ -69,6 +69,7 @@ r29a  join of 28-byte headers     final        +21.3     0         +5.0      4 e
 r29b  r29a, whole-response join   final        +12.2     0         +5.1      3 edges    0      13,330
 r29   1.5, b9516ef                sign-off     +19.8     0         +4.0      5 edges    0      13,338
 r30   least second path alone     synthesis    n/a       n/a       n/a       n/a        n/a    n/a
+r31   1.5, 9d4aab7                sign-off     +19.8     0         +4.0      5 edges    0      13,338
 ====  ==========================  ===========  ========  ========  ========  =========  =====  ======
 
 The synthesis figure of r01 is the worst path with ideal clocks and no
@@ -201,3 +202,12 @@ synthesized alone beside the present units (runs/r30_two_runs). Scaled by
 the growth from b9516ef's synthesis to r29's layout, it is past the room
 that r29 leaves below the cell ceiling and the cell-area goal, so the
 engine of two runs a cycle was again not made.
+
+r31 is the whole run of 9d4aab7, whose RTL, constraints and flow are those
+of b9516ef and whose testbench adds the aligned and unaligned 96-byte data
+runs outside the sign-off bench, from a clean checkout on a new machine
+with ``--record``: SIGNOFF PASS, 28 checks passed, runs/signoff.csv
+unchanged, the same layout figures as r29, and every project check passed
+but check-utilization. It took 2 hours: 10 minutes of layout, 101 of
+sign-off, in which the exceptions, clocks, constrained and sdc checks
+finished after 6,040 s, and the project checks.
