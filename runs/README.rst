@@ -210,4 +210,4 @@ with ``--record``: SIGNOFF PASS, 28 checks passed, runs/signoff.csv
 unchanged, the same layout figures as r29, and every project check passed
 but check-utilization. It took 2 hours: 10 minutes of layout, 101 of
 sign-off, in which the exceptions, clocks, constrained and sdc checks
-finished after 6,040 s, and the project checks.
+finished after 6,040 s, and the project checks (runs/r31_release).
