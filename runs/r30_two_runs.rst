@@ -26,6 +26,15 @@ PDU's data fill two aligned 32-byte host windows, and
 The following table gives their figures on b9516ef. Every run fails on
 latency alone, with no byte, end or model error.
 
+``make bench-misses`` printed the following verdicts with seed 1.
+
+::
+
+   bench: 11 passed, 0 failed
+   miss  +test=latency_data: BENCH FAIL 0 bench errors, 0 model errors, 358 latency violations
+   miss  +test=latency_data_aligned: BENCH FAIL 0 bench errors, 0 model errors, 1956 latency violations
+   miss  +test=latency_data_unaligned: BENCH FAIL 0 bench errors, 0 model errors, 1910 latency violations
+
 ============================  =====  =========  =============  ============
 Run                           Seed   Beats      Worst latency  tready low
                                      over 24    (cycles)       (MAC cycles)
@@ -83,8 +92,18 @@ the link beat's 370 bits, and its merge and flush as in the present unit.
 It takes no part at the start of a beat and adds no queue port, so its
 figures are a floor. Each unit is synthesized alone with the block's
 libraries and settings against a 1 GHz clock with 200 ps port budgets
-(runs/r28_unit.sdc). The following table gives the figures that the target
-prints.
+(runs/r28_unit.sdc). The target printed the following lines.
+
+::
+
+   unit                cells  registers   area um2
+   pfe_place_short      2502        377      275.1
+   pfe_place            8636       2249     1185.3
+   pfe_aligner         13056       3132     1755.4
+   pfe_header           3909        161      369.5
+   pfe_data_digest      9515        198     1077.9
+
+The following table gives the same figures.
 
 ===============  ======  =========  ==========
 Unit             Cells   Registers  Area (um2)
